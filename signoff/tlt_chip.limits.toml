@@ -117,3 +117,8 @@ max = 20
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: core 1,995.84 um square at 52% utilization, die 2,721.60 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7407107
