@@ -659,9 +659,9 @@ Each has a twin, ``make check-NAME-fault``, that writes a bad input from the til
      - no negative slack
      - tile alone passed (setup +0.641 ns, hold +0.115 ns). Chip not yet run
    * - ``current_density.py``
-     - Divides sign-off's current in each supply segment (``ir/NET.current.csv``) by the width of its wire in the DEF, or each via's current by its cuts.
-     - ``DCCURRENTDENSITY`` of the technology LEF, per layer and via
-     - tile passed (worst ratio 0.21). Chip not yet run
+     - Rebuilds each rail's metal from the DEF and the LEF views of its instances, matches every segment of sign-off's current files (``ir/VDD.current.csv``, ``ir/VSS.current.csv``) to it, and divides each wire segment's current by the narrowest width of metal across it and each via group's current by the total area of its cuts.
+     - ``DCCURRENTDENSITY`` of the technology LEF (mA/um on a metal, mA/um2 of cut area on a via layer), every segment matched, and the size of every cut found
+     - tile passed (worst ratio 0.409, Via1 to Via4, 62,799 segments). Chip passed on the sign-off run of commit 4beacd5 (worst ratio 0.610, Via1 to Via4, 696,894 segments)
    * - ``utilization.tcl``
      - Counts the top's standard cells, the SRAMs and each tile's whole outline over the core area, leaving out fill.
      - the upper bound of the level's ``utilization_window``, 52% at the chip
@@ -673,7 +673,7 @@ Note these points when you read the figures.
 * ``scan_shift.py`` gives every storage cell model of the kit a clock-to-output delay of 0.1 ns, because with zero-delay models a register deeper in the clock tree can take its neighbour's new value on the same edge. It checks shifting only, with no capture cycle.
 * The skew figures are late rising arrivals with the 5% derate of the SDC, counted for each clock over the register clock pins that the clock reaches with the mode's case analysis. Port registers are those that capture a data input, found by its timing paths, or launch a data output, found by walking back from the port through its pad and logic, so that the status outputs with their false paths count too. The clock, reset, test and scan ports are left out.
 * The chip's SDC disables an arc of each tile's timing view (``clk`` to ``scan_in``). The flat session reads it as a false path through the tile's ``scan_in`` pin, and says so.
-* A link from a rail into a cell's supply pin has no wire in the DEF, so ``current_density.py`` takes it at the layer's least width, which can only overstate its density. A via's current is taken as shared evenly by its cuts.
+* ``current_density.py`` takes a via's current as shared evenly by its cuts, over each group of vias and cuts within a node pitch of the segments' ends, as the Power page describes. It matches segments to metal by position alone, so a segment moved onto other metal of the same rail would still be judged. Its fault twin runs three cases on the tile's files: every current times ten, a Metal1 and a Via1 segment of each rail moved 1,000 um east, off the layout, and the tile's DEF with one Via1 array stripped of its ``CUTSIZE`` or given a cut of zero width (``tests/cases/current_density_no_cut.py``).
 
 Gate-level simulation
 ---------------------
