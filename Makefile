@@ -31,7 +31,7 @@ ABSTRACT_VIEWS := $(ABSTRACT)/$(TILE).lef $(ABSTRACT)/$(TILE).scan $(foreach cor
 
 # Inputs of each stage besides the previous database
 COMMON = flow/platform.tcl flow/$(1).cfg.tcl
-SESSION = $(COMMON) flow/open.tcl constraints/$(1).func.sdc /opt/signoff/sdc.tcl
+SESSION = $(COMMON) flow/open.tcl constraints/$(1).func.sdc /opt/signoff/sdc.tcl $(if $(filter $(CHIP),$(1)),flow/layer_rc.tcl)
 $(TILE)_SYNTH := $(call COMMON,$(TILE)) $($(TILE)_RTL)
 $(CHIP)_SYNTH := $(call COMMON,$(CHIP)) $($(CHIP)_RTL) $(ABSTRACT)/$(TILE)_slow.lib
 $(TILE)_FLOORPLAN := flow/tile_pins.tcl
@@ -39,7 +39,7 @@ $(CHIP)_FLOORPLAN := flow/chip_size.tcl flow/pad_ring.tcl flow/macro_place.tcl $
 $(TILE)_PDN :=
 $(CHIP)_PDN := flow/chip_supplies.tcl flow/chip_grid.tcl
 $(TILE)_GLOBAL_PLACE :=
-$(CHIP)_GLOBAL_PLACE := flow/chip_steering.tcl flow/chip_chains.tcl flow/macro_check.tcl $(ABSTRACT)/$(TILE).scan
+$(CHIP)_GLOBAL_PLACE := flow/chip_steering.tcl flow/chip_spine.tcl flow/chip_banks.tcl flow/chip_chains.tcl flow/macro_check.tcl $(ABSTRACT)/$(TILE).scan
 
 # Run a tool into a log, and show the log's end when it fails
 define run
@@ -154,29 +154,29 @@ chip-cts: $(BUILD)/$(CHIP)/7_cts.odb
 
 # Chip global route, by its own script, which lets the router see the tiles' obstructions shape by shape
 $(BUILD)/$(CHIP)/8_global_route.key: $(BUILD)/$(CHIP)/7_cts.odb flow/chip_global_route.tcl flow/chip_access.tcl \
-    flow/chip_skew.tcl $(call SESSION,$(CHIP)) FORCE
+    flow/chip_balance.tcl flow/chip_skew.tcl $(ABSTRACT)/$(TILE)_slow.lib $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/8_global_route.odb: $(BUILD)/$(CHIP)/8_global_route.key
 	$(call run,8_global_route,$(CHIP_ENV) $(OPENROAD) flow/chip_global_route.tcl)
 	@cat $(@D)/reports/global_route_arrivals.txt $(@D)/reports/global_route_summary.txt
 chip-global-route: $(BUILD)/$(CHIP)/8_global_route.odb
 
-# Chip detailed route, then an ECO on the extracted wires in the same stage, because the global routes' estimate
-# missed the longest wires by several times. The routed database is kept as 9_routed.odb for a failed ECO.
+# Chip detailed route, then ECO rounds in the same stage: each extracts the routed chip, times it at each corner as
+# sign-off does, and repairs and routes again, while the figures improve. The routed database stays as 9_routed.odb.
 $(BUILD)/$(CHIP)/9_detail_route.key: $(BUILD)/$(CHIP)/8_global_route.odb flow/detail_route.tcl flow/chip_extract.tcl \
-    flow/chip_eco.tcl flow/chip_access.tcl $(call SESSION,$(CHIP)) FORCE
+    flow/chip_eco.tcl flow/chip_eco_rounds.py flow/chip_sta.tcl flow/chip_access.tcl $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/9_detail_route.odb: $(BUILD)/$(CHIP)/9_detail_route.key
 	$(call run,9_detail_route,$(CHIP_ENV) $(OPENROAD) flow/detail_route.tcl)
 	@mv $@ $(@D)/9_routed.odb
-	$(call run,9_extract,$(CHIP_ENV) $(OPENROAD) flow/chip_extract.tcl)
-	$(call run,9_eco,$(CHIP_ENV) $(OPENROAD) flow/chip_eco.tcl)
+	$(call run,9_eco,$(CHIP_ENV) python3 flow/chip_eco_rounds.py)
 	@cat $(@D)/reports/detail_route_summary.txt $(@D)/reports/eco_summary.txt
 chip-route: $(BUILD)/$(CHIP)/9_detail_route.odb
 chip-final: $(BUILD)/$(CHIP)/final.odb
 
-# Chip GDS: streamed like the tile's, then the kit's seal ring around the die and the kit's metal fill inside it.
-# The fill leaves out Activ and poly, whose step ran for over half an hour on a die of this size.
+# Chip GDS: streamed like the tile's, then the kit's seal ring around the die and the flow's own density fill inside
+# it. The kit's fill script ran for over half an hour on Activ and poly at a die of this size, and left the density
+# rules unmet without them.
 $(CHIP)_STREAM = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
   $(PLATFORM_LEF)/bondpad_70x70.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ABSTRACT)/$(TILE).lef \
@@ -186,7 +186,7 @@ $(CHIP)_STREAM = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(BUILD)/$(TILE)/final.gds
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-$(BUILD)/$(CHIP)/gds.key: $(BUILD)/$(CHIP)/final.def flow/stream_gds.py $$($(CHIP)_STREAM) FORCE
+$(BUILD)/$(CHIP)/gds.key: $(BUILD)/$(CHIP)/final.def flow/stream_gds.py flow/fill.py $$($(CHIP)_STREAM) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/final.gds: $(BUILD)/$(CHIP)/gds.key
 	$(call run,11_gds,$(PYTHON_EXE) flow/stream_gds.py $(@D)/final.def $(@D)/streamed.gds $($(CHIP)_STREAM))
@@ -194,7 +194,7 @@ $(BUILD)/$(CHIP)/final.gds: $(BUILD)/$(CHIP)/gds.key
 	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(@D)/final.def) \
 	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $(@D)/final.def) \
 	  -rd input=$(@D)/streamed.gds -rd output=$(@D)/sealed.gds)
-	$(call run,13_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(@D)/sealed.gds)
+	$(call run,13_fill,$(PYTHON_EXE) flow/fill.py $(@D)/sealed.gds $@)
 chip-gds: $(BUILD)/$(CHIP)/final.gds
 
 # Full sign-off of the routed chip
@@ -332,18 +332,37 @@ check-flat-timing-fault: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
 	@echo "flat_timing: the late capture register failed as it should"
 
 # DC current density of the supply grid, from sign-off's currents
-check-current: $(BUILD)/signoff/$(TILE)/ir/VDD.current.csv $(BUILD)/signoff/$(TILE)/layout/final.def
-	python3 scripts/current_density.py --tech-lef $(TECH_LEF) --def $(BUILD)/signoff/$(TILE)/layout/final.def \
-	  --ir $(BUILD)/signoff/$(TILE)/ir
-check-current-chip: $(BUILD)/signoff/$(CHIP)/ir/VDD.current.csv $(BUILD)/signoff/$(CHIP)/layout/final.def
-	python3 scripts/current_density.py --tech-lef $(TECH_LEF) --def $(BUILD)/signoff/$(CHIP)/layout/final.def \
-	  --ir $(BUILD)/signoff/$(CHIP)/ir
+check-current: $(BUILD)/signoff/$(TILE)/ir/VDD.current.csv $(BUILD)/signoff/$(TILE)/ir/VSS.current.csv \
+  $(BUILD)/signoff/$(TILE)/layout/final.def
+	@mkdir -p $(OWN)/current_density
+	python3 scripts/current_density.py --tech-lef $(TECH_LEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --def $(BUILD)/signoff/$(TILE)/layout/final.def --ir $(BUILD)/signoff/$(TILE)/ir | tee $(OWN)/current_density/tile.txt
+check-current-chip: $(BUILD)/signoff/$(CHIP)/ir/VDD.current.csv $(BUILD)/signoff/$(CHIP)/ir/VSS.current.csv \
+  $(BUILD)/signoff/$(CHIP)/layout/final.def
+	@mkdir -p $(OWN)/current_density
+	python3 scripts/current_density.py --tech-lef $(TECH_LEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+	  --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(ABSTRACT)/$(TILE).lef --def $(BUILD)/signoff/$(CHIP)/layout/final.def --ir $(BUILD)/signoff/$(CHIP)/ir \
+	  | tee $(OWN)/current_density/chip.txt
 check-current-fault: $(BUILD)/signoff/$(TILE)/ir/VDD.current.csv $(BUILD)/signoff/$(TILE)/layout/final.def
 	python3 tests/cases/current_density_bad.py $(BUILD)/signoff/$(TILE)/ir $(OWN)/current_density/ir_bad
-	! python3 scripts/current_density.py --tech-lef $(TECH_LEF) --def $(BUILD)/signoff/$(TILE)/layout/final.def \
-	  --ir $(OWN)/current_density/ir_bad | tee $(OWN)/current_density/ir_bad.txt
+	! python3 scripts/current_density.py --tech-lef $(TECH_LEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --def $(BUILD)/signoff/$(TILE)/layout/final.def --ir $(OWN)/current_density/ir_bad | tee $(OWN)/current_density/ir_bad.txt
 	grep -q "layers over their DC current limit" $(OWN)/current_density/ir_bad.txt
-	@echo "current_density: the tenfold currents failed as they should"
+	python3 tests/cases/current_density_unmatched.py $(BUILD)/signoff/$(TILE)/ir $(OWN)/current_density/ir_unmatched
+	! python3 scripts/current_density.py --tech-lef $(TECH_LEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --def $(BUILD)/signoff/$(TILE)/layout/final.def --ir $(OWN)/current_density/ir_unmatched \
+	  | tee $(OWN)/current_density/ir_unmatched.txt
+	grep -q "segments of VDD match no metal or via of the DEF (Metal1 1, Via1 1)" $(OWN)/current_density/ir_unmatched.txt
+	python3 tests/cases/current_density_no_cut.py $(BUILD)/signoff/$(TILE)/layout/final.def $(OWN)/current_density/no_cut
+	! python3 scripts/current_density.py --tech-lef $(TECH_LEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --def $(OWN)/current_density/no_cut/no_cutsize.def --ir $(BUILD)/signoff/$(TILE)/ir | tee $(OWN)/current_density/no_cutsize.txt
+	grep -q "has no CUTSIZE" $(OWN)/current_density/no_cutsize.txt
+	! python3 scripts/current_density.py --tech-lef $(TECH_LEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --def $(OWN)/current_density/no_cut/zero_cut.def --ir $(BUILD)/signoff/$(TILE)/ir | tee $(OWN)/current_density/zero_cut.txt
+	grep -q "has a cut without a size" $(OWN)/current_density/zero_cut.txt
+	@echo "current_density: the tenfold currents, the moved segments and the vias without cut sizes failed as they should"
 
 # Utilization as the top counts it
 UTILIZATION_STAGE ?= final

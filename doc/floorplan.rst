@@ -34,15 +34,16 @@ It is the area of the top's standard cells, the SRAMs and each tile's whole outl
      -
      - 1,972,731 um2
 
-The flow sizes the core from the synthesized netlist, with the top's cells grown by 30% for scan, repair and the clock tree, and it set a core of 1,965.6 um.
-On the placed chip the contents above fill 1,972,731 / 1,965.6\ :sup:`2` = 51.1% of it (run record ``chip_placed_6ch.rst``).
+The outline is fixed at RTL freeze, and the flow takes it as a constant: a core of 1,995.84 um square (66 times the 30.24 um grid of rows and sites) in a die of 2,721.60 um square.
+It was sized from the netlist synthesized at RTL freeze, with the top's cells grown by 40% for scan, repair and the clock tree, for 52% utilization.
+Every run prints the utilization that its netlist would give in this core, and the floorplan stage stops if that is over 54%.
+The table above comes from an earlier placed chip of 1,965.6 um (run record ``chip_placed_6ch.rst``), and on the routed chip of run record ``chip_route_plain.rst`` the contents fill 51.53% of the fixed core.
 The plan's estimates were 360,000 um2 for the top's cells and 280 x 280 um for a tile, which gave about 1,640 um.
 The tile grew to 397.44 x 396.90 um because its 869 flip-flops need about twice the plan's area, and 280 x 280 um asked global placement for 146% utilization (run record ``tile_outline.rst``).
 
 Each side of the die adds the core ring, a pad cell 180 um deep, a 70 um bond pad outside it and the seal ring's 70 um offset, as in the kit's own pad placement.
-The die is 2,691.36 um square, and the 16 pad cells of a side take 1,280 um of the 2,331 um between the corner cells.
+The die is 2,721.60 um square, and the 16 pad cells of a side take 1,280 um of the 2,361.6 um between the corner cells.
 The core therefore sets the die size.
-The outline is fixed at RTL freeze.
 
 Bands
 -----
@@ -71,7 +72,7 @@ Turned 90 degrees, a replica bank is 136.97 um wide and 702.83 um tall, and its 
 A trial route of one turned bank's pins comes before the floorplan is frozen.
 
 An area 300 um wide and 150 um tall at the southwest corner of the core stays free of macros, because ``clk`` and ``adc_clk`` enter there.
-The west replica column starts above it and is 2 x 702.83 = 1,405.66 um tall, so it ends well below the north edge of the 1,965.6 um core.
+The west replica column starts above it and is 2 x 702.83 = 1,405.66 um tall, so it ends well below the north edge of the 1,995.84 um core.
 A 300 um square keep-out in the first plan's 1,600 um core left only 1,300 um for that column (design review, R2).
 
 Tile array and spine
@@ -171,3 +172,13 @@ The ring is arranged around the data flow as follows.
    * - north
      - the SPI pads at the west end, ``fe_gain``, ``pps``, ``lock`` and ``irq`` at the east end
      - no north-south wire crosses result bank 0, and the slow outputs' registers share the east leaf group
+
+Fill
+----
+
+The chip GDS gets its fill from ``flow/fill.py`` after the seal ring, in the top cell and on the kit's filler datatypes, and the same sealed GDS always gives the same filled GDS.
+Activ and GatPoly fill stand only in the gaps between cells, outside every standard cell, SRAM, tile, pad and bond pad outline, 5 um inside the seal ring and at the deck's distances from device shapes (0.42 um from Activ, 1.1 um from GatPoly and Cont, 1.0 um from NWell).
+Each of their fill cells holds a 3.0 x 4.0 um Activ square beside a 2.2 x 4.0 um GatPoly bar on a 6.6 x 4.8 um pitch, so that one pattern meets both global minimums (35% and 15%).
+Metal fill on Metal1 to TopMetal2 also covers the standard cells and the tiles, because the tile's own routing leaves Metal2 to Metal5 far below 35%, but it stays out of the pad ring and, below Metal5, out of the SRAMs.
+It is placed 0.43 to 0.6 um from the wires of its layer (3 um on the top metals), in squares first and then in bars along the routing direction and in 1 um squares, and Metal3 to Metal5 take sparser squares in open areas to stay under the 60% global maximum.
+Note that the extracted parasitics come from the database, so timing sign-off does not see the coupling to the fill.

@@ -42,11 +42,11 @@ proc centre_of {inst} {
     [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]]
 }
 
-# Sort the clk loads: tiles, SRAM clock pins and the rest by quadrant
+# Sort the clk loads: tiles, SRAM clock pins and the top's registers
 set root [core_net clk]
 set tile_pins {}
 set sram_pins {}
-set quadrant_pins {sw {} se {} nw {} ne {}}
+set top_pins {}
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -56,9 +56,7 @@ foreach iterm [$root getITerms] {
   } elseif {$master in $sram_macros} {
     lappend sram_pins $iterm
   } else {
-    lassign [centre_of $inst] x y
-    set quadrant [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}]
-    dict lappend quadrant_pins $quadrant $iterm
+    lappend top_pins $iterm
   }
 }
 utl::info FLW 90 "clk drives [llength $tile_pins] tiles and [llength $sram_pins] SRAM clock pins."
@@ -116,7 +114,7 @@ for {set step 0} {$step <= $steps} {incr step} {
 utl::info FLW 91 [format "Trunk of %d buffers over %.0f um, ending at %.1f %.1f." [expr {$steps + 1}] $length $x $y]
 
 # Hang each row of tiles on a buffer in the spine, fed through one buffer at the middle row from the trunk beside
-# the centre tap, because the tiles' own trees take about 1.1 ns and the top's registers sit further down the H-tree
+# the centre tap, because the tiles' own trees take about 1.1 ns and the top's registers sit further down the tree
 set rows [dict create]
 foreach iterm $tile_pins {
   set box [$iterm getBBox]
@@ -133,24 +131,17 @@ foreach row $heights {
   }
 }
 
-# Spread an H-tree from the centre tap to the four quadrants' centres
+# Hang the top's registers on one tap at the centre, below which the tree builder balances them all. With an H-tree
+# to four quadrant taps it built each quadrant apart, one level deeper in the west, and the quadrants spread over
+# 1.0 ns at the slow corner, where one tree spread 0.36 ns.
 set last [lindex $trunk_nets end]
 set centre [tree_buffer clk_centre $centre_x $centre_y $last]
-set arm [expr {($centre_x - $core_x) / 2}]
-set tap_nets {}
-foreach side {w e} sign {-1 1} {
-  set branch [tree_buffer clk_h_$side [expr {$centre_x + $sign * $arm}] $centre_y $centre]
-  foreach level {s n} rise {-1 1} {
-    set tap [tree_buffer clk_tap_$level$side [expr {$centre_x + $sign * $arm}] [expr {$centre_y + $rise * $arm}] \
-      $branch]
-    foreach iterm [dict get $quadrant_pins $level$side] {
-      $iterm disconnect
-      $iterm connect $tap
-    }
-    lappend tap_nets [$tap getName]
-    utl::info FLW 92 "Tap $level$side drives [llength [dict get $quadrant_pins $level$side]] clk pins."
-  }
+set tap_nets [list [$centre getName]]
+foreach iterm $top_pins {
+  $iterm disconnect
+  $iterm connect $centre
 }
+utl::info FLW 92 "The centre tap drives [llength $top_pins] clk pins."
 
 # Free the SRAM clock pins, which go on the register tree's leaves once it is built, because the tree builder would
 # clock them apart from the registers on a macro tree of their own
@@ -158,7 +149,7 @@ foreach iterm $sram_pins {
   $iterm disconnect
 }
 
-# Legalize the trunk, H-tree and tile buffers, and hold them where they stand
+# Legalize the trunk, centre and tile buffers, and hold them where they stand
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -188,6 +179,23 @@ utl::info FLW 93 "Building below [llength $tap_nets] taps and [llength $gated_ne
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# Give the tree's widest nets the largest buffer. Branch points that fall on a tile are moved to its edge, and one
+# such net spread 1,258 um of wire with 204 ps of slew at the typical corner, against sign-off's 150 ps. Sizing
+# keeps the tree's levels, where repeaters on those nets made the registers spread 0.26 ns further.
+set widened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) < $clock_wire_length * $micron} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $cts_buffers} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_buffer]
+      incr widened
+    }
+  }
+}
+utl::info FLW 88 "Gave $widened tree nets of $clock_wire_length um or more the $clock_buffer."
 
 # Split any tree net over the fanout limit into groups by place, each behind a buffer of the driver's kind, because
 # at the taps' buffer spacing the small ADC tree's root drove all its branches directly
@@ -247,7 +255,99 @@ global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# Hang each SRAM clock pin on the nearest leaf with room under the fanout limit
+# The register that drives an SRAM port's first address bit, through any buffers
+proc address_register {iterm} {
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set pin [[$iterm getInst] findITerm ${port}_ADDR\[0\]]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      return $clock
+    }
+    set pin {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set pin $input
+        break
+      }
+    }
+    if {$pin eq ""} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# The net that drives a tree buffer's input
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return NULL
+}
+
+# Give each SRAM a clock buffer of its own beside its clock pins, fed from the net one level above the leaf of its
+# address registers, so that the SRAM is clocked with its registers. A bank across the centre line had its SRAM on
+# one tap and its address registers on the other, and missed hold by 0.46 ns at the slow corner. An SRAM whose
+# registers aren't found, or whose nets are full or far, takes the nearest leaf with room.
+set sram_feed_reach 400.0
+set placed_pins {}
+foreach name [concat {*}[lmap master $sram_macros {instances_of $master}]] {
+  set pins [lmap iterm $sram_pins {if {[[$iterm getInst] getName] ne $name} continue; set iterm}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {$x + double([$box xMin] + [$box xMax]) / 2 / $micron / [llength $pins]}]
+    set y [expr {$y + double([$box yMin] + [$box yMax]) / 2 / $micron / [llength $pins]}]
+  }
+  set feed NULL
+  foreach iterm $pins {
+    set register [address_register $iterm]
+    if {$register eq ""} continue
+    set leaf [$register getNet]
+    foreach net [list [parent_net $leaf] $leaf] {
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > $clock_fanout} continue
+      set driver [lindex [lmap other [$net getITerms] {if {![$other isOutputSignal]} continue; set other}] 0]
+      lassign [centre_of [$driver getInst]] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $sram_feed_reach} continue
+      set feed $net
+      break
+    }
+    if {$feed ne "NULL"} break
+  }
+  if {$feed eq "NULL"} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers 0]] ${name}_clock_buffer]
+  $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $output
+  foreach iterm $pins {
+    $iterm connect $output
+    lappend placed_pins $iterm
+  }
+  utl::info FLW 97 "$name clocked by its own buffer from [$feed getName]."
+}
+
+# Hang each other SRAM clock pin on the nearest leaf with room under the fanout limit
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_* [$net getName]]} continue
@@ -258,6 +358,7 @@ foreach net [$block getNets] {
   }
 }
 foreach iterm $sram_pins {
+  if {$iterm in $placed_pins} continue
   set box [$iterm getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]
@@ -279,6 +380,9 @@ foreach iterm $sram_pins {
   utl::info FLW 95 [format "%s/%s on %s, %.0f um away." [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] $nearest]
 }
+
+global_connect
+detailed_placement
 
 # Stop on a tree buffer over the kit's fanout limit
 estimate_parasitics -placement

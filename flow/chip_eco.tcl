@@ -1,7 +1,7 @@
 # Chip ECO on the routed database
 source flow/open.tcl
 set ::clock_tree_built 1
-open_stage 9_routed
+open_stage $::env(ECO_INPUT) {slow typ fast}
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 set_dont_use $dont_use
@@ -10,13 +10,10 @@ set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster tlt_channel]
 source flow/chip_access.tcl
 
-# Read the routed wires' parasitics for both corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_$corner.spef
+# Read the routed wires' parasitics for every corner, since the SRAMs' slew limits are tighter at the typical one
+foreach corner {slow typ fast} {
+  read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF_PATTERN)]
 }
-tee -quiet -file $reports/eco_before.txt {report_worst_slack -max}
-tee -quiet -append -file $reports/eco_before.txt {report_tns -max}
-tee -quiet -append -file $reports/eco_before.txt {report_worst_slack -min}
 
 # Note every cell's master, place and nets, to find the nets that the repair touches
 proc cell_state {inst} {
@@ -28,18 +25,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair on the extracted wires. The prompt multiplexer's gates drove wires several times longer than the global
-# routes, 0.24 pF on one sg13g2_o21ai_1, and the DAC outputs stay out for the mixing of corners on dac_clk.
+# Repair on the extracted wires, with the DAC outputs left out for the mixing of corners on dac_clk
 remove_fillers
 $tile_master setType CORE
 global_route -start_incremental
 $tile_master setType BLOCK
 set_false_path -to [get_ports dac_data*]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}[wire_length_option]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # Take the wires off every net whose cells were added, moved, resized or rewired
@@ -88,8 +87,9 @@ if {![design_is_routed -verbose]} {
 set file [open $reports/eco_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
-tee -file $reports/eco_summary.txt [list puts "router violations $markers"]
-tee -append -file $reports/eco_summary.txt [list puts "antenna violations $violations"]
-tee -append -file $reports/eco_summary.txt {report_design_area}
+set summary $reports/$::env(ECO_OUTPUT)_route.txt
+tee -file $summary [list puts "router violations $markers"]
+tee -append -file $summary [list puts "antenna violations $violations"]
+tee -append -file $summary {report_design_area}
 
-save_stage 9_detail_route
+save_stage $::env(ECO_OUTPUT)

@@ -1,7 +1,7 @@
 # Chip global route
 source flow/open.tcl
 set ::clock_tree_built 1
-open_stage 7_cts
+open_stage 7_cts {slow typ fast}
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 set_dont_use $dont_use
@@ -47,8 +47,9 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 $tile_master setType BLOCK
 clear_tile_access $tile_master
 
-# Repair slew, capacitance and timing on the routed parasitics
+# Balance the clock groups, then repair slew, capacitance and timing on the routed parasitics
 estimate_parasitics -global_routing
+source flow/chip_balance.tcl
 tee -quiet -file $reports/global_route_before_repair.txt {report_worst_slack -max}
 tee -quiet -append -file $reports/global_route_before_repair.txt {report_tns -max}
 tee -quiet -append -file $reports/global_route_before_repair.txt {report_worst_slack -min}
@@ -57,16 +58,22 @@ tee -quiet -append -file $reports/global_route_before_repair.txt {report_worst_s
 # the slow corner's data and reads -4.5 ns, where a session of one corner gives +0.96 ns or more.
 set_false_path -to [get_ports dac_data*]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}[wire_length_option]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+# Repair hold with test_mode free as well, so that the shift paths through the test clock multiplexers are seen
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports test_mode]
+# Route the repaired nets, and repair antennas with diodes, with the tiles as core cells, or the router closes Metal5
+# over them to the rerouted nets
 global_route -start_incremental
 detailed_placement
+$tile_master setType CORE
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-
-# Repair antennas with diodes
 repair_antennas $antenna_diode -iterations $antenna_iterations
+$tile_master setType BLOCK
 check_placement -verbose
 tee -file $reports/global_route_antennas.txt {check_antennas}
 

@@ -16,6 +16,10 @@ if {$level eq "chip"} {
   lappend options -skip_initial_place
 }
 global_placement {*}$options
+if {$level eq "chip"} {
+  source flow/chip_spine.tcl
+  source flow/chip_banks.tcl
+}
 
 # Stitch the chains by the placed locations
 if {$level eq "chip"} {

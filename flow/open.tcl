@@ -24,6 +24,7 @@ proc read_physical {} {
 proc read_timing {corners} {
   global cell_libs pad_libs sram_dir sram_corners level sram_macros
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner [dict get $cell_libs $corner]
     if {$level eq "chip"} {
@@ -61,6 +62,33 @@ proc read_constraints {} {
     }
   }
   source $::platform_dir/setRC.tcl
+
+  # The chip's wires are estimated per corner from values fitted to sign-off's extraction, because the kit's
+  # figures gave Metal5 half its extracted capacitance and Metal2 six times its resistance
+  if {$::level eq "chip"} {
+    source flow/layer_rc.tcl
+  }
+
+  # Repair the chip's nets to a transition well inside the kit's 2.5 ns, because its long control nets were left on
+  # chains of the smallest buffers at 1 ns each, which the estimates before routing did not show
+  if {[info exists ::max_transition]} {
+    set_max_transition $::max_transition [current_design]
+  }
+}
+
+# Apply a wire setting to one corner, where that corner is loaded
+proc corner_rc {corner command args} {
+  if {$corner in $::loaded_corners} {
+    $command -corner $corner {*}$args
+  }
+}
+
+# The repair's wire length limit, where the level sets one
+proc wire_length_option {} {
+  if {[info exists ::max_wire_length]} {
+    return [list -max_wire_length $::max_wire_length]
+  }
+  return {}
 }
 
 # Open a stage's database

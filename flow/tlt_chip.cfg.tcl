@@ -14,10 +14,11 @@ set keep_modules {
 set black_boxes {tlt_channel}
 set sram_macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-# Die and core from the utilization target: top cells grow by scan, repair and the clock tree
+# Outline fixed at RTL freeze: a core of 66 x 30.24 um, sized for 52% utilization with the top cells grown by
+# scan, repair and the clock tree, and a die of 2,721.60 um with the pad ring
+set core_size 1995.84
 set core_utilization 0.52
 set cell_growth 1.40
-set core_grid 30.24
 set bondpad_size 70.0
 set io_offset 140.0
 set pad_height 180.0
@@ -77,18 +78,24 @@ set timing_driven 1
 set threads 4
 set place_threads 6
 set setup_margin 0.10
+set max_transition 0.8
+# Repeat any wire longer than this, since a long wire over the tiles can only take repeaters where rows are
+set max_wire_length 1500
 
 # Clock tree: trunk and H-tree buffers every trunk step, the trunk ending below the centre tap, and the tiles fed
 # from the trunk net this many buffers before its end
 set clock_buffer sg13g2_buf_16
-set clock_trunk_step 600.0
+set clock_trunk_step 950.0
 set clock_trunk_end 100.0
 set clock_tile_feed 0
+# Delay a quadrant's tap by a buffer while its latest register is this much earlier than the latest quadrant's
+set tap_balance_step 0.08
 set clock_fanout 8
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4}
 set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set clock_wire_length 600
 set hold_margin 0.05
 
 # Routing

@@ -1,0 +1,99 @@
+# Clock group balance on the global routes
+# The top's tree and the three tile rows reach their registers at different times, since the tiles' own trees sit
+# below their clock pins. Each group is delayed at its root until its earliest register is clocked with the
+# latest group's earliest, since buffers can only add delay. The tiles count with the internal latency of their
+# timing view.
+source flow/chip_skew.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set tile_min [internal_latency slow clk min]
+set tile_max [internal_latency slow clk max]
+
+# Earliest and latest late arrival at the slow corner of each group, by the group's root buffer
+proc group_arrivals {} {
+  global tile_min tile_max
+  set groups [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    if {[regexp {^(clk_tiles_[0-9]+)$} $net -> root]} {
+      set low [expr {$arrival + $tile_min}]
+      set high [expr {$arrival + $tile_max}]
+    } elseif {[regexp {(clk_centre|clk_tap_(sw|se|nw|ne))} $net -> root]} {
+      set low $arrival
+      set high $arrival
+    } else {
+      continue
+    }
+    if {![dict exists $groups $root]} {
+      dict set groups $root [list $low $high]
+    }
+    lassign [dict get $groups $root] early late
+    dict set groups $root [list [expr {min($early, $low)}] [expr {max($late, $high)}]]
+  }
+  return $groups
+}
+
+# Put one delay buffer ahead of a group's root buffer. The buffer and its net must not share a name, which a
+# Verilog netlist can't hold.
+proc delay_group {root} {
+  global block micron balance_buffer
+  set root_buffer [$block findInst ${root}_buffer]
+  set input [$root_buffer findITerm A]
+  set index 0
+  while {[$block findNet ${root}_delay_${index}] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] ${root}_delay_${index}_buffer]
+  lassign [$root_buffer getLocation] x y
+  $inst setLocation [expr {$x - round(($index + 1) * 4 * $micron)}] $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${root}_delay_${index}]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect [$input getNet]
+  [$inst findITerm X] connect $output
+  $input disconnect
+  $input connect $output
+}
+
+# Delay each group by whole buffers toward the latest group's earliest arrival, in two rounds, each routed and
+# timed again
+set balance_buffer sg13g2_buf_4
+set buffer_delay 0.13
+for {set round 0} {$round < 2} {incr round} {
+  set groups [group_arrivals]
+  set target [tcl::mathfunc::max {*}[lmap item [dict values $groups] {lindex $item 0}]]
+  dict for {root span} $groups {
+    utl::info FLW 130 [format "Round %d: %s clocks its registers from %.3f to %.3f ns." $round $root {*}$span]
+  }
+  set plan [dict create]
+  dict for {root span} $groups {
+    set count [expr {int(floor(($target - [lindex $span 0]) / $buffer_delay + 0.3))}]
+    if {$count > 0} {
+      dict set plan $root $count
+    }
+  }
+  if {![dict size $plan]} break
+  utl::info FLW 131 "Round $round: delay buffers ahead of the groups' roots: $plan"
+  global_route -start_incremental
+  dict for {root count} $plan {
+    for {set index 0} {$index < $count} {incr index} {
+      delay_group $root
+    }
+  }
+  global_connect
+  detailed_placement
+  $tile_master setType CORE
+  global_route -end_incremental
+  $tile_master setType BLOCK
+  estimate_parasitics -global_routing
+}
+dict for {root span} [group_arrivals] {
+  utl::info FLW 132 [format "Balanced: %s clocks its registers from %.3f to %.3f ns." $root {*}$span]
+}
+
+# Estimate every net once on the placement, which clears the nets that the edits marked, since the repairs stop
+# on marked nets (EST-0104) and the estimate on the global routes leaves the marks
+estimate_parasitics -placement
+estimate_parasitics -global_routing

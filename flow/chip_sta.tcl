@@ -1,0 +1,53 @@
+# Chip timing at one corner and mode, read as sign-off reads it
+# One corner a session, because with several loaded a generated clock's latency mixes them
+source flow/platform.tcl
+source $::env(LEVEL_CFG)
+set build $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set database $::env(DATABASE)
+set report $::env(REPORT)
+
+# Read the cells', pads', SRAMs' and tile's views at this corner
+read_liberty [dict get $cell_libs $corner]
+read_liberty [dict get $pad_libs $corner]
+foreach name $sram_macros {
+  read_liberty $sram_dir/lib/${name}_[dict get $sram_corners $corner].lib
+}
+read_liberty [string map [list CORNER $corner] $::env(TILE_LIB_PATTERN)]
+read_db $database
+read_spef $::env(SPEF)
+report_parasitic_annotation
+
+# Read the mode's constraints with the built tree, in sign-off's terms
+set ::env(SIGNOFF_CORNER) [dict get $corner_names $corner]
+set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
+set ::env(SIGNOFF_MODE) $mode
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set file [open $report w]
+puts $file [format "corner %s %s" $corner $mode]
+puts $file [format "setup_wns %.4f" [expr {$setup * 1e9}]]
+puts $file [format "setup_tns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $file [format "hold_wns %.4f" [expr {$hold * 1e9}]]
+puts $file [format "hold_tns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+
+# Count the pins over a slew, capacitance or fanout limit, leaving out the output pads' board side, whose limits lie
+# below any board load
+tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set misses 0
+foreach line [split $limits "\n"] {
+  if {[string match *VIOLATED* $line] && ![regexp {^u_pad_\S+/pad\s} $line]} {
+    incr misses
+  }
+}
+puts $file [format "limit_misses %d" $misses]
+close $file
+tee -quiet -file [file rootname $report]_limits.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -quiet -file [file rootname $report]_setup.txt {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+tee -quiet -file [file rootname $report]_hold.txt {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded}
