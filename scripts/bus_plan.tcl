@@ -24,7 +24,7 @@ if {$block eq "NULL"} {
   fail "no block in $database"
 }
 set micron [$block getDbUnitsPerMicron]
-record database $database block [$block getName]
+record database $database block [$block getName] units $micron
 
 # Name without the escapes that the netlist writer adds
 proc plain {name} {
@@ -181,7 +181,6 @@ proc trace_bit {root spec} {
   set parent [dict create $root {}]
   set stage [dict create $root 0]
   set ends {}
-  set side 0
   set queue [list [list $root 0 0]]
   set visits 0
   while {[llength $queue]} {
@@ -209,35 +208,49 @@ proc trace_bit {root spec} {
           set next [outputs $inst]
           set next_level [expr {$level + 1}]
           set next_depth 0
-        } elseif {[[$iterm getMTerm] getName] ni {SCD SCE}} {
-          incr side
         }
-      } elseif {$kind eq "logic" && [[$iterm getMTerm] getName] in {S S0 S1}} {
-        incr side
-      } elseif {$kind eq "logic" && $depth < [dict get $spec logic]} {
+      } elseif {$kind eq "logic" && [[$iterm getMTerm] getName] ni {S S0 S1} && $depth < [dict get $spec logic]} {
         set next [outputs $inst]
         set next_depth [expr {$depth + 1}]
-      } else {
-        incr side
       }
       foreach out $next {
         if {[dict exists $parent $out]} continue
-        dict set parent $out [list $net $inst]
+        dict set parent $out [list $net $inst [[$iterm getMTerm] getName]]
         dict set stage $out $next_level
         lappend queue [list $out $next_level $next_depth]
         if {[incr visits] > 20000} {
           record error bus $::bus "the trace from [plain [$root getName]] passes more than 20000 nets"
-          return [list $ends $parent $side $stage]
+          return [list $ends $parent $stage]
         }
       }
     }
   }
-  return [list $ends $parent $side $stage]
+  return [list $ends $parent $stage]
 }
 
-# Trace every bus of the plan
+# Name of the pin that drives a net, or of its port
+proc source_pin {net} {
+  set iterm [driver $net]
+  if {$iterm ne "NULL"} {
+    return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  }
+  if {[llength [$net getBTerms]]} {
+    return port/[[lindex [$net getBTerms] 0] getName]
+  }
+  return none
+}
+
+# Number the nets on the ways, so that the wires are written once
 set wanted [dict create]
-set traced [dict create]
+proc net_id {net} {
+  if {![dict exists $::wanted $net]} {
+    dict set ::wanted $net [dict size $::wanted]
+  }
+  return [dict get $::wanted $net]
+}
+
+# Trace every bus of the plan and write each way from a source pin to an end, one net after another with the pin
+# that drives it, the pin it feeds, the kind of cell there and the register stage
 foreach bus [dict keys $buses] {
   set spec [dict get $buses $bus]
   set bits [select_nets [dict get $spec bits]]
@@ -253,124 +266,52 @@ foreach bus [dict keys $buses] {
       lappend roots $root
     }
   }
+  record bus $bus roots [llength $roots]
 
-  set path_nets [dict create]
-  set repeaters [dict create]
-  set gates [dict create]
-  set stations [dict create]
-  set last_hop [dict create]
-  set stage_starts [dict create]
   set end_insts [dict create]
-  set levels {}
-  set side_loads 0
-  set bit_paths [dict create]
   set per_bit_ends {}
   foreach root $roots {
-    set iterm [driver $root]
-    if {$iterm ne "NULL"} {
-      set source [plain [[$iterm getInst] getName]]
-    } elseif {[llength [$root getBTerms]]} {
-      set source port/[[lindex [$root getBTerms] 0] getName]
-    } else {
-      set source none
-    }
-    if {![regexp -- [dict get $spec source] $source]} {
+    set source [source_pin $root]
+    if {![regexp -- [dict get $spec source] [lindex [split $source /] 0]]} {
       record error bus $bus "[plain [$root getName]] is driven by $source, not by the planned source"
     }
-    lassign [trace_bit $root $spec] ends parent side stage
-    incr side_loads $side
+    lassign [trace_bit $root $spec] ends parent stage
     if {[llength $ends] == 0} {
       record error bus $bus "[plain [$root getName]] from $source reaches no planned end"
       continue
     }
-
-    # Keep the nets and cells on the paths to the ends
     set reached [dict create]
     foreach end $ends {
       lassign $end pin net level
-      lappend levels $level
-      set inst_name [lindex [split $pin /] 0]
-      dict set reached $inst_name 1
-      dict set end_insts $inst_name 1
-      set hop ""
-      set path {}
-      while {$net ne ""} {
-        dict set path_nets $net 1
-        lappend path $net
-        lassign [dict get $parent $net] up via
-        if {$up eq ""} {
-          if {$hop eq ""} { set hop $net }
-          dict set stage_starts $net 0
-          break
-        }
-        switch [kind $via] {
-          repeater { dict set repeaters [plain [$via getName]] [[$via getMaster] getName] }
-          logic { dict set gates [plain [$via getName]] 1 }
-          register {
-            dict set stations [plain [$via getName]] $via
-            if {$hop eq ""} { set hop $net }
-            dict set stage_starts $net [dict get $stage $net]
-          }
-        }
+      dict set reached [lindex [split $pin /] 0] 1
+      dict set end_insts [lindex [split $pin /] 0] 1
+      set sink $pin
+      set next end
+      set elements {}
+      while 1 {
+        set elements [linsert $elements 0 [join [list [net_id $net] [source_pin $net] $sink $next [dict get $stage $net]] ,]]
+        lassign [dict get $parent $net] up via via_pin
+        if {$up eq ""} break
+        set sink "[plain [$via getName]]/$via_pin"
+        set next [[$via getMaster] getName]
         set net $up
       }
-      dict lappend bit_paths [$root getName] $path
-      set hop_driver [driver $hop]
-      set copy all
-      if {[dict get $spec copy] ne "" && $hop_driver ne "NULL"} {
-        regexp -- [dict get $spec copy] [plain [[$hop_driver getInst] getName]] -> copy
-      }
-      dict set last_hop $hop $copy
+      record way $bus [plain [$root getName]] {*}$elements
     }
     lappend per_bit_ends [dict size $reached]
-  }
-
-  # Widths of each register stage and of the last hop by copy
-  set copies [dict create]
-  dict for {net copy} $last_hop {
-    dict incr copies $copy
-  }
-  set stage_widths [dict create]
-  dict for {net level} $stage_starts {
-    dict incr stage_widths $level
-  }
-  set widths {}
-  foreach level [lsort -integer [dict keys $stage_widths]] {
-    lappend widths [dict get $stage_widths $level]
-  }
-  record bus $bus roots [llength $roots]
-  record bus $bus width [dict size $last_hop] copies [dict size $copies] \
-    [join [lmap copy [lsort -dictionary [dict keys $copies]] {dict get $copies $copy}] ,]
-  record bus $bus stage_widths [join $widths ,]
-  if {[llength $levels] == 0} {
-    set levels {-1}
   }
   if {[llength $per_bit_ends] == 0} {
     set per_bit_ends {0}
   }
   record bus $bus ends [dict size $end_insts] [tcl::mathfunc::min {*}$per_bit_ends] [tcl::mathfunc::max {*}$per_bit_ends]
-  set outside 0
-  lassign $spine spine_xl spine_yl spine_xh spine_yh
-  dict for {name inst} $stations {
-    set box [$inst getBBox]
-    if {[$box xMin] < $spine_xl || [$box xMax] > $spine_xh || [$box yMin] < $spine_yl || [$box yMax] > $spine_yh} {
-      incr outside
-    }
-  }
-  record bus $bus stations [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] [dict size $stations] $outside
-  record bus $bus repeaters [dict size $repeaters] gates [dict size $gates] side_loads $side_loads
-  dict set traced $bus [list $path_nets $bit_paths]
-  dict for {net flag} $path_nets {
-    dict set wanted $net 1
-  }
 }
 
-# Decode a routed wire into segments and points, each on one layer
+# Decode a routed wire into segments, vias and patches, each on its layer
 set decoder [odb::dbWireDecoder]
 proc decode {wire} {
   set decoder $::decoder
   $decoder begin $wire
-  set shapes {}
+  set items {}
   set layer ""
   set previous ""
   while 1 {
@@ -384,7 +325,7 @@ proc decode {wire} {
       4 - 5 {
         set point [lrange [$decoder getPoint] 0 1]
         if {$previous ne ""} {
-          lappend shapes [list $layer {*}$previous {*}$point]
+          lappend items [list seg $layer {*}$previous {*}$point]
         }
         set previous $point
       }
@@ -392,18 +333,36 @@ proc decode {wire} {
         set lower $layer
         set layer [[$decoder getLayer] getName]
         if {$previous ne ""} {
-          lappend shapes [list $lower {*}$previous {*}$previous]
-          lappend shapes [list $layer {*}$previous {*}$previous]
+          lappend items [list via $lower $layer {*}$previous]
         }
       }
       8 {
         if {$previous ne ""} {
-          lappend shapes [list $layer {*}$previous {*}$previous]
+          lappend items [list patch $layer {*}$previous]
         }
       }
       9 - 10 - 11 {}
       default {
         fail "unknown wire opcode $op"
+      }
+    }
+  }
+  return $items
+}
+
+# Shapes for the layer rules: segments, and a point on each layer that a via or patch touches
+proc shapes_of {items} {
+  set shapes {}
+  foreach item $items {
+    switch [lindex $item 0] {
+      seg { lappend shapes [lrange $item 1 end] }
+      via {
+        lassign $item type lower upper x y
+        lappend shapes [list $lower $x $y $x $y] [list $upper $x $y $x $y]
+      }
+      patch {
+        lassign $item type layer x y
+        lappend shapes [list $layer $x $y $x $y]
       }
     }
   }
@@ -462,7 +421,10 @@ set unrouted_nets 0
 set pin_access 0
 set violations [dict create sram 0 tile 0 top_metal 0]
 set shown 0
-set net_figures [dict create]
+set lengths ""
+if {[info exists ::env(BUS_PLAN_LENGTHS)]} {
+  set lengths [open $::env(BUS_PLAN_LENGTHS) w]
+}
 puts "bus_plan: decoding the signal wires"
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -473,11 +435,49 @@ foreach net [$block getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
       incr unrouted_nets
     }
+    if {[dict exists $wanted $net]} {
+      record unrouted [dict get $wanted $net] [plain $name]
+    }
     continue
   }
   incr routed_nets
-  set shapes [decode $wire]
+  set items [decode $wire]
+  set shapes [shapes_of $items]
   set keep [dict exists $wanted $net]
+
+  # Write the routed length on each layer and the vias of every net, for fitting the extracted parasitics
+  if {$lengths ne ""} {
+    set runs [dict create Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0]
+    set vias 0
+    foreach item $items {
+      if {[lindex $item 0] eq "via"} {
+        incr vias
+      } elseif {[lindex $item 0] eq "seg" && [dict exists $runs [lindex $item 1]]} {
+        lassign $item type layer x1 y1 x2 y2
+        dict incr runs $layer [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      }
+    }
+    puts $lengths "[plain $name] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] $vias [join [lmap {layer run} $runs {um $run}]]"
+  }
+
+  # Write the wire and pins of a net on a way
+  if {$keep} {
+    set id [dict get $wanted $net]
+    record net $id [plain $name]
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      record pin $id [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      record pin $id port/[$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    foreach item $items {
+      if {[lindex $item 0] ne "patch"} {
+        record wire $id {*}$item
+      }
+    }
+  }
   set length 0
   set layers [dict create]
   set over [dict create]
@@ -563,7 +563,8 @@ foreach net [$block getNets] {
     }
   }
   if {$keep} {
-    dict set net_figures $net [list $length [dict keys $layers] $over $spine_good $spine_other]
+    record figures [dict get $wanted $net] [um $length] [join [lsort [dict keys $layers]] ,] [um $spine_good] \
+      [um $spine_other] {*}[concat {*}[lmap {macro run} $over {list $macro [um $run]}]]
   }
 }
 record chip signal_nets $signal_nets routed $routed_nets unrouted $unrouted_nets pin_access $pin_access \
@@ -571,74 +572,9 @@ record chip signal_nets $signal_nets routed $routed_nets unrouted $unrouted_nets
 record chip over_sram_off_metal5 [dict get $violations sram] over_tile_off_metal5 [dict get $violations tile] \
   above_metal5 [dict get $violations top_metal]
 
-# Sum the routed figures of each bus, and of each bit along its longest way to an end
-foreach bus [dict keys $buses] {
-  if {![dict exists $traced $bus]} continue
-  lassign [dict get $traced $bus] path_nets bit_paths
-  set total 0
-  set layers [dict create]
-  set over [dict create]
-  set spine_good 0
-  set spine_other 0
-  set missing 0
-  dict for {net flag} $path_nets {
-    if {![dict exists $net_figures $net]} {
-      incr missing
-      if {$missing <= 5} {
-        record error bus $bus "net [plain [$net getName]] has no routed wire"
-      }
-      continue
-    }
-    lassign [dict get $net_figures $net] length net_layers net_over good other
-    incr total $length
-    foreach layer $net_layers {
-      dict set layers $layer 1
-    }
-    dict for {macro_name run} $net_over {
-      dict incr over $macro_name $run
-    }
-    incr spine_good $good
-    incr spine_other $other
-  }
-  set bit_lengths {}
-  set longest ""
-  set longest_sum -1
-  dict for {root paths} $bit_paths {
-    set sum 0
-    foreach path $paths {
-      set run 0
-      foreach net $path {
-        if {[dict exists $net_figures $net]} {
-          incr run [lindex [dict get $net_figures $net] 0]
-        }
-      }
-      set sum [expr {max($sum, $run)}]
-    }
-    lappend bit_lengths [um $sum]
-    if {$sum > $longest_sum} {
-      set longest_sum $sum
-      set longest [plain $root]
-    }
-  }
-  if {$longest ne ""} {
-    record bus $bus longest_bit $longest [um $longest_sum]
-  }
-  if {[llength $bit_lengths] == 0} {
-    set bit_lengths {0}
-  }
-  record bus $bus unrouted $missing
-  record bus $bus length [um $total] [tcl::mathfunc::max {*}$bit_lengths] [tcl::mathfunc::min {*}$bit_lengths]
-  record bus $bus bit_lengths [join $bit_lengths ,]
-  set used [lsort -dictionary [dict keys $layers]]
-  if {[llength $used] == 0} {
-    set used none
-  }
-  record bus $bus layers [join $used ,]
-  dict for {macro_name run} $over {
-    record bus $bus over $macro_name [um $run]
-  }
-  record bus $bus spine [um $spine_good] [um $spine_other]
+if {$lengths ne ""} {
+  close $lengths
 }
 record done
 close $report
-puts "bus_plan: measured [dict size $buses] buses and $signal_nets signal nets"
+puts "bus_plan: measured [dict size $buses] buses, [dict size $wanted] of their nets and $signal_nets signal nets"
