@@ -135,8 +135,8 @@ module tlt_rx (
     .gain_mag     (gain_mag)
   );
 
-  // Check the slot spacing
-  rx_valid_spacing: assert property (@(posedge clk)
-    !(rx_valid && ($past(rx_valid, 1) || $past(rx_valid, 2) || $past(rx_valid, 3))));
+  // Check the slot spacing from the third edge after a reset
+  rx_valid_spacing: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
+    |-> !(rx_valid && ($past(rx_valid, 1) || $past(rx_valid, 2) || $past(rx_valid, 3))));
 
 endmodule
