@@ -18,12 +18,13 @@ if {$level eq "chip"} {
 global_placement {*}$options
 if {$level eq "chip"} {
   source flow/chip_spine.tcl
-  source flow/chip_banks.tcl
 }
 
-# Stitch the chains by the placed locations
+# Stitch the chains by the placed locations, then hold the replica read registers beside their pins, clear of the
+# port registers that the chain script places
 if {$level eq "chip"} {
   source flow/chip_chains.tcl
+  source flow/chip_banks.tcl
 } else {
   set registers [serpentine [scan_registers] $scan_band]
   stitch_chain tile $registers [core_net scan_in] [core_net scan_out]
