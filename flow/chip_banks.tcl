@@ -30,13 +30,13 @@ proc free_x {row x width step} {
     set clear 1
     foreach span [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}] {
       lassign $span low high
-      if {$x - $site < $high && $x + $width + $site > $low} {
+      if {$x - 2 * $site < $high && $x + $width + 2 * $site > $low} {
         set clear 0
         break
       }
     }
     if {$clear && $x >= [$box xMin] + $site && $x + $width + $site <= [$box xMax]} {
-      dict lappend taken $key [list [expr {$x - $site}] [expr {$x + $width + $site}]]
+      dict lappend taken $key [list [expr {$x - 2 * $site}] [expr {$x + $width + 2 * $site}]]
       return $x
     }
     set x [expr {$x + $step * $site}]
@@ -44,14 +44,15 @@ proc free_x {row x width step} {
   return {}
 }
 
-# Keep clear of the cells already held in place, taps and port registers, with a site of padding each side
+# Keep clear of the cells already held in place, taps and port registers, by the port registers' gap, which
+# leaves them room to be resized by repair
+set clearance [expr {round($port_gap * $micron)}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
   lassign [$inst getLocation] x y
   set row [row_at $x $y]
   if {$row eq ""} continue
-  set site [$row getSpacing]
-  dict lappend taken [$row getName] [list [expr {$x - $site}] [expr {$x + [[$inst getMaster] getWidth] + $site}]]
+  dict lappend taken [$row getName] [list [expr {$x - $clearance}] [expr {$x + [[$inst getMaster] getWidth] + $clearance}]]
 }
 
 set placed 0
