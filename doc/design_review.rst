@@ -95,3 +95,79 @@ A run marked planned has not been made yet.
      - medium
      - A write frame ends with an 8-bit trailer; the request rises at its first bit and address and data stay stable until ``spi_cs_n`` rises.
      - ``test=spi``: ``spi_cs_n`` raised 5 ns after the last trailer edge, and a frame cut short before the trailer.
+
+Review of the first full pass
+-----------------------------
+
+The first whole sign-off of the chip, on the routed chip of run record ``chip_route_plain.rst``, was reviewed in turn.
+Its findings and their fixes are below, each with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - F1
+     - The flow sized the outline from the synthesized cell area on every run, and the documents gave two different dies.
+     - low
+     - The core (1,995.84 um) and die (2,721.60 um) are constants of the flow, and the floorplan stage stops if a netlist would need more than 54% of the core.
+     - The floorplan log of every run (51.4% expected utilization), the Floorplan page and the README.
+   * - F2
+     - Setup missed by 2.154 ns on the prompt multiplexer after detailed routing, where global route had said -0.33 ns.
+     - high
+     - The flow's wire RC is fitted to sign-off's extraction (Metal5 had half its capacitance, Metal2 six times its resistance), the steering loop's cells leave the spine after global placement, and rerouted nets may cross the tiles on Metal5. The prompt bus takes a repeated single-cycle route.
+     - ``chip_closure.rst``: global route against the extracted chip, detours round the tile column, and the prompt paths at sign-off.
+   * - F3
+     - The ECO's own estimate (-0.99 ns) and sign-off (-2.154 ns) disagreed, because the ECO never timed its own routed buffers.
+     - medium
+     - ECO rounds extract the routed chip and time it at every corner and mode as sign-off reads it, repair and route again while the figures improve, and keep the best database.
+     - ``chip_closure.rst``: the rounds' figures against sign-off's on the same database.
+   * - F4
+     - Hold missed by 0.462 ns at the slow corner at one replica bank's ``B_ADDR``, with the bank's SRAM and address registers on different quadrant taps.
+     - high
+     - One clock tree below the centre tap, and each replica SRAM on its own buffer from its address registers' branch where they are near.
+     - ``chip_closure.rst`` and ``release_1.0.rst``: hold at every corner and mode.
+   * - F5
+     - Clock skew of 0.703 ns over both levels, from a west replica bank register to tile 5.
+     - medium
+     - One tree in place of four quadrant taps that the tree builder balanced apart, and each tile row delayed at global route to the top's earliest register through the tiles' timing views.
+     - ``release_1.0.rst``: ``scripts/clock_skew.py`` on the released chip.
+   * - F6
+     - 20 slew and 6 capacitance pins over their limits, and 0.96 ns of slew at a replica bank's ``A_DIN`` at the typical corner.
+     - medium
+     - A flow-only transition limit of 0.8 ns and a wire length limit of 1,500 um for the chip's repairs, and the typical corner in the ECO's repair and timing.
+     - ``release_1.0.rst``: sign-off's electrical check.
+   * - F7
+     - DRC failed on fill density, because the kit's fill left Activ and poly out.
+     - medium
+     - The flow's own fill (``flow/fill.py``) after the seal ring, on the kit's filler datatypes.
+     - ``chip_closure.rst``: sign-off DRC with no density fault, and ``release_1.0.rst``.
+   * - F8
+     - The current density script could not match a seventh of the grid's segments and failed.
+     - medium
+     - The script rebuilds each rail's metal from the DEF and LEF views, groups the split vias, reads cut limits per area, and fails on any segment it cannot match.
+     - ``make check-current-chip``: 696,894 of 696,894 segments on the sign-off run of ``chip_route_plain.rst``, worst ratio 0.610, and three fault cases.
+   * - F9
+     - The bus plan check held a chip to the previous chip's lengths, and found four mismatches.
+     - medium
+     - Each bus has bounds from its timing budget, the check holds the routed database to them, and the four mismatches were settled at their cause or in the plan with the reason.
+     - ``make check-bus-plan-chip`` and ``make check-bus-plan-fault``, and the Bus plan page.
+   * - F10
+     - Four mutants of the chip's draw survive every bench run (``edge_count[1]`` stuck at 1 in the write-edge compare of ``tlt_spi``, the request synchronizer's first stage inverted in its test-mode bypass, tile 0's NCO clock gate held open by its test enable, and ``own_seen`` of the collector never reset), and only a written argument said that they change no output.
+     - medium
+     - None of them can be reached by a legal test, so each is proved equivalent to the RTL by a miter of the original against the mutated copy, with the assumptions of each proof stated on the verification page. The design and the draw are unchanged. The control draw's fifth survivor, ``dump_out_valid`` of the last tile stuck at 1, has no test or proof yet.
+     - ``make formal`` (8 proofs, all proved) and ``make formal-fault`` (each harness finds a nearby mutation that does change an output), and sign-off's mutant check in ``build/signoff/tlt_chip.mutants_fix``, whose own proofs still run out of time, so it counts them as survivors (27 of 30 and 18 of 20).
+   * - F11
+     - The slot spacing assertion ``rx_valid_spacing`` of ``tlt_rx`` has no disable clause, so ``$past`` values taken in reset, or a start from random states, could fail it.
+     - low
+     - The assertion is held off while ``rst_n`` is low and for the three edges of its ``$past`` window after it, within its own source lines. Synthesis ignores assertions, and the synthesized ``tlt_rx`` is the same before and after.
+     - The ten chip runs from zero, all-ones and three random starts, before and after: the old form failed in none of the 50 runs. A copy of ``tlt_epoch`` with ``rx_valid`` held at 1 fails the new form in ``test=resets``.
+   * - C1
+     - The chip is about 56,000 standard cells with six tiles, against the plan's estimate of 31,000.
+     - low
+     - The planned size is corrected to the synthesized figure by unit (README). No function is added or removed to meet the old estimate.
+     - The synthesis report of every run (``reports/cells_by_unit.txt``).

@@ -586,33 +586,77 @@ No coverage exclusion is used.
 Each new run was seen to fail on some of sign-off's mutants: ``test=channels`` on a Gold code advance in tile 4, and in an earlier draw on a lost accumulator restart and a carrier word decode in tile 5, ``test=delay`` on an inverted bit of the replica data in bank 2 and of the replica write index, ``test=test_mode`` on the ADC clock multiplexer's test input, the frame flag's synchronizer and the slot start, ``test=steer`` on the collector's master-word flag held at 1, and its epochs with own channel 4 on bit 0 of tile 4's Q prompt at the own-prompt multiplexer and on a carry node of the adder that forms the real part of Pm conj(Po), and the chip reset's ``dac_clk`` check on a reset synchronizer that releases a cycle early.
 At the tile level ``test=swing`` fails on a borrow that runs past bit 25 of an accumulator, and ``test=resets`` on lost resets of ``dump_out_valid`` and of the code NCO's carry and slew flags.
 
-These mutants survive. By the reasoning below, none of them changes an output in any legal use, and sign-off's proof ran out of time on each.
-The chip's count of 27 of 30 is one mutant above the bar, because three of its drawn mutants are of this kind, and so are both survivors of its control draw.
+After the mutant proofs below were added, the chip's checks were run again with ``signoff run signoff/tlt_chip.toml --only lock,design,bench,mutants -j 4`` into ``build/signoff/tlt_chip.mutants_fix``, on the RTL with the reset hold-off of ``rx_valid_spacing``.
+It drew the same mutants with the same verdicts, 27 of 30 and 18 of 20, and took 30.4 s of RTL simulation.
+Sign-off's own proof of each survivor runs out of its time on the whole chip, so the survivors still count against the chip in sign-off's figures.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+Five of the chip's drawn mutants survive every bench run: 15, 23 and 28 of the draw over all modules, and 92 and 98 of the control draw.
+No legal use of the chip reaches the first four, so each of them is proved equivalent instead of tested.
+A proof holds the original RTL and a mutated copy side by side in a harness (``tests/formal/*_miter.sv``), feeds both the same free inputs, and raises ``bad`` on any difference in what leaves the harness.
+``tests/formal/mutate.py`` writes the copy from the line that sign-off names, and stops if that line no longer holds the text it expects.
+``tests/formal/proofs.toml`` lists the proofs, with a fault for each, which is a nearby mutation that does change an output.
+
+Run the proofs with ``make formal`` and the faults with ``make formal-fault``.
+Both work in ``build/formal/`` (set ``FORMAL_WORK`` to move it), print one line per proof, and fail on any proof that is not proved (a fault that is not disproved), including one that is undecided after 20 minutes or whose tools fail.
+Yosys elaborates the harness, and ``tests/formal/proof_model.py`` then builds a single-clock model from it:
+
+* A register behind a kit clock gate becomes a register on the gate's clock whose enable is the gate's ``GATE`` or ``SCE``, which is what the latch of the gate passes at the edge.
+* Every register starts at its reset value, so each proof starts from the state that a reset leaves, and the resets stay free inputs unless stated below.
+* Each SRAM of the mutant side reads the data of its twin on the original side, which may be any value. The model compares the two SRAMs' enables in every cycle, and their addresses and write data while enabled, and a difference raises ``bad``.
+
+ABC then proves that ``bad`` never rises (``&scorr`` and ``dprove``).
+Both targets were run into ``build/verif/formal/make``, with these results.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 30 40 16
 
-   * - Level
+   * - Proof
      - Mutant
-     - Why no output changes
-   * - ``tlt_channel``
-     - ``tap_a`` or ``enable`` never reset
-     - The tile opens every clock gate while in reset and for one edge after it, so both registers reload their reset value from ``write_data``, which is reset itself. Between a reset that has no ``clk`` edge and that first edge, only ``product_chips`` and ``product_keep`` take the stale value, and the next sample overwrites both before the accumulators use them.
-   * - ``tlt_chip``
-     - ``edge_count[1]`` stuck at 1 in the ``edge_count <= 47`` compare of ``write_edge`` in ``tlt_spi``
-     - Setting bit 1 of any count up to 47 gives a count that is still at most 47, and no count above 47 can fall to 47 or below, so the compare never changes.
-   * - ``tlt_chip``
-     - the request synchronizer's first stage inverted in its test-mode bypass
-     - In test mode the frame flag rises at the frame's first edge, so the inverted toggle makes one extra request in the next cycle. By then the frame logic holds only the R/W bit and one address bit, so the request reads ``ID`` or ``CTRL``, whose acknowledge arrives before edge 16, or writes 0 to one of them after a reset, which changes nothing.
-   * - ``tlt_chip``
-     - test enable of tile 0's NCO clock gate stuck at 1
-     - The gate then opens in every cycle, and in a cycle without a sample, a write or a pending carry every NCO register takes its own value again.
-   * - ``tlt_chip``
-     - ``own_seen`` in the collector never reset
-     - The flag clears at every word 0 of channel 0, which starts every stream, and no code word of the master can reach the collector before it.
-   * - ``tlt_chip``
-     - ``dump_out_valid`` of the last tile stuck at 1
-     - The collector then takes the word held on the chain again in every idle cycle, which rewrites the same bank word with the same value, and the held word is never a word 6. Right after a reset the held word is 0, which only starts the collection early into the word that channel 0's first word then overwrites.
+     - Harness
+     - Result
+   * - ``write_edge``
+     - 15: ``edge_count[1]`` stuck at 1 in ``edge_count <= LAST_DATA_EDGE`` (``tlt_spi.sv:71``)
+     - ``tlt_spi``, every input free
+     - proved, 1 s. Fault (bit 4 stuck at 1) disproved in frame 33
+   * - ``request_sync``
+     - 23: ``u_req_sync.stage1`` inverted in ``test_mode ? stage1 : stage2`` (``tlt_sync.sv:27``)
+     - the synchronizer with ``test_mode`` at 0
+     - proved, 0 s. Fault (``stage2`` inverted) disproved
+   * - ``request_read``, ``request_write``
+     - 23, in test mode
+     - ``tlt_spi``, ``tlt_regs`` and the collector on each side, the SPI logic on ``clk``, ``test_mode`` at 1, a read or a write frame
+     - proved, 7 s and 10 s. Fault (the same inversion in ``u_frame_sync``) disproved in frames 23 and 51
+   * - ``config_address``
+     - none, a condition of the two proofs above
+     - two tiles, one of which sees any ``cfg_addr`` while ``cfg_valid`` is low
+     - proved, 10 s. Fault (a tile that decodes ``cfg_addr`` without ``cfg_valid``) disproved
+   * - ``nco_gate``
+     - 28: ``SCE`` of a tile's NCO clock gate stuck at 1 (``tlt_clock_gate.sv:10``)
+     - ``tlt_channel``, every input free, any channel number
+     - proved, 10 s. Fault (the same at the accumulator gate) disproved
+   * - ``own_seen``
+     - 92: ``own_seen`` of the collector never reset (``tlt_dump_collector.sv:297``)
+     - the collector, on a free dump chain whose first word after a reset has bits 47:41 of zero
+     - proved, 1 s. Fault (``own_seen`` stuck at 1 in ``own_seen && !stream_start``) disproved
+   * - ``first_word``
+     - none, the condition of ``own_seen``
+     - the six tiles, tile 0 without input and each other tile on a free stream whose first word after a reset has bits 47:41 of zero
+     - proved, 7 s. Fault (a tile that sends its own words first) disproved
+
+Note these conditions when you read the table.
+
+* Test mode is entered and left only while ``rst_n`` is low (Integration page), and every register of the request harness is reset by ``rst_n``, which ``proof_model.py`` checks. So ``request_read`` and ``request_write`` hold ``rst_n`` inactive after the start, and a later reset only starts them again. Their first 70 cycles are checked by bounded model checking and the rest by signal correspondence from cycle 64 on, because the extra request leaves the two sides different until the frame's own request has been taken.
+* The request harness compares ``cfg_addr`` only while ``cfg_valid`` is high, because the extra request changes it from the start of a frame until the frame's own request is taken. ``config_address`` shows that a tile takes it only with ``cfg_valid``.
+* ``first_word`` shows that tile 0's first dump word after a reset is its own word 0, and that every other tile first passes on the first word that it receives. Chained as in the core, the collector's first word after a reset is therefore channel 0's word 0, which is the condition of ``own_seen``.
+* The single-clock model gives every register its edges together, so it cannot show a reset pulse that begins and ends between two ``clk`` edges. In these harnesses only the mutant's ``own_seen`` lacks a reset, and without a word on the chain it holds its value, as it does between edges.
+
+Three survivors have neither a test nor a proof, one of the chip and two of the tile.
+Mutant 98 of the chip's control draw holds ``dump_out_valid`` of the last tile at 1. From reading the RTL, it changes only the bank writes of the first epoch after a reset, where the collector starts on the zero word held on the chain and writes 0 to word 8 until channel 0's word 0 overwrites it. The proof model compares SRAM accesses, not contents, so it cannot show this equivalent.
+At the tile level, ``tap_a`` and ``enable`` never reset (``tlt_channel.sv:264``) survive ``build/signoff/tlt_channel.mutants_tb``. They can differ from the RTL only after a reset pulse that has no ``clk`` edge, which the single-clock model cannot express, so they are not proved.
 
 What the testbenches leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,12 +723,37 @@ Gate-level simulation
 ---------------------
 
 The testbenches run on the synthesized and the final netlists in sign-off's ``gatesim`` check, from three random starts and from all ones, with every check of the RTL runs.
-Neither testbench reaches into the design: the latencies are checked at the ports and through ``LAT_RX``, ``LAT_STEER`` and ``LAT_TX``, which the netlists keep.
-The project has no gate-level script of its own.
+The testbenches that sign-off runs do not reach into the design: the latencies are checked at the ports and through ``LAT_RX``, ``LAT_STEER`` and ``LAT_TX``, which the netlists keep.
+The project's own latency checks below do reach into it, and so they stay out of sign-off's runs.
+
+Latency checks
+~~~~~~~~~~~~~~
+
+``tb/tlt_latency_checks.sv`` checks the three fixed latencies of the Specification page in ``test=workload``, cycle by cycle, on the RTL and on the final netlists.
+It samples named registers and the ``dac_data`` pins in the middle of every ``clk`` cycle and asserts each event at exactly the plan's cycle: the end of an epoch at every tile's ``accumulator_last`` in cycle 5, every valid sample in each tile's accumulators in cycle 5 and no accumulator change in any other cycle, a new transmit carrier frequency word and ``fcw_loaded`` in cycle 18 after an epoch end and never otherwise, and the I and Q values computed from the transmit carrier NCO phase register on the ``dac_data`` pins in cycles 3 and 4 and in cycles 5 and 6.
+The registers keep their RTL names in both netlists, so ``scripts/netlist_sim.py`` writes the netlist's bind from the RTL one and fails when a register is missing.
+The checker reads inside the chip, which sign-off's bench runs must not do, so it is not listed in ``designs/tlt_chip.json``, and sign-off's bench, ``gatesim`` and mutant runs do not include it.
+
+Run ``make netlist-latency`` to run the workload on the RTL and on ``build/tlt_chip/final.v`` with ``build/tlt_channel/final.v``.
+It fails unless the bench passes, every assertion holds and has seen its event, and the figures ``cycles_per_sample``, ``rx_latency_cycles``, ``steer_latency_cycles`` and ``tx_latency_cycles`` read 4.000, 5, 18 and 5.
+The netlist run writes the chip's switching activity to ``build/netlist_sim/netlist/workload.saif``.
+``make netlist-latency-fault`` expects each of the nine assertions, moved one cycle late with ``+latency_shift=NAME``, to fail on both views.
+The netlists run in Verilator with the kit's cell models, stripped of their timing checks, and with a clock-to-output delay of 0.1 ns on every storage cell, because in zero delay the cancelled channels came out different from the RTL.
+The figures and run times are in ``runs/netlist_latency.rst``.
+Channels 4 and 5 are disabled in the workload, so their accumulator checks only confirm that they stay at 0, and ``a_rx_accumulate`` accepts any of the 16 carrier sectors and either chip sign, leaving exact values to the bench's dump-word checks.
 
 Two faults were found while the netlists were first simulated outside sign-off, in Verilator with zero delay.
 
 * The SPI registers are reset by the level of ``spi_cs_n``, and the SPI host held it high from time 0. A netlist started from random states saw no reset edge, kept its start values, and failed in every chip run but ``test=test_mode`` from all ones. The SPI host now drives ``spi_cs_n`` low at time 0 and high 1 ns later, as a board's pull-up does at power-up, and ``test=workload``, ``test=resets`` and ``test=spi`` then passed from all ones and from two random starts.
 * The chip's clock tree buffers had the names of their nets (``clk_centre``), which a Verilog netlist can't hold. ``flow/chip_clock.tcl`` now adds ``_buffer`` to each buffer's name.
 
-The RTL bench, started from random states outside sign-off, stops at 4 ns on the ``sync_gray_one_bit`` assertion of ``tlt_rx_fifo``, which is not held off during reset. This is listed as a weakness of the assertion, and sign-off's ``bench`` check, which runs the RTL as ``design.json`` states, passes.
+The slot spacing assertion ``rx_valid_spacing`` of ``tlt_rx`` had no disable clause. It is now held off while ``rst_n`` is low and for the three edges after it that its ``$past`` terms look back over.
+Synthesis reads the RTL with ``--ignore-assertions``, and Yosys elaborates the same ``tlt_rx`` from both forms.
+To find out what the old form caught, the ten chip runs were made with sign-off's bench build (``--only design,bench``) before and after the change, each from zero and from all ones (``+verilator+rand+reset+0`` and ``1``) and from three random starts (``+verilator+rand+reset+2``, seeds 1 to 3), with ``+verilator+error+limit+1000`` so that a run goes on past a failed assertion.
+``rx_valid_spacing`` failed in none of the 50 runs of either form, so the old form found nothing, and every run ends with ``BENCH PASS``.
+A copy of ``tlt_epoch`` whose ``rx_valid`` stays at 1 once set fails the new form in ``test=resets`` at 87.1 us.
+
+The same runs show a weakness of other assertions, which fail alike before and after the change and never later than 17 ns.
+From the random start with seed 2, nine of the ten runs fail 22 assertions at the first ``clk`` edge (4 ns), in ``tlt_canceller``, the tiles, ``tlt_port_regs``, ``tlt_replica``, ``tlt_rx_fifo`` and ``tlt_tx_gen``, and ``write_gray_one_bit`` of ``tlt_rx_fifo`` at 17 ns, and ``test=test_mode`` fails two. With seed 3 every run fails ``sync_gray_one_bit`` of ``tlt_rx_fifo`` at 4 ns.
+The two of ``tlt_rx_fifo`` have no disable clause, and the others depend on the core reset, whose synchronizer starts at a random value as well.
+Sign-off's ``bench`` check, which runs the RTL from zero, passes.
