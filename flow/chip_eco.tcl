@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires, with the DAC outputs left out for the mixing of corners on dac_clk
 remove_fillers
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+reduce_tile_metal5 $tile_master $tile_metal5_adjustment
 $tile_master setType CORE
 global_route -start_incremental
 $tile_master setType BLOCK

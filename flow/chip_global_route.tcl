@@ -24,6 +24,7 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+reduce_tile_metal5 [[ord::get_db] findMaster tlt_channel] $tile_metal5_adjustment
 
 # Let the router see the tiles as core cells while it builds its grid. As a block, the tile closed Metal5 over its
 # whole outline there, so no wire could cross a tile. A core cell's own obstructions are not seen at all, so the
