@@ -19,20 +19,3 @@ proc clear_tile_access {master} {
     }
   }
 }
-
-# Metal5 over the tiles
-# The global router sees a tile as a core cell, so it counts every Metal5 track over it, but the tile's grid vias
-# stand on 19 columns across it and take about one track in six at each column. Fuller than that, the detailed
-# router was left with 650 shorts and spacing faults on Metal5, with 695 mm of global routes over the tiles where
-# an earlier chip had 294 mm and none. Less capacity is offered over each tile.
-set tile_metal5_adjustment 0.30
-proc reduce_tile_metal5 {master adjustment} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getMaster] ne $master} continue
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $micron}] \
-      [expr {double([$box yMin]) / $micron}] [expr {double([$box xMax]) / $micron}] \
-      [expr {double([$box yMax]) / $micron}]] -layer Metal5 -adjustment $adjustment
-  }
-}

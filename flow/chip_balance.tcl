@@ -1,8 +1,7 @@
 # Clock group balance on the global routes
 # The top's tree and the three tile rows reach their registers at different times, since the tiles' own trees sit
-# below their clock pins. Each group is delayed at its root until its earliest register is clocked with the
-# latest group's earliest, since buffers can only add delay. The tiles count with the internal latency of their
-# timing view.
+# below their clock pins. Each tile row is delayed at its root until its earliest register is clocked with the
+# top's earliest, since buffers can only add delay. The tiles count with the internal latency of their timing view.
 source flow/chip_skew.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -20,7 +19,8 @@ proc group_arrivals {} {
     if {[regexp {^(clk_tiles_[0-9]+)$} $net -> root]} {
       set low [expr {$arrival + $tile_min}]
       set high [expr {$arrival + $tile_max}]
-    } elseif {[regexp {(clk_centre|clk_tap_(sw|se|nw|ne))} $net -> root]} {
+    } elseif {[regexp {clk_centre} $net]} {
+      set root clk_centre
       set low $arrival
       set high $arrival
     } else {
@@ -57,30 +57,28 @@ proc delay_group {root} {
   $input connect $output
 }
 
-# Delay each group by whole buffers toward the latest group's earliest arrival, in two rounds, each routed and
-# timed again
+# Delay each tile row by one buffer a round while its earliest register is clocked more than half a buffer ahead
+# of the top's earliest, each round routed and timed again. The top's tree is never delayed, since its latest
+# register sets the insertion delay, and a buffer's delay was seen to range from 0.13 to 0.26 ns with its wire.
 set balance_buffer sg13g2_buf_4
 set buffer_delay 0.13
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set groups [group_arrivals]
-  set target [tcl::mathfunc::max {*}[lmap item [dict values $groups] {lindex $item 0}]]
+  set target [lindex [dict get $groups clk_centre] 0]
   dict for {root span} $groups {
     utl::info FLW 130 [format "Round %d: %s clocks its registers from %.3f to %.3f ns." $round $root {*}$span]
   }
-  set plan [dict create]
+  set late {}
   dict for {root span} $groups {
-    set count [expr {int(floor(($target - [lindex $span 0]) / $buffer_delay + 0.3))}]
-    if {$count > 0} {
-      dict set plan $root $count
+    if {$root ne "clk_centre" && $target - [lindex $span 0] > $buffer_delay / 2} {
+      lappend late $root
     }
   }
-  if {![dict size $plan]} break
-  utl::info FLW 131 "Round $round: delay buffers ahead of the groups' roots: $plan"
+  if {![llength $late]} break
+  utl::info FLW 131 "Round $round: a delay buffer ahead of $late"
   global_route -start_incremental
-  dict for {root count} $plan {
-    for {set index 0} {$index < $count} {incr index} {
-      delay_group $root
-    }
+  foreach root $late {
+    delay_group $root
   }
   global_connect
   detailed_placement

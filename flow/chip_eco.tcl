@@ -27,17 +27,12 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires, with the DAC outputs left out for the mixing of corners on dac_clk
 remove_fillers
-set_routing_layers -signal [join $signal_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-reduce_tile_metal5 $tile_master $tile_metal5_adjustment
 $tile_master setType CORE
 global_route -start_incremental
 $tile_master setType BLOCK
 set_false_path -to [get_ports dac_data*]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20 {*}[wire_length_option]
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal

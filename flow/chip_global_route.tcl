@@ -24,7 +24,6 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-reduce_tile_metal5 [[ord::get_db] findMaster tlt_channel] $tile_metal5_adjustment
 
 # Let the router see the tiles as core cells while it builds its grid. As a block, the tile closed Metal5 over its
 # whole outline there, so no wire could cross a tile. A core cell's own obstructions are not seen at all, so the
@@ -44,9 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 $tile_master setType CORE
 pin_access
-# Let the router finish with the few gcells of Metal5 over the tiles that it can't clear, since their capacity is
-# set below the tracks that are really free there and the detailed router resolves them
-global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $reports/congestion.rpt -verbose
 $tile_master setType BLOCK
 clear_tile_access $tile_master
 
@@ -61,7 +58,7 @@ tee -quiet -append -file $reports/global_route_before_repair.txt {report_worst_s
 # the slow corner's data and reads -4.5 ns, where a session of one corner gives +0.96 ns or more.
 set_false_path -to [get_ports dac_data*]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20 {*}[wire_length_option]
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 # Repair hold with test_mode free as well, so that the shift paths through the test clock multiplexers are seen

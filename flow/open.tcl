@@ -68,12 +68,6 @@ proc read_constraints {} {
   if {$::level eq "chip"} {
     source flow/layer_rc.tcl
   }
-
-  # Repair the chip's nets to a transition well inside the kit's 2.5 ns, because its long control nets were left on
-  # chains of the smallest buffers at 1 ns each, which the estimates before routing did not show
-  if {[info exists ::max_transition]} {
-    set_max_transition $::max_transition [current_design]
-  }
 }
 
 # Apply a wire setting to one corner, where that corner is loaded
@@ -81,14 +75,6 @@ proc corner_rc {corner command args} {
   if {$corner in $::loaded_corners} {
     $command -corner $corner {*}$args
   }
-}
-
-# The repair's wire length limit, where the level sets one
-proc wire_length_option {} {
-  if {[info exists ::max_wire_length]} {
-    return [list -max_wire_length $::max_wire_length]
-  }
-  return {}
 }
 
 # Open a stage's database

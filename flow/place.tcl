@@ -8,7 +8,7 @@ set reports $build/reports
 # Repair slew, capacitance and fanout, with test_mode free, because repair_design skips a net under case analysis
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20 {*}[wire_length_option]
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]

@@ -78,9 +78,6 @@ set timing_driven 1
 set threads 4
 set place_threads 6
 set setup_margin 0.10
-set max_transition 0.8
-# Repeat any wire longer than this, since a long wire over the tiles can only take repeaters where rows are
-set max_wire_length 1500
 
 # Clock tree: trunk and H-tree buffers every trunk step, the trunk ending below the centre tap, and the tiles fed
 # from the trunk net this many buffers before its end
