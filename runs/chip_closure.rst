@@ -1,0 +1,167 @@
+Chip closure after the first full pass
+======================================
+
+These runs answer the review of the first full pass (design review, F1 to F9) on the chip of ``chip_route_plain.rst`` (commit ``4beacd5``).
+Each was a partial build in the working tree from ``make chip-global-route`` or ``make chip-route``, judged at global route where it could be, and the last one whole, with sign-off.
+The released chip is in ``release_1.0.rst``.
+
+Prompt path and global route
+----------------------------
+
+On the chip of ``chip_route_plain.rst`` global route read -0.33 ns and sign-off -2.154 ns.
+The routes did not differ from their guides.
+The net that the multiplexer's ``cell_395`` drives had 1,303 um of guides (382 um on Metal4, 878 um on Metal5) and 1,203 um of routed wire, for a span of 344 um, so the global router had already sent it round.
+Two causes were found.
+
+First, the flow's wire RC (the kit's ``setRC.tcl``) gave Metal5 0.086 fF/um, half of what sign-off's extraction gives, and Metal2 to Metal5 1.5 to 6 times the extracted resistance.
+Global route put 140 fF on that net where extraction put 241 fF.
+``scripts/net_layers.py`` and ``scripts/fit_layer_rc.py`` fit each layer's RC to sign-off's typical extraction of that chip, 11,800 nets of 50 um or more, and write ``flow/layer_rc.tcl``, scaled per corner as sign-off scales capacitance.
+On that chip's global routes, the path to ``master_i[10]`` then reads -2.68 ns in place of -0.33 ns.
+
+.. list-table:: Wire RC fitted to sign-off's extraction, typical corner
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance (fF/um)
+     - Resistance (ohm/um)
+     - Kit's ``setRC.tcl``
+   * - Metal2
+     - 0.164
+     - 0.438
+     - 0.169 fF/um, 2.54 ohm/um
+   * - Metal3
+     - 0.137
+     - 0.440
+     - 0.183 fF/um, 1.54 ohm/um
+   * - Metal4
+     - 0.167
+     - 0.438
+     - 0.166 fF/um, 0.63 ohm/um
+   * - Metal5
+     - 0.155
+     - 0.440
+     - 0.086 fF/um, 0.68 ohm/um
+   * - Via1 to Via4
+     - 0.21 fF a via
+     - 20.1 ohm a via
+     - 2 ohm a via
+
+Capacitance fits within 13% on the median net and 37% at the 90th percentile, and resistance within 0.1%.
+
+Second, timing-driven placement had pulled 533 of the steering loop's cells, the prompt multiplexer's gates and their select buffers, into the 60 um spine, where the plan leaves the vertical tracks to the sample, configuration and dump buses.
+The global router then sent 793 nets round the east tile column on Metal5, 484 mm of wire beyond their spans.
+``flow/chip_spine.tcl`` moves the loop's cells found in the spine into the steering band after global placement, at their own heights, and repair then buffers each prompt over the east column, as the bus plan now decides (Bus plan, Prompt bus).
+On the next global route 460 nets went round, with 145 mm beyond their spans, and no steering cell stood in the spine.
+A third, smaller cause was the repair's incremental route with the tiles typed as blocks, which closed Metal5 over them to every rerouted net, and it now runs with the tiles as core cells.
+
+.. list-table:: clk setup at the slow corner
+   :header-rows: 1
+
+   * - Chip
+     - Global route
+     - Routed, extracted
+     - Sign-off
+     - Worst path at sign-off
+   * - ``chip_route_plain.rst``
+     - -0.33 ns
+     - -2.47 ns
+     - -2.154 ns
+     - ``prm_q[4]`` of tile 1 to ``master_q[4]``, through the multiplexer in the spine
+   * - fourth chip, below
+     - -0.32 ns
+     - -0.771 ns
+     - -0.771 ns
+     - ``own_select[5]`` to ``own_i[7]``, through four ``sg13g2_buf_1`` of 1 ns each
+
+ECO rounds
+----------
+
+The ECO stage now extracts the routed chip and times it with ``flow/chip_sta.tcl``, one session for each corner and mode, reading the cells', pads', SRAMs' and tile's views and the constraints as sign-off reads them.
+On the sign-off database and SPEF of ``chip_route_plain.rst`` it gave setup -2.1535 ns (TNS -4.7823 ns), hold -0.4625 ns and 26 slew and capacitance misses at the slow corner, sign-off's figures to the picosecond.
+``flow/chip_eco_rounds.py`` repairs and routes while the figures improve and keeps the best database, whose figures are the stage's last line.
+
+.. list-table:: ECO rounds on the fourth chip
+   :header-rows: 1
+
+   * - Database
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Slew and capacitance misses
+   * - routed
+     - -0.771
+     - -5.703
+     - met
+     - 49
+   * - after one round
+     - -1.079
+     - -6.842
+     - met
+     - 81
+
+The round made the chip worse: its ``repair_design`` met the fanout limit with a new ``sg13g2_buf_1`` on a select net, and the 1,861 nets it touched were routed again longer, so the stage kept the routed database.
+Sign-off then gave setup -0.77131 ns, equal to the stage's last figure.
+The weak buffers come from repair before routing, where the kit's transition limit of 2.5 ns let ``sg13g2_buf_1`` chains stand at 1 ns a stage.
+A flow-only transition limit of 0.8 ns and a wire length limit of 1,500 um were tried on the fifth chip below and taken out again.
+
+Clock tree and skew
+-------------------
+
+Skew is the project's figure, the late arrival at the slow corner over every register of both levels, with each tile's registers at its pin plus its view's internal latency.
+Three arrangements were tried, each judged at global route.
+
+.. list-table:: clk arrivals at global route, slow corner, late
+   :header-rows: 1
+
+   * - Tree
+     - Top registers (ns)
+     - All registers (ns)
+     - Skew (ns)
+   * - ``chip_route_plain.rst``: four quadrant taps
+     - 2.724 to 3.275
+     - 2.724 to 3.36
+     - 0.68 (0.703 at sign-off)
+   * - four taps, each delayed to the latest tap's latest register at the tree stage
+     - 2.925 to 3.738
+     - 2.657 to 3.738
+     - 1.081
+   * - four taps, each tap and tile row delayed at global route to the latest group's earliest register
+     - 3.021 to 3.747
+     - 3.021 to 3.747
+     - 0.727
+   * - one tree below the centre tap, tile rows delayed at global route (fourth chip)
+     - 2.882 to 3.251
+     - 2.882 to 3.251
+     - 0.369
+
+The tree builder builds each tap apart, and the west taps took a level more than the east ones, so no delay at the taps could bring four trees within 0.6 ns: the northeast tap alone spread 0.66 ns.
+One tree below the centre tap spread 0.37 ns, and the tile rows, delayed by one to three ``sg13g2_buf_4`` each (``flow/chip_balance.tcl``), fell inside it.
+The trunk now has three buffers in 1,847 um instead of five, which took the insertion from 3.565 ns to 3.25 ns.
+Each replica SRAM with registers nearby gets its own clock buffer from their branch, since the bank across the centre line had its SRAM on one tap and its address registers on another.
+
+On the fourth chip, sign-off's clocks check found four register clock pins at 204 ps of slew at the typical corner (limit 150 ps), on a tree net of 1,258 um whose branch point had been moved off a tile.
+Repeaters on the tree's long nets (``repair_clock_nets``) spread the registers 0.26 ns further, so the widest tree nets take the ``sg13g2_buf_16`` instead.
+
+Fill and sign-off on the fourth chip
+------------------------------------
+
+The fourth chip was streamed with the flow's own fill (``flow/fill.py``) and signed off with ``signoff run signoff/tlt_chip.toml -j 6``.
+DRC found nothing under the row ``tlt_chip:drc``, which held the density faults, and asked for the row to be removed.
+LVS, routing, antennas, macros, grid, coverage, bench and mutants passed.
+Setup missed by 0.771 ns on 19 endpoints, shift-mode hold by 0.450 ns on 47 endpoints at the slow corner, and electrical on 13 slew and 1 capacitance pins.
+The shift-mode misses are paths into the ADC FIFO's synchronizer, which the flow had repaired only in the functional mode.
+Hold repair in global route and the ECO now runs a second time with ``test_mode`` free, and the ECO rounds time both modes.
+The netlist checks (gatesim, equivalence, structure, crossings, power) failed on a name: the tile rows' delay buffers had the names of their nets, which a Verilog netlist can't hold, and they are now named ``_buffer``.
+
+A fifth chip with those repair limits placed at -0.15 ns against -0.23 ns, but its global routes grew from 3.8 m to 4.6 m, 695 mm of them over the tiles against 294 mm on the fourth chip, and detailed routing stalled at 650 Metal5 shorts and spacing faults after eleven passes, where it was stopped.
+The global router counts every Metal5 track over a tile typed as a core cell, though the tile's grid vias stand on 19 columns across it.
+With a Metal5 adjustment of 0.30 over each tile, a sixth chip's global route ended with an overflow of 2 in one gcell, and, allowed to finish, the global router crashed in repair (GRT-0183, heap underflow in maze routing).
+Both repair limits and the adjustment were taken out, so the released chip is built as the fourth one, with the fixes that its sign-off asked for.
+The sixth chip also showed that one delay buffer ahead of a tile row can take 0.26 ns with its wire, where the balancing had allowed 0.13 ns: a row overshot and the balancing then delayed the top's tree.
+The balancing now delays only the tile rows, one buffer a round.
+
+What was not run
+----------------
+
+The partial builds ran in the working tree, and only the fourth chip was signed off whole.
+The clock arrangements and ECO rounds were not tried on other placements.
