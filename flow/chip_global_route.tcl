@@ -73,6 +73,19 @@ detailed_placement
 $tile_master setType CORE
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 repair_antennas $antenna_diode -iterations $antenna_iterations
+
+# Repair slew and capacitance once more on the routes that the antenna repair left. Its jumpers and diodes lengthen
+# and load some repaired nets: a collector bank's A_DIN read 0.97 ns of slew against its 0.60 ns limit at the slow
+# corner after it, and one buffer halfway along mends it. The few new nets are then routed, and checked for
+# antennas again.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+repair_antennas $antenna_diode -iterations $antenna_iterations
 $tile_master setType BLOCK
 check_placement -verbose
 tee -file $reports/global_route_antennas.txt {check_antennas}

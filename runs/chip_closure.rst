@@ -160,6 +160,77 @@ Both repair limits and the adjustment were taken out, so the released chip is bu
 The sixth chip also showed that one delay buffer ahead of a tile row can take 0.26 ns with its wire, where the balancing had allowed 0.13 ns: a row overshot and the balancing then delayed the top's tree.
 The balancing now delays only the tile rows, one buffer a round.
 
+Slew at the collector's south bank, after the release run
+----------------------------------------------------------
+
+The release run (``release_1.0.rst``) ended global route with two pins of the collector's south bank ``u_bank1`` over the SRAMs' 0.60 ns slew limit at the slow corner, ``A_DIN[26]`` at 1.01 ns and ``A_ADDR[6]`` at 0.95 ns, and six ``A_DIN`` pins over it once routed (0.90 ns at worst).
+The bank's write data and address come from registers beside the north bank, 1.6 mm away.
+``A_DIN[26]`` is driven by one ``sg13g2_buf_8`` at y = 2,028 um, and its net carries 382 fF of wire, for 0.97 ns of slew at the pin.
+Read back from the release's global-route database, ``repair_design`` with the stage's own margins put one ``sg13g2_buf_8`` halfway along that net, 21 buffers on 20 nets in all, and left no pin over its limit.
+So the stage's repair had not seen these nets as they ended up.
+A second ``repair_design`` just after the repair's incremental route found only 3 slew misses and added no buffer, so the nets are lengthened or loaded after that, by the antenna repair's 191 jumpers and 122 diodes.
+``flow/chip_global_route.tcl`` now repairs slew and capacitance once more after the antenna repair, routes the new nets and repairs their antennas.
+Both runs below started from the release's clock-tree database in the working tree.
+
+.. list-table:: Global route of the release chip's placement, slow corner
+   :header-rows: 1
+
+   * - Global route stage
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Pins over the slew limit, besides the pads
+     - Pins over the fanout limit of 8
+   * - release run
+     - -0.21
+     - -0.64
+     - +0.05
+     - 2 (``A_DIN[26]`` 1.01 ns, ``A_ADDR[6]`` 0.95 ns)
+     - 4 (14 at worst)
+   * - second repair after the incremental route
+     - -0.21
+     - -0.64
+     - +0.05
+     - 2, the same
+     - 4, the same
+   * - second repair after the antenna repair
+     - -0.21
+     - -0.64
+     - +0.05
+     - 0
+     - 1 (12, a buffer of that repair, ``fanout18090``, loaded with diodes by the last antenna repair)
+
+The chip with the second repair was then routed in the working tree.
+Detailed routing again lengthened some of those nets beyond their global routes, so seven ``A_DIN`` and ``A_ADDR`` pins of the same bank came out over the limit, but the worst fell from 0.903 ns to 0.70 ns at the slow corner.
+Setup was -0.314 ns against the release's -0.309 ns, on the same prompt multiplexer paths.
+
+.. list-table:: Routed and extracted, timed by the ECO stage as sign-off times it
+   :header-rows: 1
+
+   * - Chip
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Slew, capacitance and fanout misses, three corners
+     - Worst SRAM pin slew, slow corner
+   * - release run
+     - -0.309
+     - -2.047
+     - met
+     - 41
+     - 0.903 ns, 6 pins over
+   * - second repair after the antenna repair
+     - -0.314
+     - -2.111
+     - met
+     - 28
+     - 0.70 ns, 7 pins over
+
+The same chip was also given one ECO round with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` kept out of the round's repairs, since the release's round had put three ``sg13g2_buf_1`` on a select net.
+The round touched 1,981 nets and gave setup -0.527 ns with 16 misses, so the stage kept the routed database, and that change was taken out again.
+In both chips the round loses setup on the nets that it routes again, more than its buffers and sizing gain.
+This chip was not signed off.
+
 What was not run
 ----------------
 
