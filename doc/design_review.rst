@@ -120,42 +120,42 @@ Its findings and their fixes are below, each with the run that shows it.
      - Setup missed by 2.154 ns on the prompt multiplexer after detailed routing, where global route had said -0.33 ns.
      - high
      - The flow's wire RC is fitted to sign-off's extraction (Metal5 had half its capacitance, Metal2 six times its resistance), the steering loop's cells leave the spine after global placement, and rerouted nets may cross the tiles on Metal5. The prompt bus takes a repeated single-cycle route.
-     - ``chip_closure.rst``: global route against the extracted chip, detours round the tile column, and the prompt paths at sign-off.
+     - ``chip_closure.rst``: global route against the extracted chip and detours round the tile column; ``release_1.0.rst``: global route -0.21 ns and sign-off -0.309 ns, on the same multiplexer paths. The miss itself stays open in ``signoff/pending``.
    * - F3
      - The ECO's own estimate (-0.99 ns) and sign-off (-2.154 ns) disagreed, because the ECO never timed its own routed buffers.
      - medium
      - ECO rounds extract the routed chip and time it at every corner and mode as sign-off reads it, repair and route again while the figures improve, and keep the best database.
-     - ``chip_closure.rst``: the rounds' figures against sign-off's on the same database.
+     - ``release_1.0.rst``: the stage's last figure, -0.309 ns (TNS -2.047 ns), against sign-off's -0.30882 ns (TNS -2.047 ns) on the same database. Its one round made setup worse (-0.604 ns) and was dropped, so the ECO closed nothing.
    * - F4
      - Hold missed by 0.462 ns at the slow corner at one replica bank's ``B_ADDR``, with the bank's SRAM and address registers on different quadrant taps.
      - high
      - One clock tree below the centre tap, and each replica SRAM on its own buffer from its address registers' branch where they are near.
-     - ``chip_closure.rst`` and ``release_1.0.rst``: hold at every corner and mode.
+     - ``release_1.0.rst``: hold met at every corner and mode, +0.0155 ns at worst (fast corner, a replica bank's ``A_BM[24]``).
    * - F5
      - Clock skew of 0.703 ns over both levels, from a west replica bank register to tile 5.
      - medium
      - One tree in place of four quadrant taps that the tree builder balanced apart, and each tile row delayed at global route to the top's earliest register through the tiles' timing views.
-     - ``release_1.0.rst``: ``scripts/clock_skew.py`` on the released chip.
+     - ``release_1.0.rst``: ``scripts/clock_skew.py`` on the released chip, 0.450 ns over 8,103 clock pins of both levels at the slow corner, with 3.171 ns of insertion.
    * - F6
      - 20 slew and 6 capacitance pins over their limits, and 0.96 ns of slew at a replica bank's ``A_DIN`` at the typical corner.
      - medium
-     - A flow-only transition limit of 0.8 ns and a wire length limit of 1,500 um for the chip's repairs, and the typical corner in the ECO's repair and timing.
-     - ``release_1.0.rst``: sign-off's electrical check.
+     - The typical corner in the ECO's repair and timing. A flow-only transition limit of 0.8 ns with a wire length limit of 1,500 um stalled detailed routing and was taken out. After the release, global route repairs slew a second time after its antenna repair.
+     - ``release_1.0.rst``: sign-off's electrical check still finds 6 ``A_DIN`` pins of the collector's south bank over the slew limit (0.903 ns against 0.595 ns), and nothing else; ``chip_closure.rst``: the second repair leaves 7 pins at 0.70 ns at worst on a routed chip. The miss stays open in ``signoff/pending``.
    * - F7
      - DRC failed on fill density, because the kit's fill left Activ and poly out.
      - medium
      - The flow's own fill (``flow/fill.py``) after the seal ring, on the kit's filler datatypes.
-     - ``chip_closure.rst``: sign-off DRC with no density fault, and ``release_1.0.rst``.
+     - ``release_1.0.rst``: sign-off's DRC, density included, finds nothing but the 843 markers of the kit's recommended exit length rule where a bond pad meets its I/O cell, which it counts inside the kit's cells, not as the chip's.
    * - F8
      - The current density script could not match a seventh of the grid's segments and failed.
      - medium
      - The script rebuilds each rail's metal from the DEF and LEF views, groups the split vias, reads cut limits per area, and fails on any segment it cannot match.
-     - ``make check-current-chip``: 696,894 of 696,894 segments on the sign-off run of ``chip_route_plain.rst``, worst ratio 0.610, and three fault cases.
+     - ``make check-current-chip``: 696,894 of 696,894 segments on the sign-off run of ``chip_route_plain.rst``, worst ratio 0.610, and three fault cases; ``release_1.0.rst``: 689,469 segments, worst ratio 0.666.
    * - F9
      - The bus plan check held a chip to the previous chip's lengths, and found four mismatches.
      - medium
      - Each bus has bounds from its timing budget, the check holds the routed database to them, and the four mismatches were settled at their cause or in the plan with the reason.
-     - ``make check-bus-plan-chip`` and ``make check-bus-plan-fault``, and the Bus plan page.
+     - ``make check-bus-plan-chip`` and ``make check-bus-plan-fault``, and the Bus plan page. On the released chip (``release_1.0.rst``) one bound is still missed: ``core_dac_data[9]`` is routed 1,631 um against 1,570 um.
    * - F10
      - Four mutants of the chip's draw survive every bench run (``edge_count[1]`` stuck at 1 in the write-edge compare of ``tlt_spi``, the request synchronizer's first stage inverted in its test-mode bypass, tile 0's NCO clock gate held open by its test enable, and ``own_seen`` of the collector never reset), and only a written argument said that they change no output.
      - medium
@@ -171,3 +171,34 @@ Its findings and their fixes are below, each with the run that shows it.
      - low
      - The planned size is corrected to the synthesized figure by unit (README). No function is added or removed to meet the old estimate.
      - The synthesis report of every run (``reports/cells_by_unit.txt``).
+
+Found by the release run
+------------------------
+
+The release run (``release_1.0.rst``) found three more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R1
+     - Four register clock pins of the steering loop's CORDIC see 158.5 ps of slew at the typical corner, against 150 ps, on a leaf net whose driver and five registers span 570 um by 582 um.
+     - low
+     - None yet. The tree builder's leaves, repeaters on long tree nets and the widest buffer on nets of 600 um or more each missed it; the next step is a leaf cluster limit by span, so that no leaf net reaches that far. Listed in ``signoff/pending``.
+     - ``release_1.0.rst``: sign-off's clocks check.
+   * - R2
+     - ``signoff/pending`` still held the fill density row of the third chip, which the released chip no longer fails, so sign-off's DRC failed on the stale row.
+     - low
+     - The row is removed, and the pending list holds only the release's three misses, each with its figure, cause and attempts.
+     - A sign-off of the released databases with the new list (``release_1.0.rst``, the recording run).
+   * - R3
+     - The latency checks' netlist run ran out of its 3,600 s limit while the machine was loaded with the chip's sign-off and other runs, and so gave no verdict.
+     - low
+     - It was run again with a limit of 5,400 s on the same netlists; the limit of ``make netlist-latency`` itself is unchanged.
+     - ``netlist_latency.rst``.
+

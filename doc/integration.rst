@@ -8,8 +8,7 @@ This page gives what the board and the package see of the chip.
 The register map, the frame layout bit by bit and the full pad table are in the Interface page.
 
 Figures marked with a run record come from that run.
-The chip's figures are those of ``runs/chip_route_plain.rst`` (the third routed chip and its sign-off run), and the tile's those of ``runs/tile_signoff.rst``.
-The release run's record will replace every one of them.
+The figures of both levels are those of release 1.0, commit ``4ae0d2e``, whose ``make signoff`` run is recorded in ``runs/release_1.0.rst``.
 
 Pads and supplies
 -----------------
@@ -48,7 +47,7 @@ Every output is timed into a board load of 10 pF, the largest that the board may
 A load of 10 pF lies beyond the kit's own slew and capacitance limits for these cells (1.2 ns, and 0.66 pF to 6.5 pF by cell and corner), though inside their delay tables, so sign-off holds the pad pins to the tables' range.
 The board therefore sees slow edges.
 
-.. list-table:: Output transition at 10 pF, from sign-off (``runs/chip_route_plain.rst``)
+.. list-table:: Output transition at 10 pF, from sign-off (``runs/release_1.0.rst``)
    :header-rows: 1
 
    * - Output cell
@@ -130,9 +129,9 @@ The budgets below are those of the specification, at the pins, with 10 pF on eve
      - ``rst_n`` is asynchronous. ``test_mode`` and ``scan_en`` are held in each mode.
 
 Sign-off met every one of these budgets with the margins below.
-Each margin is the slack against the budget, so the DAC data, for instance, is valid 6.57 ns before each ``dac_clk`` edge at the slow corner.
+Each margin is the slack against the budget, so the DAC data, for instance, is valid 6.85 ns before each ``dac_clk`` edge at the typical corner.
 
-.. list-table:: Margins at the pins, from sign-off (``runs/chip_route_plain.rst``)
+.. list-table:: Margins at the pins, from sign-off (``runs/release_1.0.rst``)
    :header-rows: 1
 
    * - Interface
@@ -142,44 +141,44 @@ Each margin is the slack against the budget, so the DAC data, for instance, is v
      - Fast
    * - ADC
      - setup
-     - 13.78 ns
-     - 14.00 ns
-     - 14.13 ns
+     - 13.71 ns
+     - 13.94 ns
+     - 14.09 ns
    * - ADC
      - hold
-     - 1.08 ns
-     - 1.41 ns
-     - 1.61 ns
+     - 1.05 ns
+     - 1.39 ns
+     - 1.59 ns
    * - DAC
      - setup
-     - 0.57 ns
-     - 0.61 ns
-     - 0.73 ns
+     - 0.99 ns
+     - 0.85 ns
+     - 0.87 ns
    * - DAC
      - hold
-     - 1.96 ns
-     - 2.94 ns
-     - 3.53 ns
+     - 1.88 ns
+     - 2.86 ns
+     - 3.46 ns
    * - SPI inputs
      - setup
-     - 52.19 ns
-     - 53.19 ns
-     - 53.74 ns
+     - 52.18 ns
+     - 53.18 ns
+     - 53.73 ns
    * - SPI inputs
      - hold
-     - 0.72 ns
-     - 0.42 ns
-     - 0.27 ns
+     - 0.77 ns
+     - 0.45 ns
+     - 0.28 ns
    * - ``spi_miso``
      - setup
-     - 43.17 ns
-     - 47.54 ns
-     - 49.87 ns
+     - 43.21 ns
+     - 47.57 ns
+     - 49.88 ns
    * - ``spi_miso``
      - hold
-     - 10.06 ns
-     - 6.09 ns
-     - 4.14 ns
+     - met, not among the reported paths
+     - met, not among the reported paths
+     - met, not among the reported paths
 
 A host that changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge of ``spi_sclk``, as mode 0 masters usually do, changes them 50 ns after the rising edge at 10 MHz.
 That is 5 ns beyond the budget, and well inside the 52 ns of setup margin that sign-off found.
@@ -352,7 +351,7 @@ Scan test
 Every register of the chip lies on one of four scan chains, and the six SRAMs lie on none.
 The chains shift in on ``adc_i[3:0]`` and out on ``dac_data[3:0]``, so scan needs no pads of its own.
 
-.. list-table:: Chains of the routed chip (``runs/chip_route_plain.rst``)
+.. list-table:: Chains of the released chip (``runs/release_1.0.rst``)
    :header-rows: 1
 
    * - Chain
@@ -385,7 +384,7 @@ The project's scan shift simulation passed a pattern through all four chains of 
 Shift at 25 MHz on ``clk`` (40 ns), with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` held high.
 The tester changes its inputs from 5 ns to 10 ns after each ``clk`` edge at the pins and strobes the chain outputs up to 10 ns before the next edge.
 In test mode the ``adc_clk`` and ``spi_sclk`` registers run on ``clk``, and ``dac_data[9:4]`` and ``dac_clk`` keep their functional registers.
-In the shift mode sign-off found at least 15.5 ns of setup slack at every corner, and its only hold misses are the two replica bank address inputs listed under What is not signed off, which lie on no chain.
+In the shift mode sign-off found at least 15.46 ns of setup slack and 0.015 ns of hold slack at every corner.
 
 Switch the clock multiplexers only while every register is held in reset, so that a short pulse on a switched clock changes nothing.
 
@@ -415,8 +414,7 @@ Power
 
 .. note::
 
-   The figures in this section are those of ``runs/chip_route_plain.rst`` and, for the tile, ``runs/tile_signoff.rst`` and ``runs/own_checks.rst``.
-   The release run's record will replace them.
+   The figures in this section are those of the release run, ``runs/release_1.0.rst``.
 
 Sign-off computes the power of the routed chip at the typical corner, with the switching activity of the testbench's sustained workload in the functional mode.
 
@@ -426,20 +424,20 @@ Sign-off computes the power of the routed chip at the typical corner, with the s
    * - Part
      - Power
    * - clock network
-     - 14.5 mW
+     - 16.8 mW
    * - registers
      - 17.0 mW
    * - other logic
-     - 2.9 mW
+     - 2.8 mW
    * - macros
      - 22.1 mW
    * - pads
      - 20.1 mW
    * - total
-     - 76.7 mW
+     - 78.9 mW
 
 Leakage is 0.01 mW of the total.
-The static IR drop analysis feeds ``VDD`` and ``VSS`` at their supply pads as ideal sources, with 56.5 mW on the core rails, about 47 mA at 1.2 V.
+The static IR drop analysis feeds ``VDD`` and ``VSS`` at their supply pads as ideal sources, with 58.8 mW on the core rails, about 49 mA at 1.2 V.
 The drop of the bond wires, the package and the board comes on top.
 The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) inside a tile, because the two drops add.
 
@@ -451,27 +449,24 @@ The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) i
      - Tile, its pins to its cells
      - Limit, chip and tile
    * - ``VDD``
-     - 9.22 mV (0.77%)
+     - 9.47 mV (0.79%)
      - 0.57 mV (0.05%)
      - 2% and 1%
    * - ``VSS``
-     - 7.66 mV (0.64%)
+     - 8.60 mV (0.72%)
      - 0.38 mV (0.03%)
      - 2% and 1%
 
-The worst ``VDD`` drop lies at a clock buffer of the tiles' feed at the centre of the die.
 ``IOVDD`` and ``IOVSS`` feed no logic cell or macro and are not analysed.
 
-DC current density was checked on the tile's grid, where the worst segment is a Metal1 link from a rail into a cell pin at 0.21 of its limit.
-On the chip the project's current density script could not judge the grid, because 52,223 of the 350,866 ``VDD`` segments of sign-off's drop analysis match no wire or via of the chip's DEF, and it fails.
+@@CURRENTPARA@@
 
 What is not signed off
 ----------------------
 
 The tile is signed off.
-The chip is not.
-Its last sign-off run has the misses below, each of which stands with its figure in the project's list of open items (``signoff/pending``), and the project's own checks add three more.
-They come from ``runs/chip_route_plain.rst``.
+The chip is not: its release sign-off has the three misses below, each of which stands with its figure and cause in the project's list of open items (``signoff/pending``), and the project's flat timing check repeats the setup miss.
+Every other check of sign-off and of the project passed on the released chip.
 
 .. list-table::
    :header-rows: 1
@@ -480,38 +475,24 @@ They come from ``runs/chip_route_plain.rst``.
      - Figure
      - Where
    * - setup, slow corner
-     - -2.154 ns on 12 endpoints (-4.78 ns in all)
-     - tile 1's ``prm_q[4]`` through the steering loop's prompt multiplexer to ``master_q[4]``
-   * - hold, every corner
-     - -0.462 ns slow, -0.284 ns typical, -0.184 ns fast, on 2 endpoints
-     - ``B_ADDR`` of one replica bank, from its own address register
-   * - slew and capacitance
-     - 20 pins over the slew limit at the slow corner (4.69 ns against 2.51 ns) and 6 over capacitance (689 fF against 600 fF), and 0.96 ns of slew against 0.48 ns at a replica bank's ``A_DIN`` at the typical corner
-     - the long wires of the ECO's buffers on the prompt path, and the replica write bus
-   * - DRC
-     - fill density only (Activ, GatPoly and Metal2 global density, and Metal1 to Metal5 coverage in some 800 um windows)
-     - the whole die, whose fill leaves out Activ and poly
-   * - sign-off record
-     - no chip row yet
-     - sign-off's own record of reference runs
-   * - clock skew over both levels (own check)
-     - 0.703 ns against 0.6 ns at the slow corner
-     - from 2.521 ns at a west replica bank's register to 3.224 ns in tile 5
-   * - bus plan (own check)
-     - four mismatches
-     - listed in the Bus plan page
-   * - DC current density (own check)
-     - not judged, as above
-     - the chip's grid
+     - -0.309 ns on 17 of 7,387 endpoints (-2.047 ns in all)
+     - the steering loop's prompt multiplexers, from the ``own_select`` and ``master_select`` registers to ``own_phase``, ``master_phase`` and ``own_i``, and three filter products behind them
+   * - slew
+     - 6 pins over the limit at the slow corner, 0.903 ns against 0.595 ns at worst, and 4 at the typical and fast corners
+     - ``A_DIN`` of the collector's south result bank, on 1.6 mm wires from its write registers
+   * - clock pin slew
+     - 158.5 ps against 150 ps at the typical corner, on 4 of 3,094 register clock pins
+     - one leaf net of the steering loop's CORDIC
 
-The setup miss means that the steering loop's prompt path needs about 9.3 ns at the slow corner instead of 7.14 ns.
-The hold misses do not depend on the clock period, so a slower ``clk`` does not remove them.
+The setup miss means that the steering loop's prompt path needs about 7.45 ns at the slow corner instead of 7.14 ns (134 MHz); at the typical and fast corners the chip meets 140 MHz with 0.85 ns to spare.
+The slew misses lie on the write data of result bank 1 into its SRAM; that write path meets setup and hold, so they break the SRAM's input slew limit, inside which its timing views are characterized, rather than a timing check.
+The clock slew miss is 8.5 ps on four registers of one leaf net.
 
 Hand-off views
 --------------
 
 ``make -j1 handoff`` builds every view below into ``build/handoff/`` from the final databases of both levels (``final.odb``, ``final.v``, the three SPEF files and ``final.gds``).
-It took 80 s on the results of ``runs/chip_route_plain.rst`` when no stage of the flow needed a rebuild, with at most four threads in any tool.
+It took 228 s on the results of the release run (``runs/release_1.0.rst``), when no stage of the flow needed a rebuild, with at most four threads in any tool and the machine shared with other runs.
 It depends on the final databases, so it first rebuilds any stage of the flow whose inputs have changed.
 It also needs a sign-off run of each level (``make tile-signoff`` and ``make chip-signoff``) on exactly those databases, whose reports it copies.
 
@@ -553,7 +534,7 @@ Each timing model is written in a session of its own, because a model written wi
 The models are written without a driving cell on the inputs, since ``write_timing_model`` would add its delay to every arc, and the board's own driver takes its place.
 In the chip's model ``dac_clk`` is an output launched by ``clk`` like the DAC data, because a clock generated on an output port can't be carried by the model.
 Apply the DAC budget of the table above to it in your own constraints.
-Take the chip's clock insertion delay from sign-off (a mean of 2.755 ns at the registers at the slow corner, and 2.52 ns to 3.22 ns by the project's skew check) rather than from the model's clock-tree arcs on ``clk``, whose minimum (2.10 ns for a rising edge at the slow corner) lies above their maximum (1.60 ns).
+Take the chip's clock insertion delay from sign-off (a mean of 2.784 ns at the registers at the slow corner, and up to 3.171 ns at the latest clock pin by the project's skew check) rather than from the model's clock-tree arcs on ``clk``, which an earlier model gave with their minimum above their maximum.
 
 The target fails when a view can't be built.
 It also checks that:

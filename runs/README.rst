@@ -389,6 +389,51 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - n/a
      - density only
      - 2,052,617
+   * - ``chip_closure.rst``
+     - chip, fourth, one clock tree and fitted wire RC
+     - whole sign-off run
+     - -0.77
+     - -5.70
+     - -0.45 (shift mode)
+     - n/a
+     - clean with the flow's fill
+     - n/a
+   * - ``release_1.0.rst``
+     - tile, release 1.0, clean checkout
+     - whole sign-off run, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.097
+     - 0
+     - clean
+     - 103,321
+   * - ``release_1.0.rst``
+     - chip, release 1.0, clean checkout
+     - global route
+     - -0.21
+     - -0.64
+     - +0.05
+     - 0
+     - n/a
+     - 2,044,347
+   * - ``release_1.0.rst``
+     - chip, release 1.0, clean checkout
+     - whole sign-off run, SIGNOFF FAIL (a stale pending row and clock pin slew); OPEN once ``signoff/pending`` is updated
+     - -0.309
+     - -2.047
+     - +0.0155
+     - n/a
+     - clean, density included
+     - 2,044,782
+   * - ``chip_closure.rst``
+     - chip, release placement with a second slew repair after the antenna repair
+     - detailed route and ECO, no sign-off
+     - -0.314
+     - -2.111
+     - met
+     - 0
+     - 0
+     - n/a
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

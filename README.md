@@ -3,61 +3,87 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-![The routed chip](runs/images/tlt_chip_routed_plain.png)
+<img src="runs/images/tlt_chip_release_1.0.png" width="480" alt="The released chip, routed, with its pad ring">
 
-The chip has six tiles because `CHANNELS = 6` is the value in the accepted range of 6 to 10 that comes nearest the 31,000-cell target, and even then the chip lies far above it.
-The first synthesis counted 4,782 cells in a tile and about 27,000 at the top, so six tiles give about 56,000 standard cells and ten would give about 75,000.
-The tile holds 869 flip-flops (six 28-bit accumulators, their epoch copies for the dump chain, two 32-bit NCOs and their configuration), and the steering loop synthesizes to about 12,800 cells against the plan's 3,500.
+## Release 1.0
+
+Release 1.0 is commit 4ae0d2e, built and judged by one `make signoff` on a clean checkout of that commit; its record is [runs/release_1.0.rst](runs/release_1.0.rst).
+Every figure of the table below comes from that run unless the row names another record.
+
+**The tile is signed off (SIGNOFF PASS). The chip is not signed off: its sign-off ended SIGNOFF FAIL**, with setup short by 0.309 ns on 17 prompt multiplexer endpoints, six write data pins of the collector's south result bank over the SRAM's slew limit, and four register clock pins 8.5 ps over the clock slew limit at the typical corner.
+Sign-off's DRC also failed, but only because `signoff/pending` still held the row for the fill density faults of an earlier chip, which this chip no longer has; the row is removed, and the three misses stand in `signoff/pending`, so a new run of the same chip reads SIGNOFF OPEN. Of the project's own checks, flat timing repeats the setup miss and the bus plan check finds one DAC bit 61 um over its bound; the rest pass, as listed under Status.
+The release is handed over as the best routed chip, with the views of `make handoff`, and with those three misses in `signoff/pending`.
 
 ## Targets
 
-Chip figures come from commit 4beacd5 and its run record `runs/chip_route_plain.rst` (the third routed chip, with a whole `signoff run`), unless a row names another record; tile figures from `runs/tile_signoff.rst`; the latency figures from the testbench's workload run on the same commit.
-
 | Target | Limit | Tile | Chip | Run |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.368 ns, sign-off | -2.154 ns at sign-off, 12 endpoints on the prompt multiplexer; -0.19 ns placed | `tile_signoff.rst`, `chip_route_plain.rst` |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns, sign-off | -0.462 ns slow, -0.184 ns fast, 2 endpoints at a replica bank's `B_ADDR`; every other hold met | `chip_route_plain.rst` |
-| Recovery and removal | 0 | +0.688 ns, +0.328 ns | met | `chip_route_plain.rst` |
-| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC setup +0.57 ns slow, hold +1.96 ns | `chip_route_plain.rst` |
-| Clock insertion delay from the pad | 3.5 ns | 1.30 ns (tile alone) | 3.224 ns, slow | `tile_signoff.rst`, `chip_route_plain.rst` |
-| Clock skew over both levels | 0.6 ns | 0.11 ns (tile alone) | 0.703 ns, slow (missed) | `tile_signoff.rst`, `chip_route_plain.rst` |
-| Port-register spread from the mean | 0.3 ns | 0.046 ns | 0.004 ns | `tile_signoff.rst`, `chip_route_plain.rst` |
-| Square core, utilization as the top counts it | 52% | n/a | 51.53%, core 1,995.84 um, die 2,721.60 um | `chip_route_plain.rst` |
-| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 | `chip_route_plain.rst` |
-| Static IR drop per rail | 1% tile, 2% chip | 0.049% | 0.77% (9.2 mV at 76.7 mW), fed at the supply pads | `chip_route_plain.rst` |
-| LVS | clean | clean | clean | `chip_route_plain.rst` |
-| DRC | clean | clean | fill density only (Activ, GatPoly, Metal1 to Metal5) | `chip_route_plain.rst` |
-| DC current density | technology LEF | worst ratio 0.21 | not judged: the script matches 52,223 of the 350,866 VDD segments of sign-off's drop analysis to no wire of the chip's DEF, and fails | `own_checks.rst`, `chip_route_plain.rst` |
-| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles | testbench workload |
-| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles | testbench workload |
-| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles | testbench workload |
-| Core cycles per sample, sustained | 4 | | 4 | testbench workload |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.368 ns | -0.309 ns, 17 of 7,387 endpoints (-2.047 ns in all), `own_select[1]` to `own_phase[7]` through the prompt multiplexer (missed) | `release_1.0.rst` |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns | +0.0155 ns at the fast corner; met in every mode and corner | `release_1.0.rst` |
+| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met | `release_1.0.rst` |
+| Slew and capacitance | Liberty and SDC limits | met | 6 pins over the slew limit at the slow corner, all `A_DIN` of the collector's south bank, 0.903 ns against 0.595 ns (missed) | `release_1.0.rst` |
+| Clock pin slew | 150 ps | met | 158.5 ps at the typical corner on 4 of 3,094 pins (missed) | `release_1.0.rst` |
+| Clock insertion delay from the pad | 3.5 ns | 1.301 ns (tile alone) | 3.171 ns, slow, at a replica SRAM | `release_1.0.rst` |
+| Clock skew over both levels | 0.6 ns | 0.113 ns (tile alone) | 0.450 ns, slow, over 8,103 register and macro clock pins of both levels | `release_1.0.rst` |
+| Port-register spread from the mean | 0.3 ns | 0.046 ns | 0.079 ns | `release_1.0.rst` |
+| Square core, utilization as the top counts it | 52% | n/a | 51.33%, core 1,995.84 um, die 2,721.60 um | `release_1.0.rst` |
+| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 | `release_1.0.rst` |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.79% on `VDD` (9.47 mV), 0.72% on `VSS` (8.60 mV), fed at the supply pads | `release_1.0.rst` |
+| Power, workload activity, typical corner | none | 3.60 mW | 78.9 mW | `release_1.0.rst` |
+| LVS | clean | clean | clean | `release_1.0.rst` |
+| DRC with the flow's fill | clean | clean | clean with the flow's fill, density included; sign-off leaves out, as inside the kit's cells, the 843 markers of the kit's recommended metal exit rule where each bond pad meets its I/O cell | `release_1.0.rst` |
+| DC current density | technology LEF | worst ratio 0.409 of 62,799 segments | worst ratio 0.666 of 689,469 segments, both rails | `release_1.0.rst` |
+| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and final netlist | `netlist_latency.rst` |
+| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and final netlist | `netlist_latency.rst` |
+| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and final netlist | `netlist_latency.rst` |
+| Core cycles per sample, sustained | 4 | | 4 | `netlist_latency.rst` |
+| Standard cells | 31,000 planned, corrected to about 57,600 | 4,782 | 28,894 at the top, 57,586 with six tiles | synthesis report |
+
+## Cell count
+
+The plan estimated 31,000 standard cells; the chip has about 57,600 with `CHANNELS = 6`, and that figure is the corrected estimate.
+`CHANNELS = 6` is the value in the accepted range of 6 to 10 that comes nearest the plan, and no function was added or left out to meet it.
+Synthesis counts 4,782 cells in a tile, six times over, and 28,894 at the top: the steering loop 12,832, the canceller 6,753, the transmit generator 3,393, the registers 2,258, the receive interface 2,069, the dump collector 1,123, the SPI port 345 and 122 in the rest.
+The steering loop is four times the plan's 3,500, for its CORDIC, its three loop filters and the prompt multiplexers of six channels, and the tile holds 889 flip-flops: six 28-bit accumulators with their epoch copies for the dump chain, two 32-bit NCOs, the code generators and the configuration.
+Placement, the clock trees and repair add buffers on top of these counts.
 
 ## Status
 
-RTL freeze is declared at commit 28e5b0e, the last change to `rtl/`.
-The core outline that 52% utilization gives with the top's cells grown by 40% is 1,995.84 um square, in a die of 2,721.60 um.
-Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 28e5b0e, the last change to `rtl/`; the core (1,995.84 um) and die (2,721.60 um) are constants of the flow since then.
 
-Closed:
+Closed, in the release run:
 
-- The tile passes a whole `signoff run` (SIGNOFF PASS) on its routed database and GDS.
-- Both levels pass `signoff run --only lock,design,bench,coverage,mutants`: the tile catches 29 of 30 and 19 of 20 mutants, the chip 27 of 30 and 18 of 20, with 98% or more of lines and branches covered.
-- The chip is placed within the target (-0.22 ns against about -0.36 ns, `chip_placed_steering.rst`), routed with no router violation, streamed with the kit's seal ring and fill, and has had three whole `signoff run`s. The third passes LVS, routing, antennas, parasitics, clocks, equivalence with the synthesized netlist and with the RTL, structure, crossings, gatesim from random starts, IR drop, power, macros, grid, placement, mutants, levels and goals.
-- The project's own checks run on the routed chip: scan shift through the four chains (2,077 registers each), the four-state reset simulation, insertion delay, port-register spread and utilization pass.
+- The tile passes a whole `signoff run` (SIGNOFF PASS), and its own checks pass.
+- The chip passes every other check of its `signoff run`: LVS, DRC (density included), routing, antennas, parasitics, macros, grid, placement, structure, equivalence with the synthesized netlist and with the RTL, crossings, constraints, exceptions, corners, gatesim, IR drop, power, bench, coverage and mutants.
+- The chip's own checks: scan shift through the four chains of 2,077 registers, the four-state reset simulation, clock insertion (3.171 ns), skew (0.450 ns) and port-register spread (0.079 ns), current density and utilization pass; flat timing fails on the setup miss below, and the bus plan check on one DAC bit.
+- The latency checks pass cycle-exactly on the RTL and on the released netlists (`runs/netlist_latency.rst`).
+- The hand-off views build from the final databases with `make handoff`.
 
-Open, each with its figure in `signoff/pending` or in the run record:
+Open, each with its figure and cause in `signoff/pending` and the run record:
 
-- Setup at the slow corner misses by 2.154 ns on 12 endpoints, the tiles' prompts through the steering loop's multiplexer, whose gates drive wires several times longer than the global routes promised. The ECO stage repairs them on the extracted wires but does not see the wires of its own buffers again.
-- Hold misses by 0.462 ns at the slow corner and 0.184 ns at the fast one on two address inputs of one replica bank.
-- 20 pins exceed the slew limit and 6 the capacitance limit at the slow corner, on the same long wires, and one replica bank's data inputs see 0.96 ns of slew at the typical corner.
-- Clock skew over both levels is 0.703 ns against 0.6 ns, from the west replica banks' registers to the tiles'.
-- DRC finds only fill density (Activ, GatPoly and Metal2 globally, Metal1 to Metal5 in some 800 um windows), because the kit's fill runs without Activ and poly on a die of this size.
-- The bus plan check finds four mismatches: ADC wires routed round, not over, replica bank 0, the sample station outside the spine, the replica write bus counted after the banks' own registers, and DAC bits of unequal length. The check also holds each chip to the figures of the one before, which is a weakness of its own.
-- Sign-off's `record` has no chip row yet, and the project's current density script fails on the chip because it can't match a seventh of the grid's segments to the DEF.
-- The cell count is far above the plan's 31,000, as said above.
+- Setup at the slow corner misses by 0.309 ns on 17 endpoints, the steering loop's prompt multiplexers, whose `sg13g2_buf_1` and `sg13g2_o21ai_1` cells drive up to 240 fF of routed wire. Global route had read -0.21 ns on other paths, and the ECO's one round, which would have added three `sg13g2_buf_1` on a select net, made it -0.604 ns and was dropped.
+- Six `A_DIN` pins of the collector's south result bank see up to 0.903 ns of slew against 0.595 ns at the slow corner, on wires of 1.6 mm from the registers beside the north bank, lengthened after the global-route repair by the antenna repair.
+- Four register clock pins in the steering loop's CORDIC see 158.5 ps of slew against 150 ps at the typical corner.
+- The bus plan check finds `core_dac_data[9]` routed 1,631 um from its port register to its pad, against the plan's bound of 1,570 um for the DAC bus; every DAC budget is met, with 0.85 ns of setup margin at worst.
+- Five mutants of the chip survive its bench (sign-off's mutant check passes with them): four of them are proved equivalent to the RTL by `make formal`, and the fifth, `dump_out_valid` of the last tile stuck at 1, has neither a test nor a proof (Verification page).
 
-Nothing at the chip level is signed off. The design is signed off only when one run gives SIGNOFF PASS at both levels and the project's own checks pass.
+The flow after the release commit repairs slew once more after the antenna repair (judged at global route: no SRAM pin over its limit) and keeps the ECO's new buffers off the two weakest sizes; neither has been through a clean `make signoff` (`runs/chip_closure.rst`).
+
+## Hand-off views
+
+`make handoff` builds every view below into `build/handoff/` from the final databases and the sign-off runs, and checks them; it took 228 s on a machine shared with other runs on the release run's results.
+It needs `make signoff` (or the stages it builds) first, and commits nothing.
+
+- `tlt_chip.gds` with the kit's seal ring and the flow's fill, and `tlt_channel.gds`
+- `tlt_chip.lef` and `tlt_channel.lef`
+- `tlt_chip_{slow,typ,fast}.lib` and `tlt_channel_{slow,typ,fast}.lib`, each written in a session of its own
+- `tlt_chip.v`, `tlt_channel.v`, and `tlt_chip.pg.v`, `tlt_channel.pg.v` with supply pins
+- `tlt_chip_{slow,typ,fast}.spef` and `tlt_channel_{slow,typ,fast}.spef`
+- `tlt_chip.{func,shift}.sdc` and `tlt_channel.{func,shift}.sdc`
+- `tlt_chip_pads.csv`, the pad list, compared with the Interface page's pad table
+- `reports/`: sign-off's timing reports of every mode and corner and the IR drop report of each rail, and `manifest.sha256`
+
+The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
@@ -65,7 +91,7 @@ Nothing at the chip level is signed off. The design is signed off only when one 
 - Yosys, with its built-in `read_slang`
 - OpenROAD and OpenSTA
 - Verilator 5 and Icarus Verilog
-- KLayout
+- KLayout, and the Python that carries its module (`$PYTHON_EXE`)
 - Python 3 with numpy (the reference model)
 - the IHP SG13G2 kit at `$PDK_ROOT`, with its flow views at `$FLOW_HOME/platforms/ihp-sg13g2`
 
@@ -73,11 +99,15 @@ Nothing at the chip level is signed off. The design is signed off only when one 
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
+It took 25 minutes on a clean checkout of the release commit.
 
-- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, and the project's own checks
+- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, and the project's own checks (about 3 h 47 min to the chip's sign-off verdict on a clean checkout)
 - `make tile`, `make tile-final`, `make tile-gds`, `make tile-signoff`: the tile, stage by stage
 - `make chip`, `make chip-cts`, `make chip-global-route`, `make chip-route`, `make chip-final`, `make chip-gds`, `make chip-signoff`: the chip, stage by stage
 - `make own-checks`, `make own-checks-chip`, `make check-bus-plan-chip`: the project's own checks
+- `make handoff`: the hand-off views
+- `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists
+- `make formal`: the equivalence proofs of the chip's surviving mutants
 - `python3 model/make_vectors.py`: regenerates `tests/cases/` from the reference model
 
 The documents start at [doc/index.rst](doc/index.rst), and the run records at [runs/README.rst](runs/README.rst).
