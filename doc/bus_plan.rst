@@ -573,6 +573,10 @@ The flow now places, after global placement and in the way that ``flow/chip_chai
 This takes 92 of the 128 registers ``u_core.u_canceller.u_replica.g_side[s].bank_data[n]``, and the other 36, whose ``D`` passes a multiplexer first, are left to placement.
 The ways should then come to about 40 um with no buffer, which also keeps the ``B_DOUT`` load within the SRAM's tables.
 The prompt bus fails because its multiplexer's gates stand along the spine, which the decision in Prompt bus settles.
+
+On the released chip (run record ``release_1.0.rst``) ``make check-bus-plan-chip`` finds one mismatch: ``core_dac_data[9]`` runs 1,631 um from its port register to its pad, 61 um over the DAC bound, while sign-off meets every DAC budget with 0.85 ns of setup margin at worst.
+The replica read and prompt buses keep their bounds there: the replica read bus's longest stage is 1,464 um with at most one repeater, and the prompt bus's 3,464 um with at most five.
+No signal shape stands over an SRAM or a tile off Metal5, and none above Metal5.
 Sign-off gives -2.154 ns at ``master_q[4]``.
 
 The four mismatches that the previous check found on this chip are resolved as follows.

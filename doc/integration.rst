@@ -459,7 +459,9 @@ The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) i
 
 ``IOVDD`` and ``IOVSS`` feed no logic cell or macro and are not analysed.
 
-@@CURRENTPARA@@
+DC current density was checked on both levels against the technology LEF's limits, on every segment of both rails of sign-off's drop analysis.
+On the tile the worst of 62,799 segments reaches 0.41 of its limit.
+On the chip the worst of 689,469 segments is a Via3 and Via4 stack of ``VSS`` with 14 cuts at 0.67 of its limit, and the TopMetal1 and TopMetal2 straps stay under 0.06 of theirs.
 
 What is not signed off
 ----------------------

@@ -4,6 +4,37 @@ Latency checks on the RTL and the final netlist
 The chip testbench's sustained workload (``test=workload``) was run on the RTL and on the final chip netlist with the fixed latency checks of ``tb/tlt_latency_checks.sv`` bound into it.
 The checker samples named registers and the ``dac_data`` pins in the middle of every ``clk`` cycle, and it asserts each latency of the Specification page at exactly the plan's cycle.
 The same registers keep their RTL names in both netlists, so ``scripts/netlist_sim.py`` writes the netlist's bind from the RTL one and fails when a register is missing.
+Release 1.0
+-----------
+
+On the release run's databases (``release_1.0.rst``, commit ``4ae0d2e``) both views were run again in the release clone:
+
+* ``make netlist-latency-rtl``: the RTL workload ran in 2.9 s and passed.
+* ``make netlist-latency-netlist NETLIST_SIM_JOBS=3``: the netlist workload ran out of the script's 3,600 s limit with no verdict, while the chip's sign-off and other runs loaded the machine.
+* ``python3 scripts/netlist_sim.py netlist --jobs 3 --chip-netlist build/tlt_chip/final.v --tile-netlist build/tlt_channel/final.v --work build/netlist_sim/netlist --activity build/netlist_sim/netlist/workload.saif --timeout 5400``: the same run with a longer limit, which reused the bench built by the first and passed.
+
+.. code-block:: text
+
+   netlist_sim: /var/cache/chenille-tlt/release/build/tlt_chip/final.v: 5133628 bytes, written 2026-12-21 11:40, sha256 c75a38144073b890
+   netlist_sim: /var/cache/chenille-tlt/release/build/tlt_channel/final.v: 643603 bytes, written 2026-12-21 09:39, sha256 d5184afd7ca827cb
+   netlist_sim: 48 registers of the RTL bind found in the netlists, 1235 bits
+   netlist_sim: netlist: workload ran 5161.1 s, simulated 919us
+   netlist_sim: netlist:   FIGURE cycles_per_sample 4.000
+   netlist_sim: netlist:   FIGURE rx_latency_cycles 5
+   netlist_sim: netlist:   FIGURE steer_latency_cycles 18
+   netlist_sim: netlist:   FIGURE tx_latency_cycles 5
+   netlist_sim: netlist:   FIGURE cycles 128733
+   netlist_sim: netlist:   LATENCY PASS
+   netlist_sim: PASS
+
+Both views gave the four figures of the plan, the same assertion counts as the runs below, and the same results of the cancelled channels (master clean error 27,308, own clean prompt 21,258), with the bench's own checks passing.
+The netlist run took 86 minutes of simulation, against 36 minutes for the earlier netlist below on a less loaded machine.
+The fault runs (``make netlist-latency-fault``) were not repeated on the release netlists.
+The rest of this record is of the earlier final netlist of the fourth chip.
+
+First netlist runs
+------------------
+
 The commands were::
 
    make netlist-latency

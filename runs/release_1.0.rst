@@ -261,7 +261,9 @@ The bus plan check holds every other bus within its bounds, with no signal shape
 Latency checks and hand-off views
 ---------------------------------
 
-@@LATENCY@@
+The testbench's sustained workload with the latency checks passed on the RTL (``make netlist-latency-rtl``, 2.9 s) and on the released netlists of both levels, with the same four figures: 4.000 core cycles per sample, 5 cycles from the FIFO output to every accumulator, 18 from the epoch end to the new transmit carrier frequency and 5 from the transmit NCO to the DAC pad register.
+The netlist run first ran out of the script's 3,600 s limit on the loaded machine and passed when run again with a limit of 5,400 s, in 5,161 s; ``netlist_latency.rst`` has the commands and lines.
+The same run wrote the switching activity of the workload on the netlist (``workload.saif``); sign-off's power figure above comes from its own activity run.
 
 ``make handoff`` then built the views from the same databases and sign-off runs in 228 s, with the machine shared with other runs, and ended::
 
