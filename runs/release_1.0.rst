@@ -47,6 +47,16 @@ The clock pin slew miss is new.
 The four pins are on one leaf net of the steering loop's CORDIC, ``clknet_7_110__leaf_clk_centre_regs``, whose driver, a ``sg13g2_buf_16``, and five registers span 570 um by 582 um, so the wire itself gives the slew.
 It is added to ``signoff/pending`` with the setup and slew misses, each with its figure, cause and the three attempts that missed it.
 
+The same databases were signed off once more after the run, in the release clone, with the new pending list and ``--record``, which wrote the chip's 19 figures into ``runs/signoff.csv``::
+
+   signoff run signoff/tlt_chip.toml -j 6 --record --out build/signoff/tlt_chip_record
+
+   PASS  drc          3 of 3 items passed, 4670 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tlt_chip (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+Its figures equal the release run's.
+
 Both runs report ``lock`` as not applicable, because the clone lay in a folder without the specification's lock files beside it.
 ``signoff run signoff/LEVEL.toml --only lock`` was run for each level from the working tree, whose lock copies equal those of the release commit: both gave ``PASS  lock  2 of 2 items passed``.
 ``signoff run --release`` was not run, because the chip does not pass.

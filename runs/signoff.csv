@@ -11,3 +11,22 @@ tlt_channel,setup_slack_ns,0.368477
 tlt_channel,synth_cells,4655
 tlt_channel,timed_endpoints,5432
 tlt_channel,wire_length_um,247013
+tlt_chip,bench_cycles,128733
+tlt_chip,bench_cycles_per_sample,4
+tlt_chip,bench_rx_latency_cycles,5
+tlt_chip,bench_steer_latency_cycles,18
+tlt_chip,bench_tx_latency_cycles,5
+tlt_chip,cell_area_um2,526891
+tlt_chip,core_area_um2,3.98338e+06
+tlt_chip,die_area_um2,7.40711e+06
+tlt_chip,excepted_endpoints,464
+tlt_chip,exceptions,18
+tlt_chip,hold_slack_ns,0.015491
+tlt_chip,max_delays_ns,7
+tlt_chip,multicycles,1
+tlt_chip,period_ns,7.14
+tlt_chip,power_mw,78.9201
+tlt_chip,setup_slack_ns,-0.308821
+tlt_chip,synth_cells,28938
+tlt_chip,timed_endpoints,17887
+tlt_chip,wire_length_um,3.18199e+06

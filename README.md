@@ -11,7 +11,7 @@ Release 1.0 is commit 4ae0d2e, built and judged by one `make signoff` on a clean
 Every figure of the table below comes from that run unless the row names another record.
 
 **The tile is signed off (SIGNOFF PASS). The chip is not signed off: its sign-off ended SIGNOFF FAIL**, with setup short by 0.309 ns on 17 prompt multiplexer endpoints, six write data pins of the collector's south result bank over the SRAM's slew limit, and four register clock pins 8.5 ps over the clock slew limit at the typical corner.
-Sign-off's DRC also failed, but only because `signoff/pending` still held the row for the fill density faults of an earlier chip, which this chip no longer has; the row is removed, and the three misses stand in `signoff/pending`, so a new run of the same chip reads SIGNOFF OPEN. Of the project's own checks, flat timing repeats the setup miss and the bus plan check finds one DAC bit 61 um over its bound; the rest pass, as listed under Status.
+Sign-off's DRC also failed, but only because `signoff/pending` still held the row for the fill density faults of an earlier chip, which this chip no longer has; the row is removed, and the three misses stand in `signoff/pending`. A second sign-off of the same databases with that list, which recorded the chip's rows in `runs/signoff.csv`, ended `SIGNOFF OPEN tlt_chip (not signed off): 26 passed; open: slack, clocks, electrical`. Of the project's own checks, flat timing repeats the setup miss and the bus plan check finds one DAC bit 61 um over its bound; the rest pass, as listed under Status.
 The release is handed over as the best routed chip, with the views of `make handoff`, and with those three misses in `signoff/pending`.
 
 ## Targets
@@ -44,7 +44,7 @@ The release is handed over as the best routed chip, with the views of `make hand
 The plan estimated 31,000 standard cells; the chip has about 57,600 with `CHANNELS = 6`, and that figure is the corrected estimate.
 `CHANNELS = 6` is the value in the accepted range of 6 to 10 that comes nearest the plan, and no function was added or left out to meet it.
 Synthesis counts 4,782 cells in a tile, six times over, and 28,894 at the top: the steering loop 12,832, the canceller 6,753, the transmit generator 3,393, the registers 2,258, the receive interface 2,069, the dump collector 1,123, the SPI port 345 and 122 in the rest.
-The steering loop is four times the plan's 3,500, for its CORDIC, its three loop filters and the prompt multiplexers of six channels, and the tile holds 889 flip-flops: six 28-bit accumulators with their epoch copies for the dump chain, two 32-bit NCOs, the code generators and the configuration.
+The steering loop is four times the plan's 3,500, for its CORDIC, its three loop filters and the prompt multiplexers of six channels, and the tile's synthesis counts 889 flip-flops: six 28-bit accumulators with their epoch copies for the dump chain, two 32-bit NCOs, the code generators and the configuration.
 Placement, the clock trees and repair add buffers on top of these counts.
 
 ## Status
@@ -59,15 +59,15 @@ Closed, in the release run:
 - The latency checks pass cycle-exactly on the RTL and on the released netlists (`runs/netlist_latency.rst`).
 - The hand-off views build from the final databases with `make handoff`.
 
-Open, each with its figure and cause in `signoff/pending` and the run record:
+Open (the first three in `signoff/pending`, each with its figure, cause and the three attempts that missed it; the others in the run record and the Verification page):
 
-- Setup at the slow corner misses by 0.309 ns on 17 endpoints, the steering loop's prompt multiplexers, whose `sg13g2_buf_1` and `sg13g2_o21ai_1` cells drive up to 240 fF of routed wire. Global route had read -0.21 ns on other paths, and the ECO's one round, which would have added three `sg13g2_buf_1` on a select net, made it -0.604 ns and was dropped.
+- Setup at the slow corner misses by 0.309 ns on 17 endpoints, the steering loop's prompt multiplexers, whose `sg13g2_buf_1` and `sg13g2_o21ai_1` cells drive up to 240 fF of routed wire. Global route had read -0.21 ns on other paths, and the ECO's one round, whose repair put three `sg13g2_buf_1` on a select net and routed 1,924 nets again, made it -0.604 ns and was dropped.
 - Six `A_DIN` pins of the collector's south result bank see up to 0.903 ns of slew against 0.595 ns at the slow corner, on wires of 1.6 mm from the registers beside the north bank, lengthened after the global-route repair by the antenna repair.
 - Four register clock pins in the steering loop's CORDIC see 158.5 ps of slew against 150 ps at the typical corner.
 - The bus plan check finds `core_dac_data[9]` routed 1,631 um from its port register to its pad, against the plan's bound of 1,570 um for the DAC bus; every DAC budget is met, with 0.85 ns of setup margin at worst.
 - Five mutants of the chip survive its bench (sign-off's mutant check passes with them): four of them are proved equivalent to the RTL by `make formal`, and the fifth, `dump_out_valid` of the last tile stuck at 1, has neither a test nor a proof (Verification page).
 
-The flow after the release commit repairs slew once more after the antenna repair (judged at global route: no SRAM pin over its limit) and keeps the ECO's new buffers off the two weakest sizes; neither has been through a clean `make signoff` (`runs/chip_closure.rst`).
+The flow after the release commit repairs slew once more after global route's antenna repair. On a chip routed from the release's clock tree in the working tree, that left 7 SRAM pins over the limit at 0.70 ns at worst, against the release's 0.903 ns, with setup unchanged (`runs/chip_closure.rst`). It has not been through a clean `make signoff`.
 
 ## Hand-off views
 
@@ -88,7 +88,7 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 ## Tools
 
 - `signoff`, the installed command that is the project's sign-off. Only a SIGNOFF PASS counts as signed off.
-- Yosys, with its built-in `read_slang`
+- Yosys, with its built-in `read_slang`, and its ABC (`yosys-abc`) for `make formal`
 - OpenROAD and OpenSTA
 - Verilator 5 and Icarus Verilog
 - KLayout, and the Python that carries its module (`$PYTHON_EXE`)
@@ -101,12 +101,12 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
 It took 25 minutes on a clean checkout of the release commit.
 
-- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, and the project's own checks (about 3 h 47 min to the chip's sign-off verdict on a clean checkout)
+- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, and the project's own checks (about 3 h 47 min to the chip's sign-off verdict on a clean checkout). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
 - `make tile`, `make tile-final`, `make tile-gds`, `make tile-signoff`: the tile, stage by stage
 - `make chip`, `make chip-cts`, `make chip-global-route`, `make chip-route`, `make chip-final`, `make chip-gds`, `make chip-signoff`: the chip, stage by stage
 - `make own-checks`, `make own-checks-chip`, `make check-bus-plan-chip`: the project's own checks
 - `make handoff`: the hand-off views
-- `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists
+- `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists (the netlist run took 36 to 86 minutes, by the machine's load, against the script's limit of 60)
 - `make formal`: the equivalence proofs of the chip's surviving mutants
 - `python3 model/make_vectors.py`: regenerates `tests/cases/` from the reference model
 
