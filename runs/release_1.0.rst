@@ -21,7 +21,7 @@ The tile::
 
    SIGNOFF PASS tlt_channel: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
 
-The chip::
+The chip, its lines that did not pass (shortened) and its verdict::
 
    FAIL  drc          3 of 4 items passed, 5332 s
            fail pending/*: nothing fails under the pending row tlt_chip:drc: remove the row
@@ -57,7 +57,7 @@ The same databases were signed off once more after the run, in the release clone
 
 Its figures equal the release run's.
 
-Both runs report ``lock`` as not applicable, because the clone lay in a folder without the specification's lock files beside it.
+All three runs report ``lock`` as not applicable, because the clone lay in a folder without the specification's lock files beside it.
 ``signoff run signoff/LEVEL.toml --only lock`` was run for each level from the working tree, whose lock copies equal those of the release commit: both gave ``PASS  lock  2 of 2 items passed``.
 ``signoff run --release`` was not run, because the chip does not pass.
 
