@@ -14,6 +14,8 @@ BUILD := build
 TILE := tlt_channel
 CHIP := tlt_chip
 OPENROAD := openroad -no_init -no_splash -exit
+# Flags of both levels' full sign-off runs: a release run gives --record, which writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 export TMPDIR ?= /tmp
 
 # RTL lists come from each level's design description
@@ -199,7 +201,7 @@ chip-gds: $(BUILD)/$(CHIP)/final.gds
 
 # Full sign-off of the routed chip
 chip-signoff: $(BUILD)/$(CHIP)/final.gds
-	signoff run signoff/$(CHIP).toml -j 8 --out $(BUILD)/signoff/$(CHIP)
+	signoff run signoff/$(CHIP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(CHIP)
 
 # Floorplan and placement pictures for the run records
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -241,7 +243,7 @@ check-floorplan-fault: $(BUILD)/$(TILE)/5_global_place.odb
 
 # Full sign-off of the routed tile
 tile-signoff: $(BUILD)/$(TILE)/final.gds $(ABSTRACT_VIEWS)
-	signoff run signoff/$(TILE).toml -j 8 --out $(BUILD)/signoff/$(TILE)
+	signoff run signoff/$(TILE).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TILE)
 
 # Both levels from the RTL to GDS, then sign-off and the project's own checks on the results. The chip's sign-off
 # comes first, since its current density check reads that run's reports.
