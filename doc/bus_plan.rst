@@ -577,8 +577,9 @@ The prompt bus fails because its multiplexer's gates stand along the spine, whic
 On the released chip (run record ``release_1.0.rst``) ``make check-bus-plan-chip`` finds one mismatch: ``core_dac_data[9]`` runs 1,631 um from its port register to its pad, 61 um over the DAC bound, while sign-off meets every DAC budget with 0.85 ns of setup margin at worst.
 Timing-driven global placement had buffered the pad branch of bits 6 to 9 and left the buffers where the registers first stood, beside the registers' own load logic 350 um south of the port box, so the pad wire ran back past the register.
 The flow now holds those buffers in the port box with the registers (``flow/chip_chains.tcl``).
-On the release candidate's chip after its ECO (run record ``release_1.1_candidate.rst``) the check passes on every bus, with the longest DAC way at 1,280 um.
+On the release candidate's chip after its ECO (run record ``release_1.1_candidate.rst``), and on release 1.1's signed-off chip (run record ``release_1.1.rst``), the check passes on every bus, with the longest DAC way at 1,280 um.
 The replica read and prompt buses keep their bounds there: the replica read bus's longest stage is 1,464 um with at most one repeater, and the prompt bus's 3,464 um with at most five.
+On release 1.1's chip they are 1,475 um with at most one repeater, and 3,372 um with at most six.
 No signal shape stands over an SRAM or a tile off Metal5, and none above Metal5.
 Sign-off gives -2.154 ns at ``master_q[4]``.
 

@@ -120,47 +120,47 @@ Its findings and their fixes are below, each with the run that shows it.
      - Setup missed by 2.154 ns on the prompt multiplexer after detailed routing, where global route had said -0.33 ns.
      - high
      - The flow's wire RC is fitted to sign-off's extraction (Metal5 had half its capacitance, Metal2 six times its resistance), the steering loop's cells leave the spine after global placement, and rerouted nets may cross the tiles on Metal5. The prompt bus takes a repeated single-cycle route.
-     - ``chip_closure.rst``: global route against the extracted chip and detours round the tile column; ``release_1.0.rst``: global route -0.21 ns and sign-off -0.309 ns, on the same multiplexer paths. The miss itself stays open in ``signoff/pending``.
+     - ``chip_closure.rst``: global route against the extracted chip and detours round the tile column; ``release_1.0.rst``: global route -0.21 ns and sign-off -0.309 ns, on the same multiplexer paths. ``release_1.1.rst``: after the ECO's gate buffers the multiplexer paths are met, and sign-off's worst setup is +0.0028 ns, inside the CORDIC (SIGNOFF PASS).
    * - F3
      - The ECO's own estimate (-0.99 ns) and sign-off (-2.154 ns) disagreed, because the ECO never timed its own routed buffers.
      - medium
      - ECO rounds extract the routed chip and time it at every corner and mode as sign-off reads it, repair and route again while the figures improve, and keep the best database.
-     - ``release_1.0.rst``: the stage's last figure, -0.309 ns (TNS -2.047 ns), against sign-off's -0.30882 ns (TNS -2.047 ns) on the same database. Its one round made setup worse (-0.604 ns) and was dropped, so the ECO closed nothing.
+     - ``release_1.0.rst``: the stage's last figure, -0.309 ns (TNS -2.047 ns), against sign-off's -0.30882 ns (TNS -2.047 ns) on the same database. Its one round made setup worse (-0.604 ns) and was dropped, so the ECO closed nothing. ``release_1.1.rst``: two rounds, the second kept, whose last figures equal sign-off's to the picosecond (setup +0.002775 ns, hold +0.01888 ns).
    * - F4
      - Hold missed by 0.462 ns at the slow corner at one replica bank's ``B_ADDR``, with the bank's SRAM and address registers on different quadrant taps.
      - high
      - One clock tree below the centre tap, and each replica SRAM on its own buffer from its address registers' branch where they are near.
-     - ``release_1.0.rst``: hold met at every corner and mode, +0.0155 ns at worst (fast corner, a replica bank's ``A_BM[24]``).
+     - ``release_1.0.rst``: hold met at every corner and mode, +0.0155 ns at worst (fast corner, a replica bank's ``A_BM[24]``). ``release_1.1.rst``: +0.0189 ns at worst (shift mode, fast corner), +0.039 ns in the functional mode, after the ECO's one buffer before a replica bank's ``B_ADDR[4]`` (R4).
    * - F5
      - Clock skew of 0.703 ns over both levels, from a west replica bank register to tile 5.
      - medium
      - One tree in place of four quadrant taps that the tree builder balanced apart, and each tile row delayed at global route to the top's earliest register through the tiles' timing views.
-     - ``release_1.0.rst``: ``scripts/clock_skew.py`` on the released chip, 0.450 ns over 8,103 clock pins of both levels at the slow corner, with 3.171 ns of insertion.
+     - ``release_1.0.rst``: ``scripts/clock_skew.py`` on the released chip, 0.450 ns over 8,103 clock pins of both levels at the slow corner, with 3.171 ns of insertion. ``release_1.1.rst``: 0.475 ns, with 3.302 ns of insertion.
    * - F6
      - 20 slew and 6 capacitance pins over their limits, and 0.96 ns of slew at a replica bank's ``A_DIN`` at the typical corner.
      - medium
      - The typical corner in the ECO's repair and timing. A flow-only transition limit of 0.8 ns with a wire length limit of 1,500 um stalled detailed routing and was taken out. After the release, global route repairs slew a second time after its antenna repair.
-     - ``release_1.0.rst``: sign-off's electrical check still finds 6 ``A_DIN`` pins of the collector's south bank over the slew limit (0.903 ns against 0.595 ns), and nothing else; ``chip_closure.rst``: the second repair leaves 7 pins at 0.70 ns at worst on a routed chip. The miss stays open in ``signoff/pending``.
+     - ``release_1.0.rst``: sign-off's electrical check still finds 6 ``A_DIN`` pins of the collector's south bank over the slew limit (0.903 ns against 0.595 ns), and nothing else; ``chip_closure.rst``: the second repair leaves 7 pins at 0.70 ns at worst on a routed chip. ``release_1.1.rst``: the ECO buffers each SRAM input over its slew limit beside the pin (R4), and sign-off's electrical check finds no pin over a limit in any mode or corner.
    * - F7
      - DRC failed on fill density, because the kit's fill left Activ and poly out.
      - medium
      - The flow's own fill (``flow/fill.py``) after the seal ring, on the kit's filler datatypes.
-     - ``release_1.0.rst``: sign-off's DRC, density included, finds nothing but the 843 markers of the kit's recommended exit length rule where a bond pad meets its I/O cell, which it counts inside the kit's cells, not as the chip's.
+     - ``release_1.0.rst``: sign-off's DRC, density included, finds nothing but the 843 markers of the kit's recommended exit length rule where a bond pad meets its I/O cell, which it counts inside the kit's cells, not as the chip's. ``release_1.1.rst``: the same, with 0 violations.
    * - F8
      - The current density script could not match a seventh of the grid's segments and failed.
      - medium
      - The script rebuilds each rail's metal from the DEF and LEF views, groups the split vias, reads cut limits per area, and fails on any segment it cannot match.
-     - ``make check-current-chip``: 696,894 of 696,894 segments on the sign-off run of ``chip_route_plain.rst``, worst ratio 0.610, and three fault cases; ``release_1.0.rst``: 689,469 segments, worst ratio 0.666.
+     - ``make check-current-chip``: 696,894 of 696,894 segments on the sign-off run of ``chip_route_plain.rst``, worst ratio 0.610, and three fault cases; ``release_1.0.rst``: 689,469 segments, worst ratio 0.666. ``release_1.1.rst``: 690,345 segments, worst ratio 0.650.
    * - F9
      - The bus plan check held a chip to the previous chip's lengths, and found four mismatches.
      - medium
      - Each bus has bounds from its timing budget, the check holds the routed database to them, and the four mismatches were settled at their cause or in the plan with the reason.
-     - ``make check-bus-plan-chip`` and ``make check-bus-plan-fault``, and the Bus plan page. On the released chip (``release_1.0.rst``) one bound is still missed: ``core_dac_data[9]`` is routed 1,631 um against 1,570 um. On the release candidate's chip after its ECO (``release_1.1_candidate.rst``) every bound is met (R5).
+     - ``make check-bus-plan-chip`` and ``make check-bus-plan-fault``, and the Bus plan page. On the released chip (``release_1.0.rst``) one bound is still missed: ``core_dac_data[9]`` is routed 1,631 um against 1,570 um. On the release candidate's chip after its ECO (``release_1.1_candidate.rst``) and on release 1.1's chip (``release_1.1.rst``) every bound is met (R5).
    * - F10
      - Four mutants of the chip's draw survive every bench run (``edge_count[1]`` stuck at 1 in the write-edge compare of ``tlt_spi``, the request synchronizer's first stage inverted in its test-mode bypass, tile 0's NCO clock gate held open by its test enable, and ``own_seen`` of the collector never reset), and only a written argument said that they change no output.
      - medium
      - None of them can be reached by a legal test, so each is proved equivalent to the RTL by a miter of the original against the mutated copy, with the assumptions of each proof stated on the verification page. The design and the draw are unchanged. The control draw's fifth survivor, ``dump_out_valid`` of the last tile stuck at 1, changes only writes to a bank that is not yet readable, and is proved by a chain of five proofs (epoch spacing, the dump chain's order, idle words and mutated tile, and the collector against a bank model that keeps word 8 by content).
-     - ``make formal`` (13 proofs, all proved) and ``make formal-fault`` (each harness finds a nearby mutation that does change an output), and sign-off's mutant check in ``build/signoff/tlt_chip.mutants_fix``, whose own proofs still run out of time, so it counts them as survivors (27 of 30 and 18 of 20).
+     - ``make formal`` (13 proofs, all proved) and ``make formal-fault`` (each harness finds a nearby mutation that does change an output), and sign-off's mutant check in ``build/signoff/tlt_chip.mutants_fix``, whose own proofs still run out of time, so it counts them as survivors (27 of 30 and 18 of 20). ``release_1.1.rst``: sign-off's mutant check passes with the same five survivors.
    * - F11
      - The slot spacing assertion ``rx_valid_spacing`` of ``tlt_rx`` has no disable clause, so ``$past`` values taken in reset, or a start from random states, could fail it.
      - low
@@ -190,7 +190,7 @@ The release run (``release_1.0.rst``) found three more faults.
      - Four register clock pins of the steering loop's CORDIC see 158.5 ps of slew at the typical corner, against 150 ps. The net is a level-7 branch that drives a leaf buffer and three registers straight, about 1,070 um from its driver.
      - low
      - Registers that a tree net reaches over 600 um from its driver get a buffer of their own beside them (``flow/chip_clock.tcl``).
-     - ``release_1.0.rst``: sign-off's clocks check. ``release_1.1_candidate.rst``: 5 registers moved, worst clock pin slew 102.6 ps at the typical corner on the routed chip, no pin over 150 ps, read by a script of the development session that gives the development chip's 158.41 ps as sign-off does; not yet judged by sign-off.
+     - ``release_1.0.rst``: sign-off's clocks check. ``release_1.1_candidate.rst``: 5 registers moved, worst clock pin slew 102.6 ps at the typical corner on the routed chip, no pin over 150 ps, read by a script of the development session that gives the development chip's 158.41 ps as sign-off does. ``release_1.1.rst``: sign-off's clocks check passes, 105.2 ps at worst.
    * - R2
      - ``signoff/pending`` still held the fill density row of the third chip, which the released chip no longer fails, so sign-off's DRC failed on the stale row.
      - low
@@ -218,14 +218,19 @@ Found after the release
      - The ECO's setup repair began at -1.539 ns where the extracted chip read -0.314 ns, because it timed the nets of its own slew repair on global-route estimates, and its rounds lost setup. The prompt multiplexer's gates have no larger size, so sizing alone stopped at -0.46 ns on the candidate chip.
      - high
      - The ECO sizes first on the extracted wires, then buffers each gate that still drives a failing path with an edge over 0.8 ns, and each SRAM input over its slew limit, and legalizes only new and resized cells. A round that meets timing is kept however small its gain.
-     - ``chip_closure.rst``: development chip from -0.314 to +0.013 ns in three rounds. ``release_1.1_candidate.rst``: the candidate's routed chip from -0.614 ns to setup met in one round with gate buffers, and with a buffer before the one SRAM pin short of hold, sign-off's slack, electrical and clocks checks pass (setup +0.0028 ns, hold +0.0189 ns).
+     - ``chip_closure.rst``: development chip from -0.314 to +0.013 ns in three rounds. ``release_1.1_candidate.rst``: the candidate's routed chip from -0.614 ns to setup met in one round with gate buffers, and with a buffer before the one SRAM pin short of hold, sign-off's slack, electrical and clocks checks pass (setup +0.0028 ns, hold +0.0189 ns). ``release_1.1.rst``: the same two rounds in one clean ``make signoff``, SIGNOFF PASS.
    * - R5
      - Global placement left the buffers of ``dac_data[6]`` to ``dac_data[9]`` beside the port registers' load logic, 350 um south of the port box, so bit 9's pad wire ran 1,631 um against the plan's 1,570 um.
      - low
      - The buffers are held in the port box with the registers (``flow/chip_chains.tcl``).
-     - ``release_1.1_candidate.rst``: the bus plan check passes on the chip after the new ECO, with the longest DAC way at 1,280 um.
+     - ``release_1.1_candidate.rst`` and ``release_1.1.rst``: the bus plan check passes on the chip after the new ECO, with the longest DAC way at 1,280 um.
    * - R6
      - The ECO's new cells and nets were named after the round (``9_eco_1_sram_pin_0``), a name that a Verilog netlist cannot hold, so sign-off's netlist checks (gatesim, equivalence, structure, crossings, power, IR drop) stopped on the development chip.
      - high
      - The names start with a word, and the final stage stops on any cell or net name that starts with a digit.
-     - The development chip's sign-off (``chip_closure.rst``); the final stage stops on that chip's ECO database and passes release 1.0's final database.
+     - The development chip's sign-off (``chip_closure.rst``); the final stage stops on that chip's ECO database and passes release 1.0's final database. ``release_1.1.rst``: gatesim, equivalence, structure, crossings, power and IR drop pass.
+   * - R7
+     - The record check compares a run's main figures with ``runs/signoff.csv``, which held release 1.0's figures; the ECO after it moved setup, hold and the excepted endpoints beyond the check's 2%, so a plain ``make signoff`` of the new flow could not pass until the file held the new figures.
+     - low
+     - ``make signoff SIGNOFF_FLAGS=--record`` gives both sign-off runs ``--record``, and the pending list holds no row for the check. A release run records its figures; the commit after it carries the file.
+     - ``release_1.1.rst``: both runs wrote their figures (record not applicable in a recording run), and a run of the figure checks with the record check, without ``--record``, on the same databases afterwards.

@@ -37,7 +37,7 @@ It is the area of the top's standard cells, the SRAMs and each tile's whole outl
 The outline is fixed at RTL freeze, and the flow takes it as a constant: a core of 1,995.84 um square (66 times the 30.24 um grid of rows and sites) in a die of 2,721.60 um square.
 It was sized from the netlist synthesized at RTL freeze, with the top's cells grown by 40% for scan, repair and the clock tree, for 52% utilization.
 Every run prints the utilization that its netlist would give in this core, and the floorplan stage stops if that is over 54%.
-The table above comes from an earlier placed chip of 1,965.6 um (run record ``chip_placed_6ch.rst``), and on the released chip (run record ``release_1.0.rst``) the contents fill 51.33% of the fixed core.
+The table above comes from an earlier placed chip of 1,965.6 um (run record ``chip_placed_6ch.rst``), and on release 1.0's chip (run record ``release_1.0.rst``) the contents fill 51.33% of the fixed core, and on release 1.1's 51.38% (run record ``release_1.1.rst``).
 The plan's estimates were 360,000 um2 for the top's cells and 280 x 280 um for a tile, which gave about 1,640 um.
 The tile grew to 397.44 x 396.90 um because its 869 flip-flops need about twice the plan's area, and 280 x 280 um asked global placement for 146% utilization (run record ``tile_outline.rst``).
 

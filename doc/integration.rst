@@ -8,7 +8,8 @@ This page gives what the board and the package see of the chip.
 The register map, the frame layout bit by bit and the full pad table are in the Interface page.
 
 Figures marked with a run record come from that run.
-The figures of both levels are those of release 1.0, commit ``4ae0d2e``, whose ``make signoff`` run is recorded in ``runs/release_1.0.rst``.
+The power, IR drop, current density and sign-off figures are those of release 1.1, built from commit ``ec6b563`` and recorded in ``runs/release_1.1.rst``.
+The output transition, port margin and scan chain tables are still those of release 1.0, commit ``4ae0d2e`` (``runs/release_1.0.rst``), as each table's title says; release 1.1 changed the chip after detailed routing only by its ECO, and moved the DAC pad buffers into the port box, so its DAC margins differ; they are given under the margin table.
 
 Pads and supplies
 -----------------
@@ -179,6 +180,8 @@ Each margin is the slack against the budget, so the DAC data, for instance, is v
      - met, not among the reported paths
      - met, not among the reported paths
      - met, not among the reported paths
+
+In release 1.1 (``runs/release_1.1.rst``) sign-off's DAC margins are 0.80, 0.77 and 0.84 ns of setup and 1.98, 2.91 and 3.49 ns of hold at the slow, typical and fast corners; the other rows were not read again from that run.
 
 A host that changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge of ``spi_sclk``, as mode 0 masters usually do, changes them 50 ns after the rising edge at 10 MHz.
 That is 5 ns beyond the budget, and well inside the 52 ns of setup margin that sign-off found.
@@ -414,7 +417,7 @@ Power
 
 .. note::
 
-   The figures in this section are those of the release run, ``runs/release_1.0.rst``.
+   The figures in this section are those of the release 1.1 run, ``runs/release_1.1.rst``.
 
 Sign-off computes the power of the routed chip at the typical corner, with the switching activity of the testbench's sustained workload in the functional mode.
 
@@ -424,7 +427,7 @@ Sign-off computes the power of the routed chip at the typical corner, with the s
    * - Part
      - Power
    * - clock network
-     - 16.8 mW
+     - 17.0 mW
    * - registers
      - 17.0 mW
    * - other logic
@@ -434,7 +437,7 @@ Sign-off computes the power of the routed chip at the typical corner, with the s
    * - pads
      - 20.1 mW
    * - total
-     - 78.9 mW
+     - 79.1 mW
 
 Leakage is 0.01 mW of the total.
 The static IR drop analysis feeds ``VDD`` and ``VSS`` at their supply pads as ideal sources, with 58.8 mW on the core rails, about 49 mA at 1.2 V.
@@ -449,11 +452,11 @@ The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) i
      - Tile, its pins to its cells
      - Limit, chip and tile
    * - ``VDD``
-     - 9.47 mV (0.79%)
+     - 9.53 mV (0.79%)
      - 0.57 mV (0.05%)
      - 2% and 1%
    * - ``VSS``
-     - 8.60 mV (0.72%)
+     - 8.32 mV (0.69%)
      - 0.38 mV (0.03%)
      - 2% and 1%
 
@@ -461,40 +464,21 @@ The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) i
 
 DC current density was checked on both levels against the technology LEF's limits, on every segment of both rails of sign-off's drop analysis.
 On the tile the worst of 62,799 segments reaches 0.41 of its limit.
-On the chip the worst of 689,469 segments is a Via3 and Via4 stack of ``VSS`` with 14 cuts at 0.67 of its limit, and the TopMetal1 and TopMetal2 straps stay under 0.06 of theirs.
+On the chip the worst of 690,345 segments is a Via1 to Via4 stack of ``VSS`` with 14 cuts at 0.65 of its limit, and the TopMetal1 and TopMetal2 straps stay under 0.06 of theirs.
 
-What is not signed off
-----------------------
+Sign-off
+--------
 
-The tile is signed off.
-The chip is not: its release sign-off has the three misses below, each of which stands with its figure and cause in the project's list of open items (``signoff/pending``), and the project's flat timing check repeats the setup miss.
-Every other check of sign-off and of the project passed on the released chip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Figure
-     - Where
-   * - setup, slow corner
-     - -0.309 ns on 17 of 7,387 endpoints (-2.047 ns in all)
-     - the steering loop's prompt multiplexers, from the ``own_select`` and ``master_select`` registers to ``own_phase``, ``master_phase`` and ``own_i``, and three filter products behind them
-   * - slew
-     - 6 pins over the limit at the slow corner, 0.903 ns against 0.595 ns at worst, and 4 at the typical and fast corners
-     - ``A_DIN`` of the collector's south result bank, on 1.6 mm wires from its write registers
-   * - clock pin slew
-     - 158.5 ps against 150 ps at the typical corner, on 4 of 3,094 register clock pins
-     - one leaf net of the steering loop's CORDIC
-
-The setup miss means that the steering loop's prompt path needs about 7.45 ns at the slow corner instead of 7.14 ns (134 MHz); at the typical and fast corners the chip meets 140 MHz with 0.85 ns to spare.
-The slew misses lie on the write data of result bank 1 into its SRAM; that write path meets setup and hold, so they break the SRAM's input slew limit, inside which its timing views are characterized, rather than a timing check.
-The clock slew miss is 8.5 ps on four registers of one leaf net.
+Both levels are signed off: in the release 1.1 run (``runs/release_1.1.rst``) sign-off ended ``SIGNOFF PASS tlt_channel: 27 passed`` and ``SIGNOFF PASS tlt_chip: 30 passed``, with no open item, and the project's own checks (scan shift, four-state reset, clock insertion and skew, flat timing over both levels, current density, utilization and the bus plan) passed on the same databases.
+The chip meets 140 MHz at the slow corner with 2.8 ps of setup margin, on one path inside the steering loop's CORDIC, and 2.72 ns and 4.18 ns at the typical and fast corners.
+Its worst hold margin is 18.9 ps, in the shift mode at the fast corner.
+Release 1.0 did not sign off the chip: it missed setup by 0.309 ns on the prompt multiplexers, and the slew limits of six SRAM inputs and four clock pins (``runs/release_1.0.rst``).
 
 Hand-off views
 --------------
 
 ``make -j1 handoff`` builds every view below into ``build/handoff/`` from the final databases of both levels (``final.odb``, ``final.v``, the three SPEF files and ``final.gds``).
-It took 228 s on the results of the release run (``runs/release_1.0.rst``), when no stage of the flow needed a rebuild, with at most four threads in any tool and the machine shared with other runs.
+It took 228 s on the results of the release 1.0 run (``runs/release_1.0.rst``), when no stage of the flow needed a rebuild, with at most four threads in any tool and the machine shared with other runs.
 It depends on the final databases, so it first rebuilds any stage of the flow whose inputs have changed.
 It also needs a sign-off run of each level (``make tile-signoff`` and ``make chip-signoff``) on exactly those databases, whose reports it copies.
 
@@ -536,7 +520,7 @@ Each timing model is written in a session of its own, because a model written wi
 The models are written without a driving cell on the inputs, since ``write_timing_model`` would add its delay to every arc, and the board's own driver takes its place.
 In the chip's model ``dac_clk`` is an output launched by ``clk`` like the DAC data, because a clock generated on an output port can't be carried by the model.
 Apply the DAC budget of the table above to it in your own constraints.
-Take the chip's clock insertion delay from sign-off (a mean of 2.784 ns at the registers at the slow corner, and up to 3.171 ns at the latest clock pin by the project's skew check) rather than from the model's clock-tree arcs on ``clk``, which an earlier model gave with their minimum above their maximum.
+Take the chip's clock insertion delay from sign-off (release 1.1: a mean of 2.848 ns at the registers at the slow corner, and up to 3.302 ns at the latest clock pin by the project's skew check) rather than from the model's clock-tree arcs on ``clk``, which an earlier model gave with their minimum above their maximum.
 
 The target fails when a view can't be built.
 It also checks that:
