@@ -82,7 +82,7 @@ The attempts between the releases are recorded in [runs/release_1.1_candidate.rs
 
 ## Hand-off views
 
-`make handoff` builds every view below into `build/handoff/` from the final databases and the sign-off runs, and checks them; it took 228 s on a machine shared with other runs on the release run's results.
+`make handoff` builds every view below into `build/handoff/` from the final databases and the sign-off runs, and checks them; it took 168 s on release 1.1's results, beside another run (228 s on release 1.0's).
 It needs `make signoff` (or the stages it builds) first, and commits nothing.
 
 - `tlt_chip.gds` with the kit's seal ring and the flow's fill, and `tlt_channel.gds`
@@ -110,9 +110,10 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release commit, and 21 minutes on commit a94db97.
+It took 25 minutes on a clean checkout of the release 1.0 commit, and 20 minutes (1,203 s) on commit c233cce, which carries release 1.1's records.
 
 - `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, and the project's own checks (3 h 33 min to the chip's sign-off verdict, and 3 h 55 min in all, on a clean checkout of the release 1.1 commit). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
+- `make signoff SIGNOFF_FLAGS=--record`: the same, with both sign-off runs writing their figures to `runs/signoff.csv`, as a release run does; commit the file after it
 - `make tile`, `make tile-final`, `make tile-gds`, `make tile-signoff`: the tile, stage by stage
 - `make chip`, `make chip-cts`, `make chip-global-route`, `make chip-route`, `make chip-final`, `make chip-gds`, `make chip-signoff`: the chip, stage by stage
 - `make own-checks`, `make own-checks-chip`, `make check-bus-plan-chip`: the project's own checks
