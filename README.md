@@ -42,7 +42,7 @@ The flow changes between the two releases are under Changes since release 1.0.
 | Core cycles per sample, sustained | 4 | | 4 | `netlist_latency.rst` |
 | Standard cells | 31,000 planned, corrected to about 57,600 | 4,782 | 28,894 at the top, 57,586 with six tiles | synthesis report |
 
-The latency rows come from release 1.0's netlists; on release 1.1's netlists see the latency paragraph of `release_1.1.rst`. On release 1.1, sign-off's goals check holds the four latencies as its RTL bench measures them, and its gatesim check passes the bench on the final netlist.
+The latency rows come from release 1.0's netlists; on release 1.1's netlists the run timed out without a verdict (`release_1.1.rst`). On release 1.1, sign-off's goals check holds the four latencies as its RTL bench measures them, and its gatesim check passes the bench on the final netlist.
 
 ## Cell count
 
@@ -67,7 +67,7 @@ Open, and known weaknesses:
 
 - The chip's setup margin is 2.8 ps at the slow corner, and its hold margin 18.9 ps in the shift mode at the fast corner: met, with little room for a change of tools or extraction.
 - Five mutants of the chip survive its bench (sign-off's mutant check passes with them); each is proved equivalent to the RTL by `make formal` (13 proofs proved, 13 faults disproved; Verification page), not caught by a test.
-- The latency checks' netlist run (`make netlist-latency`) last passed on release 1.0's netlists; see `release_1.1.rst` for its run on release 1.1's.
+- The latency checks' netlist run (`make netlist-latency`) last passed on release 1.0's netlists. On release 1.1's netlists it ran out of its 3,600 s limit and gave no verdict (a miss, not a pass; `release_1.1.rst`), and was not run again with a longer limit. Its RTL run passed.
 - Flat timing prints a `clk` arrival spread of 1.024 ns in the shift mode at the slow corner; no limit applies to it, and the skew limit is held in the functional mode.
 - The Integration page's pad, port margin and scan chain tables still give release 1.0's figures, and say so.
 
