@@ -11,7 +11,7 @@ Release 1.1 is the build of commit ec6b563 by one `make signoff SIGNOFF_FLAGS=--
 The option only makes the two sign-off runs write their figures to `runs/signoff.csv`, which the commit after it carries with the run's records.
 Every figure of the table below comes from that run unless the row names another record.
 
-**Both levels are signed off: `SIGNOFF PASS tlt_channel: 27 passed` and `SIGNOFF PASS tlt_chip: 30 passed`**, with `signoff/pending` empty, and every one of the project's own checks passed on the same databases in the same `make signoff`.
+**Both levels are signed off: `SIGNOFF PASS tlt_channel: 27 passed` and `SIGNOFF PASS tlt_chip: 30 passed`**, with `signoff/pending` empty, and every one of the project's own checks that `make signoff` runs passed on the same databases in the same run. The latency checks' netlist run, which `make signoff` does not run, timed out on release 1.1's netlists without a verdict (Status).
 The chip's setup margin is thin: +0.0028 ns at the slow corner, on one path inside the steering loop's CORDIC.
 
 Release 1.0 (commit 4ae0d2e, [runs/release_1.0.rst](runs/release_1.0.rst)) signed off the tile but not the chip, whose setup (-0.309 ns), SRAM input slew and clock pin slew were missed.
