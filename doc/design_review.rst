@@ -200,7 +200,7 @@ The release run (``release_1.0.rst``) found three more faults.
      - The latency checks' netlist run ran out of its 3,600 s limit while the machine was loaded with the chip's sign-off and other runs, and so gave no verdict.
      - low
      - It was run again with a limit of 5,400 s on the same netlists; the limit of ``make netlist-latency`` itself is unchanged.
-     - ``netlist_latency.rst``. ``release_1.1.rst``: the run timed out again at 3,600 s on release 1.1's netlists, beside CI, and was not repeated with the longer limit; open.
+     - ``netlist_latency.rst``. ``release_1.1.rst``: the run timed out again at 3,600 s on release 1.1's netlists, beside CI; a second run with a limit of 9,000 s had not ended when this row was written; open.
 
 Found after the release
 -----------------------

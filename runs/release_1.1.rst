@@ -286,7 +286,7 @@ Its RTL run passed, with the latencies of the plan: 5 cycles from the FIFO outpu
 
 Its netlist run, the same workload on both levels' final netlists with the latency assertions bound to their registers, built in 574 s and then ran out of the script's limit of 3,600 s (``exit status timeout``, ``netlist_sim: FAIL``), from 01:41 to 02:41, on a machine that also ran CI for 20 minutes of that hour.
 It gave no verdict, so the latency checks are not shown on release 1.1's netlists by this script; at release 1.0 the same run took 36 to 86 minutes by the machine's load (``netlist_latency.rst``).
-It was not run again with a longer limit in this session.
+A second run of the netlist view with a limit of 9,000 s was started in the release clone at 02:47, on a machine otherwise idle, and had not ended when this record was committed.
 Sign-off's gatesim check passes the testbench on release 1.1's final netlist, and its goals check holds the four latencies as the RTL bench measures them.
 
 Against release 1.0

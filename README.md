@@ -67,7 +67,7 @@ Open, and known weaknesses:
 
 - The chip's setup margin is 2.8 ps at the slow corner, and its hold margin 18.9 ps in the shift mode at the fast corner: met, with little room for a change of tools or extraction.
 - Five mutants of the chip survive its bench (sign-off's mutant check passes with them); each is proved equivalent to the RTL by `make formal` (13 proofs proved, 13 faults disproved; Verification page), not caught by a test.
-- The latency checks' netlist run (`make netlist-latency`) last passed on release 1.0's netlists. On release 1.1's netlists it ran out of its 3,600 s limit and gave no verdict (a miss, not a pass; `release_1.1.rst`), and was not run again with a longer limit. Its RTL run passed.
+- The latency checks' netlist run (`make netlist-latency`) last passed on release 1.0's netlists. On release 1.1's netlists it ran out of its 3,600 s limit and gave no verdict (a miss, not a pass; `release_1.1.rst`), and a second run with a limit of 9,000 s had not ended at this commit. Its RTL run passed.
 - Flat timing prints a `clk` arrival spread of 1.024 ns in the shift mode at the slow corner; no limit applies to it, and the skew limit is held in the functional mode.
 - The Integration page's pad, port margin and scan chain tables still give release 1.0's figures, and say so.
 
