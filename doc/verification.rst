@@ -760,10 +760,12 @@ The registers keep their RTL names in both netlists, so ``scripts/netlist_sim.py
 The checker reads inside the chip, which sign-off's bench runs must not do, so it is not listed in ``designs/tlt_chip.json``, and sign-off's bench, ``gatesim`` and mutant runs do not include it.
 
 Run ``make netlist-latency`` to run the workload on the RTL and on ``build/tlt_chip/final.v`` with ``build/tlt_channel/final.v``.
+``make signoff`` runs it after the sign-off runs and the own checks, so a release run gives its verdict.
 It fails unless the bench passes, every assertion holds and has seen its event, and the figures ``cycles_per_sample``, ``rx_latency_cycles``, ``steer_latency_cycles`` and ``tx_latency_cycles`` read 4.000, 5, 18 and 5.
-The netlist run writes the chip's switching activity to ``build/netlist_sim/netlist/workload.saif``.
-``make netlist-latency-fault`` expects each of the nine assertions, moved one cycle late with ``+latency_shift=NAME``, to fail on both views.
-The netlists run in Verilator with the kit's cell models, stripped of their timing checks, and with a clock-to-output delay of 0.1 ns on every storage cell, because in zero delay the cancelled channels came out different from the RTL.
+The netlist run also fails unless its bench output equals the RTL run's line for line, cancelled channel words and latency counts included.
+``make netlist-latency-fault`` expects each of the nine assertions, moved one cycle late with ``+latency_shift=NAME``, to fail on both views, and the netlist run to fail against an RTL log with one changed word.
+The netlists run in Verilator in zero delay with the kit's cell models, stripped of their timing checks. Each flip-flop's table primitive is replaced by a register with a nonblocking update, as in the RTL, because the primitive updates at once and a register behind more clock buffers then took its neighbour's new value on the same edge.
+Sign-off takes its own workload activity for power, so the netlist run writes none.
 The figures and run times are in ``runs/netlist_latency.rst``.
 Channels 4 and 5 are disabled in the workload, so their accumulator checks only confirm that they stay at 0, and ``a_rx_accumulate`` accepts any of the 16 carrier sectors and either chip sign, leaving exact values to the bench's dump-word checks.
 

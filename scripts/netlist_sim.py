@@ -24,7 +24,6 @@ SRAM_MODELS = [
 ]
 DESIGN = os.path.join(ROOT, "designs", "tlt_chip.json")
 CHECKS = os.path.join(ROOT, "tb", "tlt_latency_checks.sv")
-ACTIVITY_DUMP = os.path.join(ROOT, "scripts", "netlist_sim.sv")
 TOP = "tlt_chip_tb"
 PERIOD_NS = 7.14
 THREADS = 4
@@ -76,8 +75,21 @@ def need_file(path, what):
 
 # Copy the kit's cell models without their timing checks, with each delayed pin tied to its port. With the
 # delayed pins of $setuphold as they stand, the netlist's registers did not run in Verilator (dac_clk never rose).
-# Every storage cell gets a clock-to-output delay of 0.1 ns, because with zero delay a register or SRAM behind
-# more clock buffers takes its neighbour's new value at the same edge.
+# Each flip-flop's table primitive is replaced by a register with a nonblocking update, as in the RTL: the kit's
+# primitive updates at once, so a register behind more clock buffers took its neighbour's new value at the same
+# edge in zero delay.
+STATE_MODELS = """\
+`timescale 1ns/10ps
+module tlt_sim_dff_r (output reg q, input clk, input d, input r);
+  always @(posedge clk or posedge r)
+    if (r)
+      q <= 1'b0;
+    else
+      q <= d;
+endmodule
+"""
+
+
 def write_cell_models(path):
     source = os.path.join(CELL_MODELS, "sg13g2_stdcell.v")
     need_file(source, "kit cell models")
@@ -86,25 +98,21 @@ def write_cell_models(path):
     text, blocks = re.subn(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
     text = re.sub(r"^\s*wire\s+delayed_[^;]*;\s*$", "", text, flags=re.M)
     text, pins = re.subn(r"\bdelayed_(\w+)", r"\1", text)
-    delayed = 0
+    text, registers = re.subn(r"\bihp_dff_r\s*\(\s*(\w+)\s*,\s*notifier\s*,\s*(\w+)\s*,\s*(\w+)\s*,\s*(\w+)\s*,\s*xcr_0\s*\)",
+                              r"tlt_sim_dff_r u_state (\1, \2, \3, \4)", text)
+    if blocks == 0 or pins == 0 or registers == 0:
+        fail(f"found no timing block, delayed pin or flip-flop in {source}")
 
-    def delay_outputs(match):
-        nonlocal delayed
-        body = match.group(0)
-        if "ihp_dff" not in body and "ihp_latch" not in body:
-            return body
-        body, count = re.subn(r"\bbuf\s*\(\s*(Q|Q_N)\s*,", r"buf #(0.1) (\1,", body)
-        delayed += count > 0
-        return body
-
-    text = re.sub(r"\bmodule\b.*?\bendmodule\b", delay_outputs, text, flags=re.S)
-    if blocks == 0 or pins == 0 or delayed == 0:
-        fail(f"found no timing block, delayed pin or storage cell in {source}")
+    # Cells whose flip-flop primitive has no such model, which the netlists must not use
+    others = [match.group(1) for match in re.finditer(r"^module\s+(\w+).*?^endmodule", text, flags=re.S | re.M)
+              if re.search(r"^\s*ihp_dff\w*\s*\(", match.group(0), flags=re.M)]
     with open(path, "w") as file:
         file.write(f"// Kit cell models without timing checks, written by scripts/netlist_sim.py from {source}\n")
+        file.write(STATE_MODELS)
         file.write(text)
     say(f"{blocks} cell models without their timing checks, {pins} delayed pins tied to their ports, "
-        f"{delayed} storage cells with a 0.1 ns clock-to-output delay")
+        f"{registers} flip-flops with a nonblocking update")
+    return others
 
 
 def write_pad_models(path):
@@ -253,12 +261,12 @@ def design_files():
 
 # Build the bench once for a set of inputs, and again only when one of them changes. Verilator verilates and
 # make compiles: with a job count of its own, Verilator 5.046 stops on an internal error in the netlist bench.
-def build(view, work, sources, defines, trace):
+def build(view, work, sources, defines):
     objects = os.path.join(work, "obj")
     executable = os.path.join(objects, f"V{TOP}")
     verilate = ["verilator", "--cc", "--main", "--exe", "--timing", "--threads", "1", "-Wno-fatal", "-Wno-lint",
                 "-Wno-style", "-DFUNCTIONAL", "--top-module", TOP, "-Mdir", objects] + \
-        [f"-D{define}" for define in defines] + (["--trace-saif"] if trace else []) + sources
+        [f"-D{define}" for define in defines] + sources
     compile_objects = ["make", "-s", "-C", objects, "-f", f"V{TOP}.mk", f"-j{THREADS}", "OPT_FAST=-O1",
                        "OPT_GLOBAL=-O1"]
     digest = hashlib.sha256(" ".join(verilate).encode())
@@ -349,6 +357,36 @@ def judge(view, status, text, seconds):
     return not problems
 
 
+# Bench output of a run, without the simulator's own report
+def bench_lines(text):
+    return [line for line in text.splitlines() if not line.startswith("- ")]
+
+
+# Hold the netlist's bench output to the RTL run's, line for line: the bench checks the cancelled channels only
+# against the scenario's limits, so a race in the netlist could change their words and still pass
+def compare(view, text, reference):
+    if not os.path.isfile(reference):
+        say(f"{view}: no reference run {reference}")
+        return False
+    with open(reference) as file:
+        expected = bench_lines(file.read())
+    found = bench_lines(text)
+    if "BENCH PASS" not in expected:
+        say(f"{view}: the reference run {reference} did not pass")
+        return False
+    for index, (line, other) in enumerate(zip(found, expected)):
+        if line != other:
+            say(f"{view}: line {index + 1} differs from the reference run")
+            say(f"{view}:   netlist: {line}")
+            say(f"{view}:   rtl:     {other}")
+            return False
+    if len(found) != len(expected):
+        say(f"{view}: {len(found)} lines of bench output, the reference run has {len(expected)}")
+        return False
+    say(f"{view}: bench output equals the reference run's, {len(found)} lines")
+    return True
+
+
 # Judge a run with one assertion's expected cycle moved: it must fail on that assertion
 def judge_shift(view, name, status, text, seconds):
     failed_on = re.search(r"%Error: .*Assertion failed in [^:]*: (a_\w+): (.*)", text)
@@ -366,9 +404,9 @@ def main():
     parser.add_argument("--chip-netlist", default=os.path.join(ROOT, "build", "tlt_chip", "final.v"))
     parser.add_argument("--tile-netlist", default=os.path.join(ROOT, "build", "tlt_channel", "final.v"))
     parser.add_argument("--work", required=True)
-    parser.add_argument("--activity", help="SAIF file of the run's switching activity")
     parser.add_argument("--shift", action="append", default=[],
                         help="assertion to run one cycle late, expecting a failure; 'all' for every one")
+    parser.add_argument("--reference", help="workload log of the RTL run, which the netlist run must equal")
     parser.add_argument("--timeout", type=float, default=3600)
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs and parallel runs")
     args = parser.parse_args()
@@ -385,14 +423,13 @@ def main():
     os.makedirs(work, exist_ok=True)
     say(f"{args.view}: work folder {work}")
 
-    write_cell_models(os.path.join(work, "cells.v"))
+    unmodelled = write_cell_models(os.path.join(work, "cells.v"))
     write_pad_models(os.path.join(work, "pads.v"))
     rtl, bench = design_files()
     models = [os.path.join(CELL_MODELS, "sg13g2_udp.v"), os.path.join(work, "cells.v"),
               os.path.join(work, "pads.v")] + SRAM_MODELS
     bench_files = [os.path.join(ROOT, path) for path in bench] + [CHECKS]
     defines = []
-    trace = False
     if args.view == "rtl":
         sources = [os.path.join(ROOT, path) for path in rtl] + bench_files + models
     else:
@@ -400,22 +437,18 @@ def main():
         tile_netlist = os.path.join(work, "tlt_channel.v")
         copy_netlist(os.path.abspath(args.chip_netlist), chip_netlist)
         copy_netlist(os.path.abspath(args.tile_netlist), tile_netlist)
+        for netlist in (chip_netlist, tile_netlist):
+            with open(netlist) as file:
+                used = set(re.findall(r"^\s*(sg13g2_\w+)\s", file.read(), flags=re.M))
+            if used & set(unmodelled):
+                fail(f"{netlist} uses flip-flops without a nonblocking model: {sorted(used & set(unmodelled))}")
         bind = os.path.join(work, "latency_bind.sv")
         write_netlist_bind(bind, chip_netlist, tile_netlist)
-        sources = [chip_netlist, tile_netlist] + bench_files + [bind, ACTIVITY_DUMP] + models
+        sources = [chip_netlist, tile_netlist] + bench_files + [bind] + models
         defines = ["LATENCY_NETLIST"]
-        trace = True
-
-        # Trace the chip alone: with the bench traced too, Verilator 5.046 stops on an internal error
-        config = os.path.join(work, "trace.vlt")
-        with open(config, "w") as file:
-            file.write("`verilator_config\n")
-            for path in bench_files + [bind, ACTIVITY_DUMP]:
-                file.write(f'tracing_off -file "{path}"\n')
-        sources.insert(0, config)
     for source in sources:
         need_file(source, "source")
-    executable = build(args.view, work, sources, defines, trace)
+    executable = build(args.view, work, sources, defines)
 
     # Runs with one assertion late, four at a time
     if args.shift:
@@ -433,24 +466,11 @@ def main():
             return
         fail(f"{args.view}: {len(names) - sum(caught)} assertions missed their late event")
 
-    # The plain workload run, writing the activity when asked
-    plusargs = []
-    if args.activity:
-        if args.view != "netlist":
-            fail("activity is written by the netlist run only")
-        activity = os.path.abspath(args.activity)
-        os.makedirs(os.path.dirname(activity), exist_ok=True)
-        if os.path.exists(activity):
-            os.remove(activity)
-        plusargs.append(f"+activity={activity}")
-    status, text, seconds = run(executable, os.path.join(work, "workload.log"), plusargs, args.timeout)
+    # The plain workload run
+    status, text, seconds = run(executable, os.path.join(work, "workload.log"), [], args.timeout)
     passed = judge(args.view, status, text, seconds)
-    if args.activity:
-        if not os.path.isfile(activity) or os.path.getsize(activity) == 0:
-            passed = False
-            say(f"{args.view}: no activity written to {activity}")
-        else:
-            say(f"{args.view}: activity in {activity}, {os.path.getsize(activity) / 1e6:.1f} MB")
+    if args.reference:
+        passed = compare(args.view, text, os.path.abspath(args.reference)) and passed
     if not passed:
         fail(f"{args.view}: the workload run failed, see {os.path.join(work, 'workload.log')}")
     say("PASS")
