@@ -234,3 +234,21 @@ Found after the release
      - low
      - ``make signoff SIGNOFF_FLAGS=--record`` gives both sign-off runs ``--record``, and the pending list holds no row for the check. A release run records its figures; the commit after it carries the file.
      - ``release_1.1.rst``: both runs wrote their figures (record not applicable in a recording run), and a run of the figure checks with the record check, without ``--record``, on the same databases afterwards.
+
+Found at release 1.1.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - H1
+     - In the shift mode the test multiplexers give the ADC and SPI registers ``clk`` through trees of their own, five (ADC) and seven (SPI) cells below the centre buffer where the core's registers have twelve. These registers see the edge up to 0.44 ns before the core tree's clock pins at the fast corner and 1.02 ns before at the slow corner, which is the 1.024 ns ``clk`` spread of flat timing. The scan stitch orders registers by place alone and sees one clock in this mode, so the chains pass from a multiplexed register to a core register at 52 links with no lockup latch. Of these links, 51 carry the flow's hold delay cells. The link from ``u_spi.spi_miso`` to the scan input of ``u_rx.epoch_cycles[10]`` on chain 3 is a bare wire. At the fast corner its capture clock lags its launch by 0.292 ns against 0.239 ns of clock-to-output and wire delay, and it holds by 0.0189 ns.
+     - medium
+     - None in this release, because the design is frozen. For a later release, the stitch should keep each multiplexed tree's registers in one run and end the run with a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high and ``GATE_N`` on that tree's clock), so that the data reaches the core's tree at the falling edge with half a period of hold. The 52 links back into the multiplexed trees gain from the skew (0.323 ns at worst, fast corner) and need no latch. Note that the flow's hold repair read this link at 0.018 ns against its 0.05 ns margin in both ECO rounds and ended at 0.052 and 0.054 ns with no cell added to it, a reading that was not explained.
+     - ``release_1.1.1.rst``: sign-off's hold in the shift mode, worst on this link at every corner (+0.1966, +0.0807 and +0.0189 ns at the slow, typical and fast corners). A flat OpenSTA session of both levels on the release databases repeats these slacks to 0.3 ps on all 267 chain links with a multiplexed register at either end, and gives this link +0.4207, +0.2383 and +0.1405 ns without the derate and the hold uncertainty. With a 10% derate in place of 5% it fails by 0.053 ns at the fast corner and 0.027 ns at the typical one. The shift rate and the tester's pin timing do not reach this link, and no test shifts the chains with the layout's delays.

@@ -7,9 +7,8 @@ The ADC sends samples with its own clock, the chip sends the DAC a clock that it
 This page gives what the board and the package see of the chip.
 The register map, the frame layout bit by bit and the full pad table are in the Interface page.
 
-Figures marked with a run record come from that run.
-The power, IR drop, current density and sign-off figures are those of release 1.1, built from commit ``ec6b563`` and recorded in ``runs/release_1.1.rst``.
-The output transition, port margin and scan chain tables are still those of release 1.0, commit ``4ae0d2e`` (``runs/release_1.0.rst``), as each table's title says; release 1.1 changed the chip after detailed routing only by its ECO, and moved the DAC pad buffers into the port box, so its DAC margins differ; they are given under the margin table.
+Release 1.1.1 rebuilds the design of release 1.1 (commit ``ec6b563``) unchanged, and its run record is ``release_1.1.1.rst``.
+The figures on this page come from that design's final databases and sign-off reports.
 
 Pads and supplies
 -----------------
@@ -20,7 +19,7 @@ The bond pads stand on a pitch of 127 um with their centres 105 um inside the di
 Pads are numbered from the west end of the south and north sides and from the south end of the west and east sides, and the centre of bond pad n lies 407 + 127 (n - 1) um from that end.
 The hand-off pad list gives each bond pad's centre, cell, signal, direction and drive, written from the routed database and checked against the Interface page's pad table.
 
-.. list-table:: Pads by side, in bond order
+.. list-table:: Pads by side, in bond order (``release_1.1.1.rst``)
    :header-rows: 1
 
    * - Side
@@ -48,7 +47,7 @@ Every output is timed into a board load of 10 pF, the largest that the board may
 A load of 10 pF lies beyond the kit's own slew and capacitance limits for these cells (1.2 ns, and 0.66 pF to 6.5 pF by cell and corner), though inside their delay tables, so sign-off holds the pad pins to the tables' range.
 The board therefore sees slow edges.
 
-.. list-table:: Output transition at 10 pF, from sign-off (``runs/release_1.0.rst``)
+.. list-table:: Output transition at 10 pF, from sign-off (``release_1.1.1.rst``)
    :header-rows: 1
 
    * - Output cell
@@ -124,15 +123,16 @@ The budgets below are those of the specification, at the pins, with 10 pF on eve
      - The chip changes it from 0 ns to 45 ns after a rising edge, and the host samples it at the next rising edge.
    * - ``fe_gain``, ``pps``, ``lock``, ``irq``
      - none
-     - Static levels for the board, launched from registers on ``clk``. They are not timed.
+     - Launched from registers on ``clk`` and read by the board, with no budget. They are not timed, and their delay is given below.
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - none
      - ``rst_n`` is asynchronous. ``test_mode`` and ``scan_en`` are held in each mode.
 
-Sign-off met every one of these budgets with the margins below.
-Each margin is the slack against the budget, so the DAC data, for instance, is valid 6.85 ns before each ``dac_clk`` edge at the typical corner.
+Sign-off met every one of these budgets with the margins below, with 5% OCV.
+Each margin is the slack against the budget, so the DAC data, for instance, is valid 6.77 ns before each ``dac_clk`` edge at the typical corner.
+``spi_cs_n`` resets the SPI frame logic, so its budget is checked as recovery and removal.
 
-.. list-table:: Margins at the pins, from sign-off (``runs/release_1.0.rst``)
+.. list-table:: Margins at the pins, from sign-off (``release_1.1.1.rst``)
    :header-rows: 1
 
    * - Interface
@@ -143,49 +143,109 @@ Each margin is the slack against the budget, so the DAC data, for instance, is v
    * - ADC
      - setup
      - 13.71 ns
-     - 13.94 ns
+     - 13.95 ns
      - 14.09 ns
    * - ADC
      - hold
-     - 1.05 ns
-     - 1.39 ns
-     - 1.59 ns
+     - 1.10 ns
+     - 1.42 ns
+     - 1.61 ns
    * - DAC
      - setup
-     - 0.99 ns
-     - 0.85 ns
-     - 0.87 ns
-   * - DAC
-     - hold
-     - 1.88 ns
-     - 2.86 ns
-     - 3.46 ns
-   * - SPI inputs
-     - setup
-     - 52.18 ns
-     - 53.18 ns
-     - 53.73 ns
-   * - SPI inputs
-     - hold
+     - 0.80 ns
      - 0.77 ns
-     - 0.45 ns
-     - 0.28 ns
+     - 0.84 ns
+   * - DAC
+     - hold
+     - 1.98 ns
+     - 2.91 ns
+     - 3.49 ns
+   * - ``spi_mosi``
+     - setup
+     - 52.19 ns
+     - 53.19 ns
+     - 53.74 ns
+   * - ``spi_mosi``
+     - hold
+     - 0.70 ns
+     - 0.41 ns
+     - 0.26 ns
+   * - ``spi_cs_n``
+     - recovery
+     - 50.49 ns
+     - 52.21 ns
+     - 53.21 ns
+   * - ``spi_cs_n``
+     - removal
+     - 1.04 ns
+     - 0.60 ns
+     - 0.34 ns
    * - ``spi_miso``
      - setup
-     - 43.21 ns
-     - 47.57 ns
-     - 49.88 ns
+     - 43.20 ns
+     - 47.56 ns
+     - 49.87 ns
    * - ``spi_miso``
      - hold
-     - met, not among the reported paths
-     - met, not among the reported paths
-     - met, not among the reported paths
-
-In release 1.1 (``runs/release_1.1.rst``) sign-off's DAC margins are 0.80, 0.77 and 0.84 ns of setup and 1.98, 2.91 and 3.49 ns of hold at the slow, typical and fast corners; the other rows were not read again from that run.
+     - 10.04 ns
+     - 6.08 ns
+     - 4.14 ns
 
 A host that changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge of ``spi_sclk``, as mode 0 masters usually do, changes them 50 ns after the rising edge at 10 MHz.
-That is 5 ns beyond the budget, and well inside the 52 ns of setup margin that sign-off found.
+That is 5 ns beyond the budget, and well inside the margins of at least 50 ns that sign-off found for both inputs.
 ``spi_miso`` changes from about 4 ns (fast) to about 12 ns (slow) after the rising edge at its pin.
+
+Delay of the status outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives ``fe_gain``, ``pps``, ``lock`` and ``irq`` no timing budget, and sign-off leaves them untimed.
+The board still needs the delay of ``pps`` to calibrate the station's time mark, which is its rising edge, so the table below gives the delay of every status output.
+Each figure runs from the rising ``clk`` edge that loads the output's port register, at 50% on the ``clk`` pin, to 50% of the output's edge at its pin.
+The transition runs from 10% to 90% at the pin, as the pad's Liberty measures it.
+
+``make output-delay`` measured these figures on the extracted chip: the final netlist with the parasitics of each corner (maximum RC at the slow corner, nominal at the typical one and minimum at the fast one), each tile by its timing view, 10 pF on every output, and the clock propagated from the ``clk`` pin, which is driven as the functional constraints drive it.
+No OCV derate is applied, because the figures serve calibration and are not a bound.
+Each figure is that of the latest path, and the earliest path is at most 0.06 ns shorter.
+The transitions equal sign-off's slews at the same pad pins, which the target checks.
+
+.. list-table:: Delay from the ``clk`` pin to each status output, rising and falling, at 10 pF (``release_1.1.1.rst``)
+   :header-rows: 1
+
+   * - Output
+     - Slow
+     - Typical
+     - Fast
+   * - ``pps``
+     - 12.418 and 12.277 ns
+     - 7.829 and 7.554 ns
+     - 5.403 and 5.218 ns
+   * - ``lock``
+     - 13.392 and 12.510 ns
+     - 8.357 and 7.660 ns
+     - 5.646 and 5.261 ns
+   * - ``irq``
+     - 12.354 and 12.223 ns
+     - 7.793 and 7.526 ns
+     - 5.383 and 5.202 ns
+   * - ``fe_gain[0]``
+     - 12.184 and 12.029 ns
+     - 7.707 and 7.421 ns
+     - 5.337 and 5.135 ns
+   * - ``fe_gain[1]``
+     - 12.140 and 12.009 ns
+     - 7.703 and 7.427 ns
+     - 5.354 and 5.159 ns
+   * - ``fe_gain[2]``
+     - 12.131 and 11.992 ns
+     - 7.669 and 7.393 ns
+     - 5.310 and 5.115 ns
+   * - Transition at every one of these pins, rising and falling
+     - 14.17 and 13.33 ns
+     - 9.19 and 8.48 ns
+     - 6.43 and 6.01 ns
+
+Most of each delay is the 4 mA pad charging its load (8.7 ns of the 12.4 ns of ``pps`` at the slow corner), so a board load other than 10 pF changes these figures.
+``lock`` is later than the others, because its port register drives the wire to its pad without a buffer and the pad's delay grows with that slower edge.
 
 Reset
 -----
@@ -354,7 +414,7 @@ Scan test
 Every register of the chip lies on one of four scan chains, and the six SRAMs lie on none.
 The chains shift in on ``adc_i[3:0]`` and out on ``dac_data[3:0]``, so scan needs no pads of its own.
 
-.. list-table:: Chains of the released chip (``runs/release_1.0.rst``)
+.. list-table:: Chains of the released chip (``release_1.1.1.rst``)
    :header-rows: 1
 
    * - Chain
@@ -387,7 +447,7 @@ The project's scan shift simulation passed a pattern through all four chains of 
 Shift at 25 MHz on ``clk`` (40 ns), with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` held high.
 The tester changes its inputs from 5 ns to 10 ns after each ``clk`` edge at the pins and strobes the chain outputs up to 10 ns before the next edge.
 In test mode the ``adc_clk`` and ``spi_sclk`` registers run on ``clk``, and ``dac_data[9:4]`` and ``dac_clk`` keep their functional registers.
-In the shift mode sign-off found at least 15.46 ns of setup slack and 0.015 ns of hold slack at every corner.
+In the shift mode sign-off found at least 15.43 ns of setup slack and 0.019 ns of hold slack at every corner.
 
 Switch the clock multiplexers only while every register is held in reset, so that a short pulse on a switched clock changes nothing.
 
@@ -417,7 +477,7 @@ Power
 
 .. note::
 
-   The figures in this section are those of the release 1.1 run, ``runs/release_1.1.rst``.
+   The figures in this section are those of the release run, ``release_1.1.1.rst``.
 
 Sign-off computes the power of the routed chip at the typical corner, with the switching activity of the testbench's sustained workload in the functional mode.
 
@@ -440,7 +500,7 @@ Sign-off computes the power of the routed chip at the typical corner, with the s
      - 79.1 mW
 
 Leakage is 0.01 mW of the total.
-The static IR drop analysis feeds ``VDD`` and ``VSS`` at their supply pads as ideal sources, with 58.8 mW on the core rails, about 49 mA at 1.2 V.
+The static IR drop analysis feeds ``VDD`` and ``VSS`` at their supply pads as ideal sources, with 59.0 mW on the core rails, about 49 mA at 1.2 V.
 The drop of the bond wires, the package and the board comes on top.
 The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) inside a tile, because the two drops add.
 
@@ -453,23 +513,25 @@ The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) i
      - Limit, chip and tile
    * - ``VDD``
      - 9.53 mV (0.79%)
-     - 0.57 mV (0.05%)
+     - 0.568 mV (0.05%)
      - 2% and 1%
    * - ``VSS``
      - 8.32 mV (0.69%)
-     - 0.38 mV (0.03%)
+     - 0.385 mV (0.03%)
      - 2% and 1%
 
 ``IOVDD`` and ``IOVSS`` feed no logic cell or macro and are not analysed.
 
 DC current density was checked on both levels against the technology LEF's limits, on every segment of both rails of sign-off's drop analysis.
 On the tile the worst of 62,799 segments reaches 0.41 of its limit.
-On the chip the worst of 690,345 segments is a Via1 to Via4 stack of ``VSS`` with 14 cuts at 0.65 of its limit, and the TopMetal1 and TopMetal2 straps stay under 0.06 of theirs.
+On the chip the worst of 690,345 segments is a Via1 to Via4 stack of ``VSS`` with 14 cuts at 0.65 of its limit, and the TopMetal1 and TopMetal2 straps reach at most 0.06 of theirs.
 
 Sign-off
 --------
 
-Both levels are signed off: in the release 1.1 run (``runs/release_1.1.rst``) sign-off ended ``SIGNOFF PASS tlt_channel: 27 passed`` and ``SIGNOFF PASS tlt_chip: 30 passed``, with no open item, and the project's own checks (scan shift, four-state reset, clock insertion and skew, flat timing over both levels, current density, utilization and the bus plan) passed on the same databases.
+Both levels of this design are signed off.
+In the release 1.1 run (``runs/release_1.1.rst``) sign-off ended ``SIGNOFF PASS tlt_channel: 27 passed`` and ``SIGNOFF PASS tlt_chip: 30 passed``, with no open item, and the project's own checks (scan shift, four-state reset, clock insertion and skew, flat timing over both levels, current density, utilization and the bus plan) passed on the same databases.
+The verdicts of the release 1.1.1 run, which rebuilds that design, are in ``release_1.1.1.rst``.
 The chip meets 140 MHz at the slow corner with 2.8 ps of setup margin, on one path inside the steering loop's CORDIC, and 2.72 ns and 4.18 ns at the typical and fast corners.
 Its worst hold margin is 18.9 ps, in the shift mode at the fast corner.
 Release 1.0 did not sign off the chip: it missed setup by 0.309 ns on the prompt multiplexers, and the slew limits of six SRAM inputs and four clock pins (``runs/release_1.0.rst``).
@@ -478,7 +540,7 @@ Hand-off views
 --------------
 
 ``make -j1 handoff`` builds every view below into ``build/handoff/`` from the final databases of both levels (``final.odb``, ``final.v``, the three SPEF files and ``final.gds``).
-It took 228 s on the results of the release 1.0 run (``runs/release_1.0.rst``), when no stage of the flow needed a rebuild, with at most four threads in any tool and the machine shared with other runs.
+It took 168 s on the results of the release 1.1 run (``runs/release_1.1.rst``), when no stage of the flow needed a rebuild, with at most four threads in any tool and the machine shared with other runs.
 It depends on the final databases, so it first rebuilds any stage of the flow whose inputs have changed.
 It also needs a sign-off run of each level (``make tile-signoff`` and ``make chip-signoff``) on exactly those databases, whose reports it copies.
 
@@ -520,7 +582,7 @@ Each timing model is written in a session of its own, because a model written wi
 The models are written without a driving cell on the inputs, since ``write_timing_model`` would add its delay to every arc, and the board's own driver takes its place.
 In the chip's model ``dac_clk`` is an output launched by ``clk`` like the DAC data, because a clock generated on an output port can't be carried by the model.
 Apply the DAC budget of the table above to it in your own constraints.
-Take the chip's clock insertion delay from sign-off (release 1.1: a mean of 2.848 ns at the registers at the slow corner, and up to 3.302 ns at the latest clock pin by the project's skew check) rather than from the model's clock-tree arcs on ``clk``, which an earlier model gave with their minimum above their maximum.
+Take the chip's clock insertion delay from sign-off (a mean of 2.848 ns at the registers at the slow corner, and up to 3.302 ns at the latest clock pin by the project's skew check) rather than from the model's clock-tree arcs on ``clk``, which an earlier model gave with their minimum above their maximum.
 
 The target fails when a view can't be built.
 It also checks that:

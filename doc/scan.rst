@@ -86,3 +86,8 @@ With ``test_mode`` at 1 and ``scan_en`` at 0 every register takes its functional
 * ``spi_cs_n`` has no effect. The frame flag that tells the core a frame is active rises at the frame's first edge and falls only with ``rst_n``.
 
 Because every frame starts from a reset, a value written in test mode can't be read back in test mode. It shows at the pins that a register drives, ``fe_gain`` or ``irq``.
+
+Open items
+----------
+
+In the shift mode the ADC and SPI registers see the ``clk`` edge up to 0.44 ns (fast corner) and 1.02 ns (slow corner) before the core tree's clock pins, and the chains pass from them to core registers at 52 links without a lockup latch. The thinnest of these links, from ``u_spi.spi_miso`` to ``u_rx.epoch_cycles[10]`` on chain 3, holds by 18.9 ps at the fast corner (``release_1.1.1.rst``), so a later release should stitch each multiplexed tree's registers as one run closed by a lockup latch (Design review, Found at release 1.1.1, H1).
