@@ -4,6 +4,55 @@ Latency checks on the RTL and the final netlist
 The chip testbench's sustained workload (``test=workload``) was run on the RTL and on the final chip netlist with the fixed latency checks of ``tb/tlt_latency_checks.sv`` bound into it.
 The checker samples named registers and the ``dac_data`` pins in the middle of every ``clk`` cycle, and it asserts each latency of the Specification page at exactly the plan's cycle.
 The same registers keep their RTL names in both netlists, so ``scripts/netlist_sim.py`` writes the netlist's bind from the RTL one and fails when a register is missing.
+Release 1.1.1: flip-flop models
+-------------------------------
+
+On release 1.1's netlists the netlist run ran out of its 3,600 s limit without a verdict, and a second run with a limit of 9,000 s was ended with the session that started it, still building its bench, while sign-off's ``gatesim`` check ran all ten bench runs on the same netlists in minutes with the same simulator.
+Short runs on a copy of release 1.1's build (chip netlist ``dc77b0caffadd061``, tile netlist ``d5184afd7ca827cb``) measured where the time went.
+Each ran the workload bench for a fixed wall time, beside other runs on the machine, and read how far the bench's own progress lines had come in simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Activity written
+     - Reached in 600 s
+     - Simulated time a second
+   * - kit primitives, 0.1 ns clock-to-output on every storage cell, chip traced (release 1.1's script)
+     - yes
+     - 157.9 us, not 207.9 us
+     - 0.26 to 0.35 us
+   * - the same executable
+     - no
+     - 207.9 us, not 237.5 us
+     - 0.35 to 0.40 us
+   * - nonblocking flip-flop models, zero delay, no trace
+     - no
+     - the whole 919.2 us in 52.0 s
+     - 17.7 us
+
+Writing the activity costs about a quarter of the time, and the delayed storage cells most of the rest: each output change of a delayed cell is an event of Verilator's timing scheduler, where a nonblocking update is not.
+The release 1.0 runs above agree (3.2 us a second in zero delay, 0.55 with the delay, 0.43 with the activity).
+The 0.1 ns delay was there because the kit's flip-flop primitive updates at once, so that in zero delay a register behind more clock buffers took its neighbour's new value on the same edge.
+``scripts/netlist_sim.py`` now replaces each instance of that primitive (``ihp_dff_r``, the only one the netlists' flip-flops use) with a register with a nonblocking update, as the RTL has, and fails when a netlist uses a flip-flop with another primitive.
+The clock gates' latch primitive is left as the kit has it, as in the RTL runs.
+
+Nothing read the netlist run's activity file, since sign-off takes the workload activity for power from its own run, so the trace is dropped.
+The bench checks the cancelled channels only against the scenario's limits, so a race can change their words and still pass, as it did at release 1.0 in zero delay.
+The netlist run now holds its bench output to the RTL run's, line for line, and it did equal it: the same 32 lines, cancelled channel words (master clean error 27,308, own clean prompt 21,258, raw 752,732), figures and assertion counts.
+
+.. code-block:: text
+
+   netlist_sim: netlist: built in 258 s
+   netlist_sim: netlist: workload ran 45.2 s, simulated 919us
+   netlist_sim: netlist:   LATENCY PASS
+   netlist_sim: netlist: bench output equals the reference run's, 32 lines
+   netlist_sim: PASS
+
+``make netlist-latency`` took 6 min 36 s on the copy, with both benches built, beside other runs.
+``make netlist-latency-fault`` then passed in 1 min 51 s: all nine assertions failed on their late event on both views, and the netlist run failed against a copy of the RTL log with one changed word (``line 15 differs from the reference run``).
+The release run's own figures are in ``release_1.1.1.rst``.
+
 Release 1.0
 -----------
 
@@ -321,7 +370,7 @@ What was not checked
 * The pads have no delay in either view, and the netlist run has no wire or cell delay other than the 0.1 ns at each storage cell. The pin timing is left to sign-off's timing checks.
 * The netlist ran once, from a start state of zeros. Sign-off's ``gatesim`` check, which starts from random states, does not run these assertions.
 * The checker reads registers inside the chip, which sign-off's bench runs must not do, so it is not in ``designs/tlt_chip.json``. Sign-off's bench, gate-level and mutant runs are unchanged and do not include it.
-* The activity covers the whole run, including the 146 us of reset and setup before the stream starts.
-* The bench's workload passed on a netlist simulation whose cancelled channels differed from the RTL's, so it does not catch such a difference. The checker does not compare them either.
+* Up to release 1.1 the activity covered the whole run, including the 146 us of reset and setup before the stream starts. The netlist run writes none since release 1.1.1.
+* The bench's workload passed on a netlist simulation whose cancelled channels differed from the RTL's, so it does not catch such a difference. Since release 1.1.1 the netlist run compares its whole bench output with the RTL run's.
 
 Sign-off's own bench check was run afterwards as ``signoff run signoff/tlt_chip.toml --only design,bench -j 4 --out build/signoff/tlt_chip.bench_lat``, and design and bench passed (15 of 15 items in 30 s), as before.
