@@ -245,9 +245,16 @@ check-floorplan-fault: $(BUILD)/$(TILE)/5_global_place.odb
 tile-signoff: $(BUILD)/$(TILE)/final.gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TILE).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TILE)
 
-# Both levels from the RTL to GDS, then sign-off and the project's own checks on the results. The chip's sign-off
-# comes first, since its current density check reads that run's reports.
-signoff: tile-signoff chip-signoff own-checks own-checks-chip check-bus-plan-chip
+# Both levels from the RTL to GDS, then sign-off, the project's own checks, the status output delays and the latency
+# checks on the results. The chip's sign-off comes first, since its current density check and the output delays read
+# that run's reports.
+signoff: tile-signoff chip-signoff own-checks own-checks-chip check-bus-plan-chip output-delay netlist-latency
+
+# Release bars at both levels, on the databases that make signoff built
+.PHONY: release-bars
+release-bars:
+	signoff run signoff/$(TILE).toml --release -j 8 --out $(BUILD)/signoff/$(TILE).release
+	signoff run signoff/$(CHIP).toml --release -j 8 --out $(BUILD)/signoff/$(CHIP).release
 
 # Design descriptions, testbench, coverage, mutants and lock at both levels
 design-checks:
@@ -265,6 +272,7 @@ FORCE:
 # Each has a twin that feeds it a deliberately bad input, generated from the build, and expects it to fail.
 .PHONY: own-checks own-checks-chip check-scan check-scan-chip check-scan-fault check-four-state check-four-state-fault \
         check-skew check-skew-chip check-skew-fault check-flat-timing check-flat-timing-chip check-flat-timing-fault \
+        check-flat-timing-spef-fault \
         check-current check-current-chip check-current-fault check-utilization check-utilization-chip \
         check-utilization-fault
 OWN := $(BUILD)/own_checks
@@ -321,17 +329,34 @@ check-skew-fault: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
 	@echo "clock_skew: the late port register failed as it should"
 
 # Flat setup and hold in every mode and corner
-check-flat-timing: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
-	python3 scripts/flat_timing.py tile $(TILE_TIMING_INPUTS) --work $(OWN)/flat_timing/tile
-check-flat-timing-chip: $(BUILD)/$(CHIP)/final.v $(CHIP_SPEFS) $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
-	python3 scripts/flat_timing.py chip $(CHIP_TIMING_INPUTS) --work $(OWN)/flat_timing/chip
-check-flat-timing-fault: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
+check-flat-timing: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS) $(BUILD)/$(TILE)/final.def
+	python3 scripts/flat_timing.py tile $(TILE_TIMING_INPUTS) --tile-def $(BUILD)/$(TILE)/final.def \
+	  --work $(OWN)/flat_timing/tile
+check-flat-timing-chip: $(BUILD)/$(CHIP)/final.v $(CHIP_SPEFS) $(BUILD)/$(CHIP)/final.def \
+  $(BUILD)/$(TILE)/final.v $(TILE_SPEFS) $(BUILD)/$(TILE)/final.def
+	python3 scripts/flat_timing.py chip $(CHIP_TIMING_INPUTS) --tile-def $(BUILD)/$(TILE)/final.def \
+	  --chip-def $(BUILD)/$(CHIP)/final.def --work $(OWN)/flat_timing/chip
+check-flat-timing-fault: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS) $(BUILD)/$(TILE)/final.def
 	@mkdir -p $(OWN)/flat_timing
 	python3 tests/cases/clock_skew_bad.py $< $(OWN)/flat_timing/tile_bad.v "dump_out[24]"
 	! python3 scripts/flat_timing.py tile --tile-netlist $(OWN)/flat_timing/tile_bad.v \
-	  --tile-spef '$(BUILD)/$(TILE)/final_{corner}.spef' --work $(OWN)/flat_timing/tile_bad | tee $(OWN)/flat_timing/tile_bad.txt
+	  --tile-spef '$(BUILD)/$(TILE)/final_{corner}.spef' --tile-def $(BUILD)/$(TILE)/final.def \
+	  --work $(OWN)/flat_timing/tile_bad | tee $(OWN)/flat_timing/tile_bad.txt
 	grep -q "flat_timing: negative slack: func slow hold" $(OWN)/flat_timing/tile_bad.txt
 	@echo "flat_timing: the late capture register failed as it should"
+
+# Leave one routed net of the tile out of its parasitics, and expect the check to name it
+check-flat-timing-spef-fault: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS) $(BUILD)/$(TILE)/final.def
+	@mkdir -p $(OWN)/flat_timing/spef_bad
+	for corner in $(CORNERS); do \
+	  python3 tests/cases/flat_timing_spef_bad.py $(BUILD)/$(TILE)/final_$$corner.spef \
+	    $(OWN)/flat_timing/spef_bad/final_$$corner.spef "accumulator[110]"; \
+	done
+	! python3 scripts/flat_timing.py tile --tile-netlist $< --tile-spef '$(OWN)/flat_timing/spef_bad/final_{corner}.spef' \
+	  --tile-def $(BUILD)/$(TILE)/final.def --work $(OWN)/flat_timing/spef_bad | tee $(OWN)/flat_timing/spef_bad.txt
+	grep -qF "flat_timing: no parasitics: func slow: routed net accumulator[110] of tlt_channel has no parasitics" \
+	  $(OWN)/flat_timing/spef_bad.txt
+	@echo "flat_timing: the net left out of the parasitics failed as it should"
 
 # DC current density of the supply grid, from sign-off's currents
 check-current: $(BUILD)/signoff/$(TILE)/ir/VDD.current.csv $(BUILD)/signoff/$(TILE)/ir/VSS.current.csv \

@@ -724,8 +724,8 @@ Each has a twin, ``make check-NAME-fault``, that writes a bad input from the til
      - 3.5 ns insertion and 0.6 ns skew at the slow corner, 300 ps spread at every corner
      - tile passed (1.266 ns, 0.095 ns, 49 ps). Chip not yet run
    * - ``flat_timing.py``
-     - Times the chip's netlist with each tile's netlist and SPEF under its instance path in OpenSTA, in both modes and all three corners, one a session, and reports setup and hold WNS and TNS and the insertion and skew over the registers of both levels.
-     - no negative slack
+     - Times the chip's netlist with each tile's netlist and SPEF under its instance path in OpenSTA, in both modes and all three corners, one a session, and reports setup and hold WNS and TNS and the insertion and skew over the registers of both levels. It sorts every driver that the parasitics leave unannotated by its net in the level's final DEF: clock tree dummy loads whose output is on no net, unused SRAM outputs on one-pin nets without wire, and the pad connections made by abutment.
+     - no negative slack, no routed net of either level without parasitics, and no unannotated driver of another kind
      - tile alone passed (setup +0.641 ns, hold +0.115 ns). Chip not yet run
    * - ``current_density.py``
      - Rebuilds each rail's metal from the DEF and the LEF views of its instances, matches every segment of sign-off's current files (``ir/VDD.current.csv``, ``ir/VSS.current.csv``) to it, and divides each wire segment's current by the narrowest width of metal across it and each via group's current by the total area of its cuts.
