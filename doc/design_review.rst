@@ -199,8 +199,8 @@ The release run (``release_1.0.rst``) found three more faults.
    * - R3
      - The latency checks' netlist run ran out of its 3,600 s limit while the machine was loaded with the chip's sign-off and other runs, and so gave no verdict.
      - low
-     - It was run again with a limit of 5,400 s on the same netlists; the limit of ``make netlist-latency`` itself is unchanged.
-     - ``netlist_latency.rst``. ``release_1.1.rst``: the run timed out again at 3,600 s on release 1.1's netlists, beside CI; a second run with a limit of 9,000 s had not ended when this row was written; open.
+     - At release 1.0 it was run again with a limit of 5,400 s. At release 1.1.1 the cause was removed: most of the time went to the 0.1 ns clock-to-output delay of every storage cell and the rest to the activity trace, so each flip-flop primitive is replaced by a register with a nonblocking update, the trace, which nothing read, is dropped, and the netlist run's bench output must equal the RTL run's. ``make signoff`` runs the checks after the sign-off runs.
+     - ``netlist_latency.rst``: the workload in 52 s where 600 s reached a quarter of it, with the same bench output as the RTL. ``release_1.1.1.rst``: the checks' verdicts on the RTL and the release netlists inside ``make signoff``.
 
 Found after the release
 -----------------------
@@ -250,5 +250,15 @@ Found at release 1.1.1
    * - H1
      - In the shift mode the test multiplexers give the ADC and SPI registers ``clk`` through trees of their own, five (ADC) and seven (SPI) cells below the centre buffer where the core's registers have twelve. These registers see the edge up to 0.44 ns before the core tree's clock pins at the fast corner and 1.02 ns before at the slow corner, which is the 1.024 ns ``clk`` spread of flat timing. The scan stitch orders registers by place alone and sees one clock in this mode, so the chains pass from a multiplexed register to a core register at 52 links with no lockup latch. Of these links, 51 carry the flow's hold delay cells. The link from ``u_spi.spi_miso`` to the scan input of ``u_rx.epoch_cycles[10]`` on chain 3 is a bare wire. At the fast corner its capture clock lags its launch by 0.292 ns against 0.239 ns of clock-to-output and wire delay, and it holds by 0.0189 ns.
      - medium
-     - None in this release, because the design is frozen. For a later release, the stitch should keep each multiplexed tree's registers in one run and end the run with a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high and ``GATE_N`` on that tree's clock), so that the data reaches the core's tree at the falling edge with half a period of hold. The 52 links back into the multiplexed trees gain from the skew (0.323 ns at worst, fast corner) and need no latch. Note that the flow's hold repair read this link at 0.018 ns against its 0.05 ns margin in both ECO rounds and ended at 0.052 and 0.054 ns with no cell added to it, a reading that was not explained.
+     - None in this release, because the design is frozen. For a later release, the stitch should keep each multiplexed tree's registers in one run and end the run with a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high and ``GATE_N`` on that tree's clock), so that the data reaches the core's tree at the falling edge with half a period of hold. The 52 links back into the multiplexed trees gain from the skew (0.323 ns at worst, fast corner) and need no latch. Note that the flow's hold repair read this link at 0.018 ns against its 0.05 ns margin in both ECO rounds and ended at 0.052 and 0.054 ns with no cell added to it, a reading that was not explained. On a tester only the supply and temperature reach the link, since the shift rate and the pin timing do not: shifting at the nominal 1.2 V and at room temperature or above, as the typical corner's +0.081 ns shows, keeps it away from the fast corner's margin.
      - ``release_1.1.1.rst``: sign-off's hold in the shift mode, worst on this link at every corner (+0.1966, +0.0807 and +0.0189 ns at the slow, typical and fast corners). A flat OpenSTA session of both levels on the release databases repeats these slacks to 0.3 ps on all 267 chain links with a multiplexed register at either end, and gives this link +0.4207, +0.2383 and +0.1405 ns without the derate and the hold uncertainty. With a 10% derate in place of 5% it fails by 0.053 ns at the fast corner and 0.027 ns at the typical one. The shift rate and the tester's pin timing do not reach this link, and no test shifts the chains with the layout's delays.
+   * - H2
+     - ``pps`` is the station's time mark, yet the constraints leave it untimed as a static level, as they do ``lock``, ``irq`` and ``fe_gain``, and it leaves on a 4 mA pad whose edge into the board's 10 pF takes 14.17 ns at the slow corner. The board's time-transfer calibration had no figure for its delay.
+     - medium
+     - The specification gives these outputs no budget, so no constraint is added and the design is unchanged. ``make output-delay`` (run by ``make signoff``) times each of them from the ``clk`` pin on the extracted chip with 10 pF, rising and falling at the three corners, with the pin's transition, and the Integration page gives the table. The delay of ``pps`` spans 5.2 ns (fast) to 12.4 ns (slow), most of it the pad charging its load, so a board that needs the mark to better than that must calibrate each unit at its own supply and temperature. A later release could give ``pps`` a 16 mA pad and a budget of its own.
+     - ``release_1.1.1.rst``: ``make output-delay``, with every pad transition equal to sign-off's slew at the same pin, and ``make output-delay-fault`` (a missing SPEF, a wrong port, an untimed port and a net without parasitics each fail it).
+   * - H3
+     - Every chip session of the flat timing check printed ``Found 843 unannotated drivers`` and every tile session 59, and the check passed without saying what they were. A routed net left out of a SPEF was timed with no wire and passed unnoticed: the tile without the parasitics of ``accumulator[110]`` gave the same slack.
+     - medium
+     - The check sorts each unannotated driver by its net in the level's final DEF, and fails on a routed signal net of either level without parasitics and on a driver of no known kind. The 843 are 673 clock tree dummy loads whose output is on no net (319 at the top and 59 in each tile), 128 unused read outputs of the replica banks on one-pin nets without wire, and 42 pad connections made by abutment.
+     - ``release_1.1.1.rst``: ``make check-flat-timing`` and ``make check-flat-timing-chip`` with the same counts in every mode and corner, and ``make check-flat-timing-spef-fault``, which names the net left out.

@@ -73,7 +73,7 @@ The ``shift`` mode times the chains at both levels.
 
 The Clocking page describes what test mode does to the clocks, the synchronizers and the resets.
 The Integration page gives the order in which the pins enter and leave test mode.
-The project's scan shift simulation (``scripts/scan_shift.py``) has shifted a pattern through the routed tile's chain of 869 registers and through the four chains of the placed chip, 2,039 to 2,041 registers each; the final chip netlist has not been shifted yet.
+The project's scan shift simulation (``scripts/scan_shift.py``) shifts a pattern through the final tile's chain of 869 registers and through the four chains of the final chip, 2,077 registers each through the tiles' netlists (``release_1.1.1.rst``).
 
 Test mode with scan_en low
 --------------------------

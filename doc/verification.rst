@@ -714,27 +714,27 @@ Each has a twin, ``make check-NAME-fault``, that writes a bad input from the til
    * - ``scan_shift.py``
      - Traces every chain by its scan inputs in the final netlist, from ``scan_in`` to ``scan_out`` in the tile and from ``adc_i[c]`` to ``dac_data[c]`` through the tiles in the chip, then shifts a random pattern 96 bits longer than the chain in Icarus at 40 ns with ``test_mode`` and ``scan_en`` at 1.
      - the pattern leaves each chain after exactly its traced length, with no unknown bit
-     - tile passed (869). Chip passed on its placed netlist (2,040, 2,040, 2,041 and 2,039), not yet on its final one
+     - ``release_1.1.1.rst``: tile passed (869), chip passed on its final netlist (four chains of 2,077 through the tiles' netlists)
    * - ``four_state.py``
      - Simulates each level's RTL in four states in Icarus, with ``rst_n`` low and then released with the clocks running and ``spi_cs_n`` raised once, and checks the outputs for 400 ``clk`` cycles after the release.
      - no unknown bit on any tile output, or on ``spi_miso``, ``dac_data``, ``dac_clk``, ``fe_gain``, ``pps``, ``lock`` or ``irq``
-     - tile and chip passed
+     - ``release_1.1.1.rst``: tile and chip passed
    * - ``clock_skew.py``
      - Measures the late arrival of ``clk`` at every register clock pin from the port or pad, flat over both levels, on the final netlists and SPEFs, one corner a session, and the spread of the port registers around their mean.
      - 3.5 ns insertion and 0.6 ns skew at the slow corner, 300 ps spread at every corner
-     - tile passed (1.266 ns, 0.095 ns, 49 ps). Chip not yet run
+     - ``release_1.1.1.rst``: tile passed (1.301 ns, 0.113 ns, 46 ps), chip passed (3.302 ns, 0.475 ns over 8,103 clock pins of both levels, 41 ps)
    * - ``flat_timing.py``
      - Times the chip's netlist with each tile's netlist and SPEF under its instance path in OpenSTA, in both modes and all three corners, one a session, and reports setup and hold WNS and TNS and the insertion and skew over the registers of both levels. It sorts every driver that the parasitics leave unannotated by its net in the level's final DEF: clock tree dummy loads whose output is on no net, unused SRAM outputs on one-pin nets without wire, and the pad connections made by abutment.
      - no negative slack, no routed net of either level without parasitics, and no unannotated driver of another kind
-     - tile alone passed (setup +0.641 ns, hold +0.115 ns). Chip not yet run
+     - ``release_1.1.1.rst``: tile passed (setup +0.368 ns, hold +0.097 ns, 59 dummy loads unannotated), chip passed (setup +0.003 ns, hold +0.039 ns in the functional mode and +0.019 ns in the shift mode, 673 dummy loads, 128 one-pin nets and 42 pad connections unannotated)
    * - ``current_density.py``
      - Rebuilds each rail's metal from the DEF and the LEF views of its instances, matches every segment of sign-off's current files (``ir/VDD.current.csv``, ``ir/VSS.current.csv``) to it, and divides each wire segment's current by the narrowest width of metal across it and each via group's current by the total area of its cuts.
      - ``DCCURRENTDENSITY`` of the technology LEF (mA/um on a metal, mA/um2 of cut area on a via layer), every segment matched, and the size of every cut found
-     - tile passed (worst ratio 0.409, Via1 to Via4, 62,799 segments). Chip passed on the sign-off run of commit 4beacd5 (worst ratio 0.610, Via1 to Via4, 696,894 segments)
+     - ``release_1.1.1.rst``: tile passed (worst ratio 0.409, Via1 to Via4, 62,799 segments), chip passed (worst ratio 0.650, a Via1 to Via4 stack of ``VSS``, 690,345 segments)
    * - ``utilization.tcl``
      - Counts the top's standard cells, the SRAMs and each tile's whole outline over the core area, leaving out fill.
      - the upper bound of the level's ``utilization_window``, 52% at the chip
-     - tile passed (67.47% against 70%). Chip 51.06% on its placed database, not yet on its final one
+     - ``release_1.1.1.rst``: tile passed (67.59% against 70%), chip passed (51.38% on its final database)
 
 Note these points when you read the figures.
 
