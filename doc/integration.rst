@@ -531,7 +531,7 @@ Sign-off
 
 Both levels of this design are signed off.
 In the release 1.1 run (``runs/release_1.1.rst``) sign-off ended ``SIGNOFF PASS tlt_channel: 27 passed`` and ``SIGNOFF PASS tlt_chip: 30 passed``, with no open item, and the project's own checks (scan shift, four-state reset, clock insertion and skew, flat timing over both levels, current density, utilization and the bus plan) passed on the same databases.
-The verdicts of the release 1.1.1 run, which rebuilds that design, are in ``release_1.1.1.rst``.
+The release 1.1.1 run (``release_1.1.1.rst``) rebuilt that design with the same netlists and figures and ended ``SIGNOFF PASS tlt_channel: 28 passed`` and ``SIGNOFF PASS tlt_chip: 31 passed``, and ``signoff run --release`` gave the same verdicts at both levels; the own checks, the status output delay and the latency checks on the RTL and on both final netlists passed in the same run.
 The chip meets 140 MHz at the slow corner with 2.8 ps of setup margin, on one path inside the steering loop's CORDIC, and 2.72 ns and 4.18 ns at the typical and fast corners.
 Its worst hold margin is 18.9 ps, in the shift mode at the fast corner.
 Release 1.0 did not sign off the chip: it missed setup by 0.309 ns on the prompt multiplexers, and the slew limits of six SRAM inputs and four clock pins (``runs/release_1.0.rst``).

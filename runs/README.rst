@@ -506,6 +506,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - 2,046,509
+   * - ``release_1.1.1.rst``
+     - tile, release 1.1.1, clean checkout of ``a6b31d5``
+     - whole sign-off run and ``--release`` run, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.097
+     - 0
+     - clean
+     - 103,321
+   * - ``release_1.1.1.rst``
+     - chip, release 1.1.1, the same run, the design of release 1.1 unchanged
+     - whole sign-off run and ``--release`` run, SIGNOFF PASS; latency checks on both final netlists
+     - +0.0028
+     - 0
+     - +0.0189
+     - 0
+     - clean, density included
+     - 2,046,509
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

@@ -3,46 +3,51 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.1.png" width="480" alt="The signed-off chip, routed, with its pad ring">
+<img src="runs/images/tlt_chip_release_1.1.1.png" width="480" alt="The signed-off chip, routed, with its pad ring">
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is the build of commit ec6b563 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit; its record is [runs/release_1.1.rst](runs/release_1.1.rst).
-The option only makes the two sign-off runs write their figures to `runs/signoff.csv`, which the commit after it carries with the run's records.
+Release 1.1.1 is the build of commit a6b31d5 by one `make signoff` on a clean checkout of that commit; its record is [runs/release_1.1.1.rst](runs/release_1.1.1.rst).
+It is the last signed-off release, and it carries the design of release 1.1 (commit ec6b563) unchanged: the same netlists, the same figures.
 Every figure of the table below comes from that run unless the row names another record.
 
-**Both levels are signed off: `SIGNOFF PASS tlt_channel: 27 passed` and `SIGNOFF PASS tlt_chip: 30 passed`**, with `signoff/pending` empty, and every one of the project's own checks that `make signoff` runs passed on the same databases in the same run. The latency checks' netlist run, which `make signoff` does not run, timed out on release 1.1's netlists without a verdict (Status).
+**Both levels are signed off: `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF PASS tlt_chip: 31 passed`**, with `signoff/pending` empty and the record check equal on all 14 tile and 21 chip figures.
+`signoff run --release` at each level on the same databases gave the same verdicts: `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF PASS tlt_chip: 31 passed`.
+Inside the same `make signoff`, every one of the project's own checks passed, and the latency checks passed on the RTL and on both final netlists.
 The chip's setup margin is thin: +0.0028 ns at the slow corner, on one path inside the steering loop's CORDIC.
 
-Release 1.0 (commit 4ae0d2e, [runs/release_1.0.rst](runs/release_1.0.rst)) signed off the tile but not the chip, whose setup (-0.309 ns), SRAM input slew and clock pin slew were missed.
-The flow changes between the two releases are under Changes since release 1.0.
+The run took 3 h 34 min in all and 3 h 17 min to the chip's sign-off verdict, on a machine idle but for CI's first 20 minutes.
+The same design took 121 minutes on an otherwise idle machine on a clean checkout of commit 3aa21b9, and 3 h 33 min to the chip's verdict in the release 1.1 run on a loaded machine; this run's stages took as long as release 1.1's, so its time is not explained by load.
+
+Release 1.1 (commit ec6b563, [runs/release_1.1.rst](runs/release_1.1.rst)) signed off both levels with the same figures; release 1.0 (commit 4ae0d2e, [runs/release_1.0.rst](runs/release_1.0.rst)) signed off the tile but not the chip.
 
 ## Targets
 
 | Target | Limit | Tile | Chip | Run |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.368 ns | +0.0028 ns, `u_x_even.a[10]` to `u_x_even.a[21]` in the CORDIC; +2.724 ns typical, +4.179 ns fast | `release_1.1.rst` |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns | +0.0189 ns (shift mode, fast corner); +0.039 ns in the functional mode | `release_1.1.rst` |
-| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.768 ns at worst (typical corner) | `release_1.1.rst` |
-| Slew and capacitance | Liberty and SDC limits | met | met in every mode and corner; the 18 pad pins facing the board are held to their delay tables' range | `release_1.1.rst` |
-| Clock pin slew | 150 ps | met | 105.2 ps at worst, typical corner | `release_1.1.rst` |
-| Clock insertion delay from the pad | 3.5 ns | 1.301 ns (tile alone) | 3.302 ns, slow, at a replica SRAM's `B_CLK` | `release_1.1.rst` |
-| Clock skew over both levels | 0.6 ns | 0.113 ns (tile alone) | 0.475 ns, slow, over 8,103 register and macro clock pins of both levels | `release_1.1.rst` |
-| Port-register spread from the mean | 0.3 ns | 0.046 ns | 0.041 ns | `release_1.1.rst` |
-| Square core, utilization as the top counts it | 52% | n/a | 51.38%, core 1,995.84 um, die 2,721.60 um | `release_1.1.rst` |
-| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 | `release_1.1.rst` |
-| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.79% on `VDD` (9.53 mV), 0.69% on `VSS` (8.32 mV), fed at the supply pads | `release_1.1.rst` |
-| Power, workload activity, typical corner | none | 3.60 mW | 79.1 mW | `release_1.1.rst` |
-| LVS | clean | clean | clean | `release_1.1.rst` |
-| DRC with the flow's fill | clean | clean | clean with the flow's fill, density included; sign-off leaves out, as inside the kit's cells, the 843 markers of the kit's recommended metal exit rule where each bond pad meets its I/O cell | `release_1.1.rst` |
-| DC current density | technology LEF | worst ratio 0.409 of 62,799 segments | worst ratio 0.650 of 690,345 segments, both rails | `release_1.1.rst` |
-| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and release 1.0's final netlist | `netlist_latency.rst` |
-| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and release 1.0's final netlist | `netlist_latency.rst` |
-| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and release 1.0's final netlist | `netlist_latency.rst` |
-| Core cycles per sample, sustained | 4 | | 4 | `netlist_latency.rst` |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.368 ns | +0.0028 ns, `u_x_even.a[10]` to `u_x_even.a[21]` in the CORDIC; +2.724 ns typical, +4.179 ns fast | `release_1.1.1.rst` |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns | +0.0189 ns (shift mode, fast corner); +0.039 ns in the functional mode | `release_1.1.1.rst` |
+| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.768 ns at worst (typical corner) | `release_1.1.1.rst` |
+| Slew and capacitance | Liberty and SDC limits | met | met in every mode and corner; the 18 pad pins facing the board are held to their delay tables' range | `release_1.1.1.rst` |
+| Clock pin slew | 150 ps | met | 105.2 ps at worst, typical corner | `release_1.1.1.rst` |
+| Clock insertion delay from the pad | 3.5 ns | 1.301 ns (tile alone) | 3.302 ns, slow, at a replica SRAM's `B_CLK` | `release_1.1.1.rst` |
+| Clock skew over both levels | 0.6 ns | 0.113 ns (tile alone) | 0.475 ns, slow, over 8,103 register and macro clock pins of both levels | `release_1.1.1.rst` |
+| Port-register spread from the mean | 0.3 ns | 0.046 ns | 0.041 ns | `release_1.1.1.rst` |
+| Square core, utilization as the top counts it | 52% | n/a | 51.38%, core 1,995.84 um, die 2,721.60 um | `release_1.1.1.rst` |
+| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 | `release_1.1.1.rst` |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.79% on `VDD` (9.53 mV), 0.69% on `VSS` (8.32 mV), fed at the supply pads | `release_1.1.1.rst` |
+| Power, workload activity, typical corner | none | 3.60 mW | 79.1 mW | `release_1.1.1.rst` |
+| LVS | clean | clean | clean | `release_1.1.1.rst` |
+| DRC with the flow's fill | clean | clean | clean with the flow's fill, density included; sign-off leaves out, as inside the kit's cells, the 843 markers of the kit's recommended metal exit rule where each bond pad meets its I/O cell | `release_1.1.1.rst` |
+| DC current density | technology LEF | worst ratio 0.409 of 62,799 segments | worst ratio 0.650 of 690,345 segments, both rails | `release_1.1.1.rst` |
+| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
+| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
+| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
+| Core cycles per sample, sustained | 4 | | 4, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
 | Standard cells | 31,000 planned, corrected to about 57,600 | 4,782 | 28,894 at the top, 57,586 with six tiles | synthesis report |
 
-The latency rows come from release 1.0's netlists; on release 1.1's netlists the run timed out without a verdict (`release_1.1.rst`). On release 1.1, sign-off's goals check holds the four latencies as its RTL bench measures them, and its gatesim check passes the bench on the final netlist.
+The latency rows come from `make netlist-latency` inside the release run, on the RTL and on this release's final netlists of both levels, with the netlist run's bench output equal to the RTL run's; sign-off's goals check also holds the four latencies as its RTL bench measures them.
+The delay of the status outputs `pps`, `lock`, `irq` and `fe_gain` from the `clk` pin, which the specification does not budget, is given at 10 pF and three corners in the Integration page (`pps`: 12.42 ns slow, 7.83 ns typical, 5.40 ns fast, rising).
 
 ## Cell count
 
@@ -56,22 +61,35 @@ Placement, the clock trees and repair add buffers on top of these counts.
 
 RTL freeze is declared at commit 28e5b0e, the last change to `rtl/`; the core (1,995.84 um) and die (2,721.60 um) are constants of the flow since then.
 
-Closed, in the release 1.1 run:
+Closed, in the release 1.1.1 run:
 
 - The tile passes a whole `signoff run` (SIGNOFF PASS), and its own checks pass.
-- The chip passes a whole `signoff run` (SIGNOFF PASS, 30 checks): setup, hold, recovery and removal in both modes at every corner, slew, capacitance, fanout, clock pin slew and port skew, LVS, DRC (density included), routing, antennas, parasitics, macros, grid, placement, structure, equivalence with the synthesized netlist and with the RTL, crossings, constraints, exceptions, corners, gatesim, IR drop, power, bench, coverage, mutants, levels and goals.
+- The chip passes a whole `signoff run` (SIGNOFF PASS, 31 checks, the record check among them): setup, hold, recovery and removal in both modes at every corner, slew, capacitance, fanout, clock pin slew and port skew, LVS, DRC (density included), routing, antennas, parasitics, macros, grid, placement, structure, equivalence with the synthesized netlist and with the RTL, crossings, constraints, exceptions, corners, gatesim, IR drop, power, bench, coverage, mutants, levels and goals.
 - The chip's own checks: scan shift through the four chains of 2,077 registers, the four-state reset simulation, clock insertion (3.302 ns), skew (0.475 ns) and port-register spread (41 ps), flat timing over both levels (setup +0.003 ns, hold +0.019 ns), current density, utilization and the bus plan all pass.
-- The hand-off views build from the final databases with `make handoff`.
+- `signoff run --release` passes at both levels on the release databases.
+- The latency checks pass on the RTL and on both final netlists inside `make signoff` (the netlist run in under 5 minutes), and each assertion fails on its late event on both views (`make netlist-latency-fault`).
+- Flat timing sorts its unannotated drivers by kind (chip: 673 clock tree dummy loads, 128 one-pin nets, 42 pad abutments) and fails on a routed net without parasitics.
+- The hand-off views build from the final databases with `make handoff` (run on release 1.1's build, the same databases; not on this release's).
 
 Open, and known weaknesses:
 
 - The chip's setup margin is 2.8 ps at the slow corner, and its hold margin 18.9 ps in the shift mode at the fast corner: met, with little room for a change of tools or extraction.
 - Five mutants of the chip survive its bench (sign-off's mutant check passes with them); each is proved equivalent to the RTL by `make formal` (13 proofs proved, 13 faults disproved; Verification page), not caught by a test.
-- The latency checks' netlist run (`make netlist-latency`) last passed on release 1.0's netlists. On release 1.1's netlists it ran out of its 3,600 s limit and gave no verdict (a miss, not a pass; `release_1.1.rst`), and a second run with a limit of 9,000 s had not ended at this commit. Its RTL run passed.
-- Flat timing prints a `clk` arrival spread of 1.024 ns in the shift mode at the slow corner; no limit applies to it, and the skew limit is held in the functional mode.
-- The Integration page's pad, port margin and scan chain tables still give release 1.0's figures, and say so.
+- The shift mode: `clk` arrivals spread 1.024 ns at the slow corner over the registers that the test multiplexers clock, and the chain link from `u_spi.spi_miso` to `u_rx.epoch_cycles[10]` holds by 18.9 ps at the fast corner with no lockup latch. It is listed as a weakness (H1 of the review table), left as it is because the design is frozen.
+- The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
+- No test shifts the chains with the layout's delays.
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+None touches either level's databases.
+
+- The latency checks' netlist bench runs in zero delay with nonblocking flip-flop models and without the activity trace, which nothing read; its bench output must equal the RTL run's (`runs/netlist_latency.rst`).
+- `make signoff` runs the status output delay and the latency checks after the sign-off runs and own checks; `make release-bars` runs `signoff run --release` at both levels.
+- `scripts/flat_timing.py` sorts unannotated drivers by kind and fails on a routed net without parasitics, with `make check-flat-timing-spef-fault`.
+- `make output-delay` gives the status outputs' delay from `clk` at 10 pF, with `make output-delay-fault`.
+- The Integration page gives this release's figures, and the review table rows H1 to H3.
+
+## Changes between release 1.0 and release 1.1
 
 - The ECO (`flow/chip_eco.tcl`) sizes the failing paths on the extracted wires first, then buffers each prompt multiplexer gate that still drives a failing path with a slow edge (those gates have no larger size), buffers beside the pin each SRAM input over its slew limit or short of hold, and legalizes only its new and resized cells. A round that meets timing is kept however small its gain.
 - The ECO's new cells are named so that the Verilog netlist can hold them, and the final stage stops on a name that starts with a digit.
@@ -110,15 +128,17 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, and 20 minutes (1,203 s) on commit c233cce, which carries release 1.1's records.
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, and 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit.
 
-- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, and the project's own checks (3 h 33 min to the chip's sign-off verdict, and 3 h 55 min in all, on a clean checkout of the release 1.1 commit). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
+- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks, the status output delay and the latency checks on the RTL and both final netlists (3 h 34 min on a clean checkout of the release 1.1.1 commit; 121 min on an idle machine for commit 3aa21b9). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
+- `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
 - `make signoff SIGNOFF_FLAGS=--record`: the same, with both sign-off runs writing their figures to `runs/signoff.csv`, as a release run does; commit the file after it
 - `make tile`, `make tile-final`, `make tile-gds`, `make tile-signoff`: the tile, stage by stage
 - `make chip`, `make chip-cts`, `make chip-global-route`, `make chip-route`, `make chip-final`, `make chip-gds`, `make chip-signoff`: the chip, stage by stage
 - `make own-checks`, `make own-checks-chip`, `make check-bus-plan-chip`: the project's own checks
 - `make handoff`: the hand-off views
-- `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists (the netlist run took 36 to 86 minutes, by the machine's load, against the script's limit of 60)
+- `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists (6.5 min in the release 1.1.1 run); `make netlist-latency-fault` expects each assertion to fail on its late event
+- `make output-delay`: the status outputs' delay from the `clk` pin at 10 pF, three corners (about 15 s)
 - `make formal`: the equivalence proofs of the chip's surviving mutants
 - `python3 model/make_vectors.py`: regenerates `tests/cases/` from the reference model
 
