@@ -114,7 +114,7 @@ Timing
 ------
 
 Sign-off's worst slacks are release 1.1's to the picosecond: setup +0.002775 ns at the slow corner, on ``u_x_even.a[10]`` to ``u_x_even.a[21]`` in the steering loop's CORDIC, and hold +0.01888 ns in the shift mode at the fast corner, from ``u_spi.spi_miso`` to the scan input of ``u_rx.epoch_cycles[10]``; hold in the functional mode is +0.039 ns at ``B_ADDR[0]`` of the replica bank ``g_side[1].g_bank[1]``.
-The other corners and kinds are in ``release_1.1.rst`` and equal this run's, since the flat timing check below reproduced every one of its figures.
+The other corners and kinds are given in ``release_1.1.rst``; this run's flat timing check gives the same setup and hold at every corner and mode, and its recovery and removal slacks were not compared one by one.
 
 The ECO stage ran the same two rounds as at release 1.1 and kept the second::
 
