@@ -14,7 +14,8 @@
     "inc": [],
     "data": ["tests/cases/tile_track", "tests/cases/tile_wrap"],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=track_id7", "+test=wrap", "+test=wrap_id13", "+test=swing", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=track_id7", "+test=wrap", "+test=wrap_id13", "+test=swing", "+test=resets",
+                 "+test=stopped_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tlt_model",

@@ -414,7 +414,7 @@ Helper modules play the chip's neighbours, and the arithmetic of the Datapath pa
      - the channel and steering loop of the Datapath page as classes, the Gold code and the transmit sample, used by both testbenches; the chip testbench repeats the canceller in ``canceller_words``, written for speed
 
 Build and run both testbenches with ``tests/run_bench.sh`` (``chip``, ``channel`` or ``all``, optionally followed by run names).
-Its default lists hold the first eight chip runs and the four tile runs of the vector cases, so name ``channels`` and ``test_mode``, or ``swing`` and ``resets``, to run the others.
+Its default lists hold every run of both testbenches.
 It reads the file lists from ``designs/tlt_chip.json`` and ``designs/tlt_channel.json``, builds with Verilator (``--binary --timing --threads 1 -j 2``) in ``build/tb/``, writes pad models with directed pins there, and prints the verdict, time and figures of every run.
 Each run is chosen by ``+test=NAME`` and takes the ``clk`` period from ``+period_ns``.
 A watchdog on simulated time ends a run that hangs with ``BENCH FAIL``, and the last line of a run is ``BENCH PASS`` or ``BENCH FAIL``.
@@ -483,7 +483,7 @@ Tile testbench
 ~~~~~~~~~~~~~~
 
 ``tb/tlt_channel_tb.sv`` drives ``tlt_channel`` with the tile cases of ``tests/cases/``, one sample every four cycles and the register writes between samples, with 8 idle cycles around them.
-Two directed runs drive the tile the same way and take the expected words from the package's channel model.
+Three directed runs drive the tile the same way and take the expected words from the package's channel model.
 After every epoch end it feeds ``8 * chan_id`` upstream words into ``dump_in`` and compares every word on ``dump_out`` in order, then the prompt port at ``prm_valid``, bit for bit.
 ``prm_valid`` must come exactly 4 cycles after the epoch's last sample is at the tile's ports (cycle 6 of the receive row), a tile's own eight words must leave back to back, and tile 0's in cycles 5 to 12.
 
@@ -504,6 +504,8 @@ After every epoch end it feeds ``8 * chan_id`` upstream words into ``dump_in`` a
      - tied to 5. Sample (96, -128) in carrier sector 15 wipes off to (800, -800). After 43,000 samples a phase load of sector 7 negates it for 2,000 more, so in a 45,000-sample epoch every accumulator passes +2^25 or -2^25 downwards, with the low half borrowing from an upper half of ``2000`` or ``E000``.
    * - ``test=resets``
      - tied to 0. ``rst_n`` pulses low between two ``clk`` edges, once while the tile sends its own dump words and once in the cycle after a sample whose code add carried and slewed, and every output must take its reset value while ``rst_n`` is low. The next epoch, without any register write, must dump zero accumulators and NCO words. A third pulse is followed by a write in the first cycle after it, which must take effect.
+   * - ``test=stopped_reset``
+     - tied to 1. The channel runs an epoch enabled on the clean sample with taps 2 and 6, then an epoch of zero samples leaves every accumulator at 0. ``clk`` then stops low, and ``rst_n`` pulses low and high with no ``clk`` edge between. Every output must take its reset value while ``rst_n`` is low and keep it until ``clk`` starts again. The next epoch, without any register write, must dump zero accumulators and NCO words. The same follows with taps 9 and 10 and ``clk`` stopped high, and then a write of ``CH_CTRL`` in the first cycle after ``clk`` starts again, which must take effect.
 
 Figures and results
 ~~~~~~~~~~~~~~~~~~~
@@ -554,7 +556,10 @@ Both testbenches were seen to fail on a copy of the vectors with one digit chang
 Sign-off's bench, coverage and mutant checks were run at both levels with ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``, into ``build/signoff_mut/tile`` and ``build/signoff_mut/chip``, which gave the coverage figures below.
 After ``test=steer`` gained its epochs with own channel 4, the bench and mutant checks were run again on the current RTL with ``--only design,bench,mutants``, at ``-j 4`` into ``build/signoff/tlt_chip.mutants_tb`` and at ``-j 2`` into ``build/signoff/tlt_channel.mutants_tb``, which gave the simulation times and mutant counts below. Coverage was not run again.
 Both levels passed every check that was run, and sign-off's gate-level runs have not been made yet.
-The RTL simulation time is sign-off's sum over the runs, taken with four runs in parallel for the chip and two for the tile.
+The RTL simulation time is sign-off's sum over the runs, taken with four runs in parallel.
+After ``test=stopped_reset`` was added, the tile's checks were run again with ``signoff run signoff/tlt_channel.toml --only bench,coverage,mutants -j 4 --out build/signoff/tlt_channel.mutants``, which gave the tile's row below.
+Sign-off's gate-level check was then run on the tile with ``--only gatesim`` into ``build/signoff/tlt_channel.gatesim``, where every tile run passed on the synthesized netlist, from three random starts and from all ones.
+That check still ended in ERROR, because no routed tile database had been built for that run, so the final netlist was not simulated.
 The chip's 40.9 s was taken with a load average of about 11 on the machine's 15 cores, and sign-off noted that more than 40 s slows its gate-level and mutant checks.
 
 .. list-table::
@@ -568,8 +573,8 @@ The chip's 40.9 s was taken with a load average of about 11 on the machine's 15 
      - Mutants caught
      - Control mutants caught
    * - ``tlt_channel``
-     - 6
-     - 0.4 s
+     - 7
+     - 0.5 s
      - 100% (227 of 227)
      - 98.8% (83 of 84)
      - 29 of 30
@@ -584,7 +589,7 @@ The chip's 40.9 s was taken with a load average of about 11 on the machine's 15 
 
 No coverage exclusion is used.
 Each new run was seen to fail on some of sign-off's mutants: ``test=channels`` on a Gold code advance in tile 4, and in an earlier draw on a lost accumulator restart and a carrier word decode in tile 5, ``test=delay`` on an inverted bit of the replica data in bank 2 and of the replica write index, ``test=test_mode`` on the ADC clock multiplexer's test input, the frame flag's synchronizer and the slot start, ``test=steer`` on the collector's master-word flag held at 1, and its epochs with own channel 4 on bit 0 of tile 4's Q prompt at the own-prompt multiplexer and on a carry node of the adder that forms the real part of Pm conj(Po), and the chip reset's ``dac_clk`` check on a reset synchronizer that releases a cycle early.
-At the tile level ``test=swing`` fails on a borrow that runs past bit 25 of an accumulator, and ``test=resets`` on lost resets of ``dump_out_valid`` and of the code NCO's carry and slew flags.
+At the tile level ``test=swing`` fails on a borrow that runs past bit 25 of an accumulator, ``test=resets`` on lost resets of ``dump_out_valid`` and of the code NCO's carry and slew flags, and ``test=stopped_reset`` on bit 7 of the clean Q input register stuck at 1 and on two faults of the upstream word count (mutants 5, 96 and 105 of the tile's draw, which the vector runs catch as well).
 
 After the mutant proofs below were added, the chip's checks were run again with ``signoff run signoff/tlt_chip.toml --only lock,design,bench,mutants -j 4`` into ``build/signoff/tlt_chip.mutants_fix``, on the RTL with the reset hold-off of ``rx_valid_spacing``.
 It drew the same mutants with the same verdicts, 27 of 30 and 18 of 20, and took 30.4 s of RTL simulation.
@@ -595,6 +600,7 @@ Mutant proofs
 
 Five of the chip's drawn mutants survive every bench run: 15, 23 and 28 of the draw over all modules, and 92 and 98 of the control draw.
 No legal use of the chip reaches any of them, so each is proved equivalent instead of tested.
+Two of the tile's drawn mutants survive every tile run for the same reason, 0 of the draw over all modules and 99 of the control draw.
 A proof holds the original RTL and a mutated copy side by side in a harness (``tests/formal/*_miter.sv``), feeds both the same free inputs, and raises ``bad`` on any difference in what leaves the harness.
 ``tests/formal/mutate.py`` writes the copy from the line that sign-off names, and stops if that line no longer holds the text it expects.
 ``tests/formal/proofs.toml`` lists the proofs, with a fault for each, which is a nearby mutation that does change an output.
@@ -609,6 +615,7 @@ Yosys elaborates the harness, and ``tests/formal/proof_model.py`` then builds a 
 
 ABC then proves that ``bad`` never rises (``&scorr`` and ``dprove``).
 Both targets were run into ``build/verif/formal/make`` for the first eight proofs, and again with all thirteen, in a work folder of their own, after the proofs of mutant 98 were added (``make formal`` and ``make formal-fault``, both PASS, every proof proved and every fault disproved), with these results.
+After the two tile proofs were added, both targets were run with all fifteen, ``make formal FORMAL_WORK=build/verif/formal/make`` and ``make formal-fault FORMAL_WORK=build/verif/formal/make_fault`` (both PASS, every proof proved and every fault disproved), which gave the last two rows.
 
 .. list-table::
    :header-rows: 1
@@ -666,13 +673,22 @@ Both targets were run into ``build/verif/formal/make`` for the first eight proof
      - 98, at the collector
      - two collectors, one with the real valid and one with valid at 1, on a generated stream that covers everything the three proofs above allow, the banks modelled by ``tests/formal/bank_word.sv``
      - proved, 138 s: the status, claim, code word and read outputs agree, read data while ``rd_ack`` is high. Fault (the collector drops channel 0's word 0 in COLLECT) disproved in frame 57
+   * - ``control_tap``
+     - 0 of the tile's draw: ``tap_a`` never reset (``tlt_channel.sv:264``)
+     - ``tlt_channel``, every input free, any channel number
+     - proved, 15 s. Fault (the same register without a reset on the ungated ``clk``) disproved
+   * - ``control_enable``
+     - 99 of the tile's draw: ``enable`` never reset (``tlt_channel.sv:264``)
+     - the same
+     - proved, 21 s. Fault (the same mutant with the control clock gate open only while ``rst_n`` is low) disproved
 
 Note these conditions when you read the table.
 
 * Test mode is entered and left only while ``rst_n`` is low (Integration page), and every register of the request harness is reset by ``rst_n``, which ``proof_model.py`` checks. So ``request_read`` and ``request_write`` hold ``rst_n`` inactive after the start, and a later reset only starts them again. Their first 70 cycles are checked by bounded model checking and the rest by signal correspondence from cycle 64 on, because the extra request leaves the two sides different until the frame's own request has been taken.
 * The request harness compares ``cfg_addr`` only while ``cfg_valid`` is high, because the extra request changes it from the start of a frame until the frame's own request is taken. ``config_address`` shows that a tile takes it only with ``cfg_valid``.
 * ``first_word`` shows that tile 0's first dump word after a reset is its own word 0, and that every other tile first passes on the first word that it receives. Chained as in the core, the collector's first word after a reset is therefore channel 0's word 0, which is the condition of ``own_seen``.
-* The single-clock model gives every register its edges together, so it cannot show a reset pulse that begins and ends between two ``clk`` edges. In these harnesses only the mutant's ``own_seen`` lacks a reset, and without a word on the chain it holds its value, as it does between edges.
+* The single-clock model gives every register its edges together, so no input sequence of it is a reset pulse that begins and ends between two ``clk`` edges. In these harnesses only the mutant's ``own_seen`` lacks a reset, and without a word on the chain it holds its value, as it does between edges.
+* Such a pulse leaves every register with a reset at its reset value and every other register where it was. That is the start state of the model, because ``write_aiger -zinit`` gives a register without a reset a free start value (one more model input for each of its bits). In ``control_tap`` and ``control_enable`` only the mutant's register lacks a reset, so the proof from that start covers a pulse at any time, and a reset held across edges is an ordinary input of the model. The fault of ``control_enable`` is disproved from that start.
 
 Mutant 98 holds ``dump_out_valid`` of the last tile at 1. After a reset the collector then starts on the zero word held on the chain and writes 0 to word 8 of the bank being collected, 13 times, until channel 0's word 0 overwrites it, while the bank is still invalid and unclaimed. In test mode the idle chain carries zeros, so every epoch starts so.
 The ten bench runs with and without the mutant give the same pin traces and bank reads. The proof therefore models the banks by content where it matters: ``bank_word.sv`` keeps word 8 of each bank in a register on each side and passes every other access to the shared model above, so that writes to other words must agree and their reads return one shared value.
@@ -680,8 +696,12 @@ The five proofs form a chain, each taking the previous one's result as its assum
 Two steps are taken from the RTL and not proved: the two registers that carry an epoch end from the receive interface to the tiles (``smp_epoch`` and ``arr_epoch``, both reset with the tiles), and an ADC clock whose edges fall on ``clk`` edges, at most one a cycle, which holds for 35 MHz against 140 MHz and in test mode.
 The harnesses read some internal signals by hierarchical name, so a renamed RTL signal stops elaboration rather than passing.
 
-Two survivors have neither a test nor a proof, both of the tile.
-At the tile level, ``tap_a`` and ``enable`` never reset (``tlt_channel.sv:264``) survive ``build/signoff/tlt_channel.mutants_tb``. They can differ from the RTL only after a reset pulse that has no ``clk`` edge, which the single-clock model cannot express, so they are not proved.
+At the tile level, ``tap_a`` and ``enable`` never reset (``tlt_channel.sv:264``) survive every tile run in ``build/signoff/tlt_channel.mutants``, ``test=stopped_reset`` included, and no test can catch them.
+The control register's clock gate is open at the first ``clk`` edge after any reset, because ``in_reset`` is still 1, and that edge loads ``write_data``, which the same reset cleared. From that edge on both registers hold their reset values.
+Before it they reach only the product registers, and those are loaded again before an accumulator takes them, or they meet a zero sample.
+``tap_a`` cannot be seen while ``enable`` is 0 in any case, because a disabled channel adds zeros.
+``control_tap`` and ``control_enable`` prove both mutants equivalent to the RTL.
+Sign-off's own proofs do not show this (the one of mutant 0 gives no verdict and the one of mutant 99 reports a difference in sign-off's model), so both still count against the tile in sign-off's figures, 29 of 30 and 19 of 20.
 
 What the testbenches leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

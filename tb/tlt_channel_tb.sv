@@ -71,6 +71,8 @@ module tlt_channel_tb;
   int      gap_cycles = 0;
   int      errors = 0;
   bit      clock_ready = 1'b0;
+  bit      clock_running = 1'b1;
+  logic    stop_level = 1'b0;
 
   // Vectors, one hex token an entry
   logic [63:0] params [0:7];
@@ -113,11 +115,14 @@ module tlt_channel_tb;
     return {4'(c), 3'(k), 1'b0, payload};
   endfunction
 
-  // Clock
+  // Clock, which stands at stop_level while clock_running is low
   initial begin
     clk = 1'b0;
     wait (clock_ready);
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clock_running || clk !== stop_level) clk = ~clk;
+    end
   end
 
   // Watchdog
@@ -464,6 +469,75 @@ module tlt_channel_tb;
     repeat (200) next_cycle();
   endtask
 
+  // Check that every output holds its reset value
+  function automatic void expect_reset_outputs(input string what);
+    if (prm_valid !== 1'b0 || prm_i !== 16'h0 || prm_q !== 16'h0 || prm_phase !== 16'h0 || dump_out_valid !== 1'b0
+        || dump_out !== 48'h0 || scan_out !== 1'b0) begin
+      fail($sformatf("%s: outputs not at their reset values (prm_valid %b prm_i %h prm_q %h dump_out_valid %b dump_out %h)",
+                     what, prm_valid, prm_i, prm_q, dump_out_valid, dump_out));
+    end
+  endfunction
+
+  // Stop clk at a level, pulse rst_n while it stands, and start clk again
+  task automatic stopped_clock_reset(input logic level, input string what);
+    stop_level = level;
+    clock_running = 1'b0;
+    #(2.0 * period_ns);
+    if (clk !== level) fail($sformatf("%s: clk stands at %b, expected %b", what, clk, level));
+    rst_n = 1'b0;
+    #(period_ns);
+    expect_reset_outputs({what, ", rst_n low"});
+    rst_n = 1'b1;
+    model = new(tile_id);
+    expected_out.delete();
+    expected_prompt.delete();
+    epoch_cycle.delete();
+    #(2.0 * period_ns);
+    expect_reset_outputs({what, ", rst_n released, clk still stopped"});
+    $display("%0.1f ns tlt_channel_tb: %s", $realtime, what);
+    clock_running = 1'b1;
+  endtask
+
+  // Send an epoch of zero samples, which leaves every accumulator at 0, and let its dump words leave
+  task automatic zero_epoch(input int length);
+    for (int n = 1; n <= length; n++) send_sample(8'd0, 8'd0, 8'd0, 8'd0, n == length, n == length / 2);
+    repeat (8 * tile_id + 20) next_cycle();
+  endtask
+
+  // Stopped-clock run: rst_n pulsed while clk stands low, and again while it stands high, each time with the
+  // channel enabled on two nonzero taps. After the first the channel must read as reset (disabled, sums 0,
+  // NCOs at their reset values), and a write in the first cycle after the second must take effect.
+  task automatic run_stopped_reset();
+    int seed;
+    seed = 23;
+    tile_reset();
+    send_write(tile_id, 1, 32'h2000_0000);
+    send_write(tile_id, 2, 32'h0123_4567);
+    send_write(tile_id, 0, 32'h623);
+    send_epoch(30, seed);
+    zero_epoch(30);
+
+    // Reset with clk stopped low, then samples without reconfiguration
+    stopped_clock_reset(1'b0, "reset pulse with clk stopped low");
+    repeat (10) next_cycle();
+    send_epoch(30, seed);
+    zero_epoch(30);
+
+    // Enable on other taps, reset with clk stopped high
+    send_write(tile_id, 0, 32'hA93);
+    send_epoch(30, seed);
+    zero_epoch(30);
+    stopped_clock_reset(1'b1, "reset pulse with clk stopped high, then a write in the first cycle after it");
+    cfg_valid = 1'b1;
+    cfg_addr = {4'(tile_id), 4'd0};
+    cfg_wdata = 32'h5A1;
+    model.write(0, 32'h5A1);
+    next_cycle();
+    repeat (8) next_cycle();
+    send_epoch(30, seed);
+    repeat (200) next_cycle();
+  endtask
+
   initial begin
     rst_n = 1'b0;
     test_mode = 1'b0;
@@ -513,6 +587,10 @@ module tlt_channel_tb;
         case_name = "";
         tile_id = 0;
       end
+      "stopped_reset": begin
+        case_name = "";
+        tile_id = 1;
+      end
       default: begin
         fail({"unknown test ", test_name});
       end
@@ -523,8 +601,9 @@ module tlt_channel_tb;
 
     if (errors == 0 && test_name == "swing") run_swing();
     else if (errors == 0 && test_name == "resets") run_resets();
+    else if (errors == 0 && test_name == "stopped_reset") run_stopped_reset();
     else if (errors == 0) run_case();
-    if (test_name == "swing" || test_name == "resets") begin
+    if (test_name == "swing" || test_name == "resets" || test_name == "stopped_reset") begin
       if (expected_out.size() != 0) fail($sformatf("%0d dump words never came out", expected_out.size()));
       if (expected_prompt.size() != 0) fail($sformatf("%0d prompts never came out", expected_prompt.size()));
       $display("%0.1f ns tlt_channel_tb: %0d epochs, %0d prompt strobes, %0d dump words checked", $realtime,

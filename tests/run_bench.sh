@@ -13,7 +13,7 @@ shift || true
 SELECTED=("$@")
 
 CHIP_RUNS=(workload resets fifo adc_stop delay claim spi steer channels test_mode)
-CHANNEL_RUNS=(workload track_id7 wrap wrap_id13 swing resets)
+CHANNEL_RUNS=(workload track_id7 wrap wrap_id13 swing resets stopped_reset)
 
 KIT_MODELS=(
   "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
