@@ -146,7 +146,7 @@ $(ABSTRACT_VIEWS): $(ABSTRACT)/views.done ;
 # Chip clock tree, by its own script: trunk, H-tree and tile feeds placed by script, the tree builder below the taps
 CHIP_ENV := LEVEL_CFG=flow/$(CHIP).cfg.tcl BUILD_DIR=$(BUILD)/$(CHIP) TILE_LEF=$(ABSTRACT)/$(TILE).lef \
   TILE_LIB=$(ABSTRACT)/$(TILE)_slow.lib TILE_LIB_PATTERN=$(ABSTRACT)/$(TILE)_CORNER.lib TILE_SCAN=$(ABSTRACT)/$(TILE).scan
-$(BUILD)/$(CHIP)/7_cts.key: $(BUILD)/$(CHIP)/6_place.odb flow/chip_clock.tcl flow/chip_skew.tcl \
+$(BUILD)/$(CHIP)/7_cts.key: $(BUILD)/$(CHIP)/6_place.odb flow/chip_clock.tcl flow/chip_skew.tcl flow/chip_shift_clock.tcl \
     $(ABSTRACT)/$(TILE)_slow.lib $(ABSTRACT)/$(TILE)_fast.lib $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/7_cts.odb: $(BUILD)/$(CHIP)/7_cts.key

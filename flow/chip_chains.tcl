@@ -82,9 +82,16 @@ utl::info FLW 62 [format "Placed %d port cells in %.2f %.2f %.2f %.2f and held t
   [expr {double($fence_left) / $micron}] [expr {double($fence_bottom) / $micron}] \
   [expr {double($fence_right) / $micron}] [expr {double($fence_top) / $micron}]]
 
-# Sort the top's registers by height, each synchronizer's second stage at its first stage's height
+# Sort the top's core tree registers by height, each synchronizer's second stage at its first stage's height, and
+# gather each multiplexed tree's registers as one run
 set keyed {}
+set runs [dict create]
 foreach inst [scan_registers] {
+  set tree [feeding_tree [[$inst findITerm CLK] getNet]]
+  if {$tree ne "clk"} {
+    dict lappend runs $tree $inst
+    continue
+  }
   set name [$inst getName]
   if {[string match *stage2* $name]} {
     set partner [$block findInst [string map {stage2 stage1} $name]]
@@ -95,30 +102,80 @@ foreach inst [scan_registers] {
   lappend keyed [list $y $inst]
 }
 set keyed [lsort -integer -index 0 $keyed]
-set count [llength $keyed]
+set count [expr {[llength $keyed] + [tcl::mathop::+ 0 {*}[lmap {tree insts} $runs {llength $insts}]]}]
 
-# Share them out so that tiles and top registers add up to the same length on every chain
+# Give each run to the chain whose band of heights holds its registers' mean height
 set inside {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend inside [expr {$tile_registers * (([llength $tiles] - 1 - $chain) / $scan_chains + 1)}]
 }
 set length [expr {double($count + [tcl::mathop::+ {*}$inside]) / $scan_chains}]
+set heights [lmap item $keyed {lindex $item 0}]
+set chain_runs [lrepeat $scan_chains {}]
+foreach {tree insts} $runs {
+  set mean [expr {[tcl::mathop::+ {*}[lmap inst $insts {[$inst getBBox] yMin}]] / double([llength $insts])}]
+  set below 0
+  foreach height $heights {
+    incr below [expr {$height < $mean}]
+  }
+  set chain 0
+  set filled 0.0
+  while {$chain < $scan_chains - 1 && $filled + $length - [lindex $inside $chain] <= $below} {
+    set filled [expr {$filled + $length - [lindex $inside $chain]}]
+    incr chain
+  }
+  lset chain_runs $chain [concat [lindex $chain_runs $chain] [list $tree $insts]]
+  lset inside $chain [expr {[lindex $inside $chain] + [llength $insts]}]
+  utl::info FLW 23 "The $tree tree's [llength $insts] registers go on chain $chain."
+}
+
+# Share the core tree's registers out so that every chain adds up to the same length
 set first 0
+set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set keyed_count [llength $keyed]
   if {$chain == $scan_chains - 1} {
-    set last [expr {$count - 1}]
+    set last [expr {$keyed_count - 1}]
   } else {
     set last [expr {$first + round($length - [lindex $inside $chain]) - 1}]
   }
   # Move the cut above a first stage so that its second stage stays in the same chain
-  while {$last < $count - 1 && [string match *stage1* [[lindex $keyed $last 1] getName]]} {
+  while {$last < $keyed_count - 1 && [string match *stage1* [[lindex $keyed $last 1] getName]]} {
     incr last
   }
-  set group [lmap item [lrange $keyed $first $last] {lindex $item 1}]
+  set order [serpentine [lmap item [lrange $keyed $first $last] {lindex $item 1}] $scan_band]
+  set core_names [lmap inst $order {$inst getName}]
   set first [expr {$last + 1}]
 
-  # Stitch the group after the chain's last tile
+  # Splice each run in after the core register nearest its start, and close it with a lockup latch unless it ends
+  # the chain
+  foreach {tree insts} [lindex $chain_runs $chain] {
+    set run [serpentine $insts $scan_band]
+    lassign [[lindex $run 0] getLocation] run_x run_y
+    set nearest 0
+    set best 1e18
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      if {[string match *stage1* [$inst getName]] || [$inst getName] ni $core_names} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $run_x) + abs($y - $run_y)}]
+      if {$distance < $best} {
+        set nearest $index
+        set best $distance
+      }
+    }
+    if {$nearest < [llength $order] - 1} {
+      lappend run [lockup_latch scan_lockup_[string map {_clk "" _sclk ""} $tree] [lindex $run end]]
+      incr latches
+    }
+    set order [concat [lrange $order 0 $nearest] $run [lrange $order [expr {$nearest + 1}] end]]
+    utl::info FLW 24 [format "Chain %d takes the %s run after %s, %.0f um from its start." $chain $tree \
+      [[lindex $order $nearest] getName] [expr {$best / 1000.0}]]
+  }
+
+  # Stitch the chain's top part after its last tile
   set tail_tile [lindex $tiles [expr {$chain + $scan_chains * (([llength $tiles] - 1 - $chain) / $scan_chains)}]]
   set tail [[[$block findInst $tail_tile] findITerm scan_out] getNet]
-  stitch_chain $chain [serpentine $group $scan_band] $tail $tail
+  stitch_chain $chain $order $tail $tail
 }
+utl::info FLW 25 "Added $latches lockup latches."

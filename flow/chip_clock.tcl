@@ -431,8 +431,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Report the arrivals at every register and tile before repair
+# Balance the shift mode's clock, then report the arrivals at every register and tile before repair
 source flow/chip_skew.tcl
+source flow/chip_shift_clock.tcl
 report_chip_clock $reports/cts_arrivals.txt
 tee -quiet -file $reports/cts_latency.txt {report_clock_latency -include_internal_latency -scenes slow}
 tee -quiet -append -file $reports/cts_latency.txt {report_clock_latency -include_internal_latency -scenes fast}

@@ -115,3 +115,34 @@ proc instances_of {master} {
   }
   return [lsort -dictionary $found]
 }
+
+# The port whose test multiplexer feeds a clock net, through tree buffers and clock gates, or clk for the core tree
+proc feeding_tree {net} {
+  if {![info exists ::muxed_trees]} {
+    set ::muxed_trees [dict create]
+    foreach port {adc_clk spi_sclk} {
+      foreach iterm [[core_net $port] getITerms] {
+        if {![[[$iterm getInst] getMaster] isPad]} {
+          dict set ::muxed_trees [[[$iterm getInst] findITerm X] getNet] $port
+        }
+      }
+    }
+  }
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::muxed_trees $net]} {
+      return [dict get $::muxed_trees $net]
+    }
+    set input NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isPad]} continue
+      foreach pin {A CLK} {
+        if {[[$iterm getInst] findITerm $pin] ne "NULL"} {
+          set input [[$iterm getInst] findITerm $pin]
+        }
+      }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return clk
+}

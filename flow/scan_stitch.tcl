@@ -60,7 +60,11 @@ proc stitch_chain {name insts head tail} {
   }
   set previous $head
   foreach inst $insts {
-    [$inst findITerm SCD] connect $previous
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      [$inst findITerm SCD] connect $previous
+    } else {
+      [$inst findITerm D] connect $previous
+    }
     set previous [output_net $inst]
   }
   foreach load $loads {
@@ -68,7 +72,9 @@ proc stitch_chain {name insts head tail} {
     $load connect $previous
   }
   set last [lindex $insts end]
-  utl::info FLW 22 "Chain $name: [llength $insts] registers, from [$head getName] to [$last getName]."
+  set latches [llength [lsearch -all -glob [lmap inst $insts {$inst getName}] scan_lockup_*]]
+  utl::info FLW 22 "Chain $name: [expr {[llength $insts] - $latches}] registers and $latches lockup latches, from\
+    [$head getName] to [$last getName]."
 }
 
 # Remove tie cells left without a load
@@ -97,4 +103,22 @@ proc scan_registers {} {
     }
   }
   return $found
+}
+
+# Lockup latch after a register, open while that register's clock is low, so that the next register on the chain,
+# clocked from another tree, takes the data half a shift period after its launch
+proc lockup_latch {name register} {
+  global tie_high
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_high 0]] ${name}_tie]
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}[$register getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  [$latch findITerm GATE_N] connect [[$register findITerm CLK] getNet]
+  set high [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm [lindex $tie_high 1]] connect $high
+  [$latch findITerm RESET_B] connect $high
+  return $latch
 }

@@ -94,6 +94,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set clock_wire_length 600
 set hold_margin 0.05
+# Buffer that delays each test multiplexer's clk input in the shift mode, and the most that one input may take
+set shift_delay_buffer sg13g2_buf_4
+set shift_delay_limit 30
 
 # Routing
 set route_threads 6
