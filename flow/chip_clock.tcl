@@ -445,6 +445,9 @@ tee -quiet -append -file $reports/cts_before_repair.txt {report_tns -min}
 # Repair setup, then hold with a margin at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+shift_case 1
+repair_timing -hold -hold_margin $hold_margin
+shift_case 0
 
 # Put a diode beside each tile input and each gate that a tile drives, ahead of global routing, because the
 # tile's abstract carries no antenna figures

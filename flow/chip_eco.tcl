@@ -49,7 +49,21 @@ global_route -start_incremental
 $tile_master setType BLOCK
 set_false_path -to [get_ports dac_data*]
 set_case_analysis 0 [get_ports test_mode]
-set hold_misses [expr {[sta::worst_slack_cmd min] < $hold_margin * 1e-9}]
+
+# Note hold in each mode before repair. The functional setting alone hid the shift mode's links out of the test
+# multiplexers' trees, which it times against adc_clk and spi_sclk, where hold is waived.
+proc note_hold {name} {
+  set worst 1.0
+  foreach mode {func shift} {
+    shift_case [expr {$mode eq "shift"}]
+    set worst [expr {min($worst, [sta::worst_slack_cmd min] * 1e9)}]
+    tee -quiet -file $::reports/$::env(ECO_OUTPUT)_hold_${mode}_$name.txt \
+      {report_checks -path_delay min -group_path_count 20 -format end}
+    shift_case 0
+  }
+  return $worst
+}
+set hold_misses [expr {[note_hold before] < $hold_margin}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -skip_size_down
 
@@ -125,12 +139,12 @@ utl::info FLW 120 "Delayed $index SRAM inputs short of hold."
 # Repair hold only where the extracted wires show a miss. The slew repair is left out: it builds its buffer trees
 # from global routes, which the sized cells' nets no longer reach (RSZ-0074).
 if {$hold_misses} {
-  set_case_analysis 0 [get_ports test_mode]
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
-  unset_case_analysis [get_ports test_mode]
+  shift_case 1
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+  shift_case 0
 }
-set_case_analysis 0 [get_ports test_mode]
+utl::info FLW 121 [format "Worst hold after repair, as the repair reads it: %.4f ns." [note_hold after]]
 
 # Legalize the new and resized cells only, with every other cell held where it is
 set held {}

@@ -61,11 +61,11 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-# Repair hold with test_mode free as well, so that the shift paths through the test clock multiplexers are seen
+# Repair hold in the shift mode as well, so that the chain links through the test clock multiplexers are seen
 repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports test_mode]
+shift_case 1
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports test_mode]
+shift_case 0
 # Route the repaired nets, and repair antennas with diodes, with the tiles as core cells, or the router closes Metal5
 # over them to the rerouted nets
 global_route -start_incremental

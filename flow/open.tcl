@@ -116,6 +116,21 @@ proc instances_of {master} {
   return [lsort -dictionary $found]
 }
 
+# Hold the pins as the shift mode does, or return them to the flow's functional setting. Repair then sees every
+# multiplexed register on clk and every register on its scan input, where test_mode left free gives the multiplexed
+# registers both clocks and left the lockup latches' paths untimed.
+proc shift_case {on} {
+  if {$on} {
+    foreach port {test_mode scan_en rst_n} {
+      set_case_analysis 1 [get_ports $port]
+    }
+  } else {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports rst_n]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}
+
 # The port whose test multiplexer feeds a clock net, through tree buffers and clock gates, or clk for the core tree
 proc feeding_tree {net} {
   if {![info exists ::muxed_trees]} {
