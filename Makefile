@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: all signoff synth place tile tile-global-place tile-cts tile-route tile-final tile-gds tile-signoff chip \
         chip-global-place chip-cts chip-global-route chip-route chip-final chip-gds chip-signoff \
-        early early-tile early-chip check-floorplan check-floorplan-chip check-floorplan-fault \
+        early early-tile early-chip check-floorplan check-floorplan-chip check-floorplan-fault check-floorplan-chip-fault \
         design-checks pictures trial-route ci clean FORCE
 
 BUILD := build
@@ -241,6 +241,14 @@ check-floorplan-fault: $(BUILD)/$(TILE)/5_global_place.odb
 	grep -q "scan registers are on no chain" $(BUILD)/$(TILE)/reports/check_floorplan_bad.txt
 	@echo "check_floorplan: the damaged tile failed as it should"
 
+# The chip without one lockup latch, which the run check must name
+check-floorplan-chip-fault: $(BUILD)/$(CHIP)/5_global_place.odb
+	DATABASE=$< BAD_DATABASE=$(BUILD)/$(CHIP)/check_floorplan_bad.odb $(OPENROAD) tests/cases/check_floorplan_chip_bad.tcl
+	! scripts/check_floorplan $(CHIP) $(BUILD)/$(CHIP)/check_floorplan_bad.odb | tee $(BUILD)/$(CHIP)/reports/check_floorplan_bad.txt
+	grep -q "FAIL the chain passes from the adc_clk tree into the clk tree at .* without a lockup latch" \
+	  $(BUILD)/$(CHIP)/reports/check_floorplan_bad.txt
+	@echo "check_floorplan: the chip without its lockup latch failed as it should"
+
 # Full sign-off of the routed tile
 tile-signoff: $(BUILD)/$(TILE)/final.gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TILE).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TILE)
@@ -261,7 +269,8 @@ design-checks:
 	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TILE).ci
 	signoff run signoff/$(CHIP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(CHIP).ci
 
-ci: design-checks tile-global-place chip-global-place early check-floorplan check-floorplan-chip check-floorplan-fault
+ci: design-checks tile-global-place chip-global-place early check-floorplan check-floorplan-chip check-floorplan-fault \
+  check-floorplan-chip-fault
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(CHIP)

@@ -104,18 +104,29 @@ proc reached {net} {
   return $found
 }
 
-# Follow a chain from a net through scan inputs; give its registers and the loads after the last
+# Follow a chain from a net through scan inputs and lockup latches; give its registers and latches and the loads
+# after the last
+set lockup_master sg13g2_dllrq_1
 proc follow {net} {
-  global registers
+  global registers lockup_master
   set path {}
   while {1} {
     set loads [reached $net]
     set next ""
+    set latch ""
     foreach load $loads {
       lassign $load kind term
-      if {$kind eq "pin" && [[$term getMTerm] getName] eq "SCD"} {
+      if {$kind ne "pin"} continue
+      if {[[$term getMTerm] getName] eq "SCD"} {
         set next [$term getInst]
+      } elseif {[[$term getMTerm] getName] eq "D" && [[[$term getInst] getMaster] getName] eq $lockup_master} {
+        set latch [$term getInst]
       }
+    }
+    if {$next eq "" && $latch ne ""} {
+      lappend path $latch
+      set net [[$latch findITerm Q] getNet]
+      continue
     }
     if {$next eq ""} {
       return [list $path $loads]
@@ -188,8 +199,45 @@ if {$level eq "tile"} {
   }
 }
 set lengths {}
+set crossings {}
+set tree_runs [dict create]
 foreach head $heads {
   lassign [follow $head] path loads
+
+  # Note where the chain leaves a test-multiplexed clock tree, and whether a lockup latch on that tree's clock
+  # closes the run there
+  if {$level eq "chip"} {
+    set previous clk
+    set latched 0
+    foreach inst $path {
+      if {[[$inst getMaster] getName] eq $lockup_master} {
+        if {[feeding_tree [[$inst findITerm GATE_N] getNet]] ne $previous} {
+          fail "lockup latch [$inst getName] is not clocked from the $previous tree that launches its data"
+        }
+        set latched 1
+        continue
+      }
+      set tree [feeding_tree [[$inst findITerm CLK] getNet]]
+      if {$tree ne $previous} {
+        if {$tree ne "clk"} {
+          dict incr tree_runs $tree
+        }
+        if {$previous ne "clk" && !$latched} {
+          fail "the chain passes from the $previous tree into the $tree tree at [$inst getName] without a lockup latch"
+        }
+        lappend crossings [list $previous $tree $latched]
+      }
+      set previous $tree
+      set latched 0
+    }
+  }
+  set elements $path
+  set path {}
+  foreach inst $elements {
+    if {[[$inst getMaster] getName] ne $lockup_master} {
+      lappend path $inst
+    }
+  }
   set last [lindex $path end]
   if {![llength $path]} {
     fail "no chain starts at [$head getName]"
@@ -233,6 +281,18 @@ if {[llength $loose]} {
   fail "chain lengths $lengths differ by more than 5%"
 } else {
   pass "chains of $lengths registers, tiles included, hold every scan register"
+}
+if {$level eq "chip"} {
+  set split [dict filter $tree_runs value {[2-9]*}]
+  if {[dict size $split]} {
+    fail "test-multiplexed trees lie in several runs on the chains: $split"
+  } elseif {[dict size $tree_runs] != 2} {
+    fail "the chains hold runs of [dict size $tree_runs] test-multiplexed trees, not 2"
+  } else {
+    set latched [llength [lsearch -all -index 2 $crossings 1]]
+    pass "each test-multiplexed tree lies in one run, and [llength $crossings] tree crossings on the chains,\
+      $latched through lockup latches, leave no run without one"
+  }
 }
 
 # Tile: every pin on the spine edge, on its layer, in the planned order from south to north
