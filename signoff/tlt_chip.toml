@@ -144,6 +144,12 @@ from = ["adc_i"]
 to = ["u_core.g_channel[*].u_channel.scan_in"]
 reason = "scan_en holds every tile register on its functional input in this mode, so the chain heads on adc_i[3:0] are not read"
 
+# Lockup latches that the scan stitch puts where a test-multiplexed clock tree's run of registers enters the core tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_adc", "scan_lockup_spi"]
+reason = "scan lockup latches, transparent while the launching tree's clock is low, so that the next register takes the data half a shift period later"
+
 # Scan chains added after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
