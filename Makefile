@@ -253,10 +253,11 @@ check-floorplan-chip-fault: $(BUILD)/$(CHIP)/5_global_place.odb
 tile-signoff: $(BUILD)/$(TILE)/final.gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TILE).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TILE)
 
-# Both levels from the RTL to GDS, then sign-off, the project's own checks, the status output delays and the latency
-# checks on the results. The chip's sign-off comes first, since its current density check and the output delays read
-# that run's reports.
-signoff: tile-signoff chip-signoff own-checks own-checks-chip check-bus-plan-chip output-delay netlist-latency
+# Both levels from the RTL to GDS, then sign-off, the project's own checks, the status output delays, the latency
+# checks and the flow's timing beside sign-off's on the results. The chip's sign-off comes first, since its current
+# density check, the output delays and the timing comparison read that run's reports.
+signoff: tile-signoff chip-signoff own-checks own-checks-chip check-bus-plan-chip output-delay netlist-latency \
+  flow-against-signoff
 
 # Release bars at both levels, on the databases that make signoff built
 .PHONY: release-bars
@@ -399,6 +400,20 @@ check-current-fault: $(BUILD)/signoff/$(TILE)/ir/VDD.current.csv $(BUILD)/signof
 	  --def $(OWN)/current_density/no_cut/zero_cut.def --ir $(BUILD)/signoff/$(TILE)/ir | tee $(OWN)/current_density/zero_cut.txt
 	grep -q "has a cut without a size" $(OWN)/current_density/zero_cut.txt
 	@echo "current_density: the tenfold currents, the moved segments and the vias without cut sizes failed as they should"
+
+# Flow timing of the final chip in every mode and corner beside sign-off's, and a sign-off report 10 ps away from it
+.PHONY: flow-against-signoff flow-against-signoff-fault
+FLOW_AGAINST_SIGNOFF := python3 scripts/flow_against_signoff.py --database $(BUILD)/$(CHIP)/final.odb \
+  --spef '$(BUILD)/$(CHIP)/final_{corner}.spef' --build $(BUILD)/$(CHIP) --tile-lib-pattern $(ABSTRACT)/$(TILE)_CORNER.lib
+flow-against-signoff: $(BUILD)/signoff/$(CHIP)/report.json $(BUILD)/$(CHIP)/final.odb $(CHIP_SPEFS)
+	@mkdir -p $(OWN)
+	$(FLOW_AGAINST_SIGNOFF) --signoff $< --work $(OWN)/flow_against_signoff | tee $(OWN)/flow_against_signoff.txt
+flow-against-signoff-fault: $(BUILD)/signoff/$(CHIP)/report.json $(BUILD)/$(CHIP)/final.odb $(CHIP_SPEFS)
+	python3 tests/cases/flow_signoff_bad.py $< $(OWN)/flow_against_signoff_bad/report.json
+	! $(FLOW_AGAINST_SIGNOFF) --signoff $(OWN)/flow_against_signoff_bad/report.json \
+	  --work $(OWN)/flow_against_signoff_bad | tee $(OWN)/flow_against_signoff_bad.txt
+	grep -q "slacks differ by more than 5 ps: .*shift fast hold" $(OWN)/flow_against_signoff_bad.txt
+	@echo "flow_against_signoff: the altered sign-off report failed as it should"
 
 # Utilization as the top counts it
 UTILIZATION_STAGE ?= final
