@@ -146,10 +146,34 @@ Test mode
 With ``test_mode`` at 1 the chip is clocked for scan:
 
 * Test-mode clock multiplexers (``tlt_clock_mux``) put the ``adc_clk`` and ``spi_sclk`` registers on ``clk``, so every scan register shifts on one clock.
+  Each multiplexer's ``clk`` input hangs two levels below the centre tap, where the core's registers hang about twelve, so the flow delays that input with ``sg13g2_buf_4`` buffers beside the multiplexer until its tree's middle arrival meets the core tree's at the slow corner (``flow/chip_shift_clock.tcl``). The functional mode never uses this input.
 * Every synchronizer is bypassed and takes its output from its first stage, and the reset synchronizers pass ``rst_n`` straight through.
 * Only ``rst_n`` drives reset pins. Neither ``spi_cs_n`` nor the ADC-domain reset register can reach one, so a scan register can't reset a domain while it shifts.
 
 The Scan page gives the chains and the shift mode.
+
+.. list-table:: Shift-mode ``clk`` arrivals at clock tree synthesis, estimated from placement, in the ``scan-stitch`` development build
+   :header-rows: 1
+
+   * - Tree
+     - Pins
+     - Slow, ns
+     - Fast, ns
+   * - core, with the tiles' registers and the SRAM clock pins
+     - 2,901
+     - 2.400 to 3.205
+     - 0.948 to 1.183
+   * - ``adc_clk`` multiplexer, 4 delay buffers
+     - 155
+     - 2.775 to 2.786
+     - 1.033 to 1.036
+   * - ``spi_sclk`` multiplexer, 3 delay buffers
+     - 62
+     - 2.762 to 2.811
+     - 1.024 to 1.040
+
+Before the delay the multiplexed registers saw the edge up to 1.02 ns (slow) and 0.44 ns (fast) ahead of the core tree's on the routed release 1.1.1 chip.
+The skew script measures the shift mode's spread on the routed chip at every corner against the same 0.6 ns as the functional mode.
 
 Clock-domain crossings
 ----------------------

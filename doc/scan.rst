@@ -12,7 +12,31 @@ Each tile has one chain between its ``scan_in`` and ``scan_out`` ports, declared
 The tile's flow swaps every flip-flop for its scan twin and stitches the chain by location.
 At the top, chain c passes tile c and, where the chip has it, tile c + 4, so chains 0 and 1 pass two tiles and chains 2 and 3 one.
 The flow balances the chain lengths with the top's registers.
-With the first synthesis' counts of 889 registers a tile and about 2,900 at the top, each chain holds about 2,070 registers, of which chains 0 and 1 take about 290 from the top and chains 2 and 3 about 1,180.
+With 869 scan registers a tile and 3,094 at the top, each chain holds 2,077 registers, of which chains 0 and 1 take 339 from the top and chains 2 and 3 take 1,208.
+
+The top's registers are stitched by place, in bands, except those that a test multiplexer clocks in test mode.
+The 154 registers of the ``adc_clk`` tree and the 61 of the ``spi_sclk`` tree stay together as one run each, on the chain whose band holds their mean height, spliced in after the core register nearest the run's start.
+Where a run enters the core tree, a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) closes it.
+Its ``GATE_N`` takes the clock of the run's last register, so the latch opens while that clock is low and the core register after it takes the data half a shift period after its launch.
+The link from a core register into a run needs no latch, and the skew script lists its hold slack at every corner.
+
+.. list-table:: Runs and lockup latches of the ``scan-stitch`` development build
+   :header-rows: 1
+
+   * - Tree
+     - Registers
+     - Chain
+     - Lockup latch
+   * - ``adc_clk``
+     - 154
+     - 2
+     - ``scan_lockup_adc``
+   * - ``spi_sclk``
+     - 61
+     - 3
+     - ``scan_lockup_spi``
+
+The floorplan and scan check (``scripts/check_floorplan``) follows the chains through the latches, and fails a multiplexed tree that lies in more than one run or enters another tree without a latch on its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +111,8 @@ With ``test_mode`` at 1 and ``scan_en`` at 0 every register takes its functional
 
 Because every frame starts from a reset, a value written in test mode can't be read back in test mode. It shows at the pins that a register drives, ``fe_gain`` or ``irq``.
 
-Open items
-----------
+Shift-mode timing in the flow
+-----------------------------
 
-In the shift mode the ADC and SPI registers see the ``clk`` edge up to 0.44 ns (fast corner) and 1.02 ns (slow corner) before the core tree's clock pins, and the chains pass from them to core registers at 52 links without a lockup latch. The thinnest of these links, from ``u_spi.spi_miso`` to ``u_rx.epoch_cycles[10]`` on chain 3, holds by 18.9 ps at the fast corner (``release_1.1.1.rst``), so a later release should stitch each multiplexed tree's registers as one run closed by a lockup latch (Design review, Found at release 1.1.1, H1).
+The flow repairs hold twice at clock tree synthesis, global route and the ECO: once in the functional setting, and once with ``test_mode``, ``scan_en`` and ``rst_n`` held at 1 as the shift mode holds them.
+With ``test_mode`` left free instead, the multiplexed registers take ``adc_clk`` and ``clk`` at once, and the lockup latches' links are not timed at all.
