@@ -271,8 +271,8 @@ FORCE:
 # Project's own checks: scan shift, four-state reset, clock skew, flat timing, current density and utilization.
 # Each has a twin that feeds it a deliberately bad input, generated from the build, and expects it to fail.
 .PHONY: own-checks own-checks-chip check-scan check-scan-chip check-scan-fault check-four-state check-four-state-fault \
-        check-skew check-skew-chip check-skew-fault check-flat-timing check-flat-timing-chip check-flat-timing-fault \
-        check-flat-timing-spef-fault \
+        check-skew check-skew-chip check-skew-fault check-skew-shift-fault check-flat-timing check-flat-timing-chip \
+        check-flat-timing-fault check-flat-timing-spef-fault \
         check-current check-current-chip check-current-fault check-utilization check-utilization-chip \
         check-utilization-fault
 OWN := $(BUILD)/own_checks
@@ -315,18 +315,36 @@ check-four-state-fault:
 	grep -q "four_state: UNKNOWN fe_gain" $(OWN)/four_state/chip_bad.txt
 	@echo "four_state: the registers left without a reset failed as they should"
 
-# Clock insertion, skew and port register spread, flat over both levels at the chip
+# Clock insertion, skew and port register spread, flat over both levels at the chip, in both modes, with the shift
+# mode's scan links between clock trees
+SKEW_JOBS ?= 1
 check-skew: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
-	python3 scripts/clock_skew.py tile $(TILE_TIMING_INPUTS) --work $(OWN)/clock_skew/tile
+	python3 scripts/clock_skew.py tile $(TILE_TIMING_INPUTS) --work $(OWN)/clock_skew/tile --jobs $(SKEW_JOBS)
 check-skew-chip: $(BUILD)/$(CHIP)/final.v $(CHIP_SPEFS) $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
-	python3 scripts/clock_skew.py chip $(CHIP_TIMING_INPUTS) --work $(OWN)/clock_skew/chip
+	python3 scripts/clock_skew.py chip $(CHIP_TIMING_INPUTS) --work $(OWN)/clock_skew/chip --jobs $(SKEW_JOBS)
 check-skew-fault: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
 	@mkdir -p $(OWN)/clock_skew
 	python3 tests/cases/clock_skew_bad.py $< $(OWN)/clock_skew/tile_bad.v "dump_out[24]"
 	! python3 scripts/clock_skew.py tile --tile-netlist $(OWN)/clock_skew/tile_bad.v \
-	  --tile-spef '$(BUILD)/$(TILE)/final_{corner}.spef' --work $(OWN)/clock_skew/tile_bad | tee $(OWN)/clock_skew/tile_bad.txt
+	  --tile-spef '$(BUILD)/$(TILE)/final_{corner}.spef' --work $(OWN)/clock_skew/tile_bad --jobs $(SKEW_JOBS) \
+	  | tee $(OWN)/clock_skew/tile_bad.txt
 	grep -q "over the limit: slow clk port register spread" $(OWN)/clock_skew/tile_bad.txt
 	@echo "clock_skew: the late port register failed as it should"
+
+# Take the shift delay off both test multiplexers' clk inputs, and then also bypass the lockup latches
+check-skew-shift-fault: $(BUILD)/$(CHIP)/final.v $(CHIP_SPEFS) $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
+	@mkdir -p $(OWN)/clock_skew
+	python3 tests/cases/shift_clock_bad.py $< $(OWN)/clock_skew/chip_bad.v
+	! python3 scripts/clock_skew.py chip $(TILE_TIMING_INPUTS) --chip-netlist $(OWN)/clock_skew/chip_bad.v \
+	  --chip-spef '$(BUILD)/$(CHIP)/final_{corner}.spef' --work $(OWN)/clock_skew/chip_bad --jobs $(SKEW_JOBS) \
+	  | tee $(OWN)/clock_skew/chip_bad.txt
+	grep -q "over the limit: shift slow clk skew" $(OWN)/clock_skew/chip_bad.txt
+	python3 tests/cases/shift_clock_bad.py $< $(OWN)/clock_skew/chip_unlatched.v --bypass-latches
+	! python3 scripts/clock_skew.py chip $(TILE_TIMING_INPUTS) --chip-netlist $(OWN)/clock_skew/chip_unlatched.v \
+	  --chip-spef '$(BUILD)/$(CHIP)/final_{corner}.spef' --work $(OWN)/clock_skew/chip_unlatched --jobs $(SKEW_JOBS) \
+	  | tee $(OWN)/clock_skew/chip_unlatched.txt
+	grep -q "negative hold without a lockup latch: " $(OWN)/clock_skew/chip_unlatched.txt
+	@echo "clock_skew: the early multiplexed trees and the unlatched crossings failed as they should"
 
 # Flat setup and hold in every mode and corner
 check-flat-timing: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS) $(BUILD)/$(TILE)/final.def

@@ -75,6 +75,110 @@ The Clocking page describes what test mode does to the clocks, the synchronizers
 The Integration page gives the order in which the pins enter and leave test mode.
 The project's scan shift simulation (``scripts/scan_shift.py``) shifts a pattern through the final tile's chain of 869 registers and through the four chains of the final chip, 2,077 registers each through the tiles' netlists (``release_1.1.1.rst``).
 
+Clock trees in the shift mode
+-----------------------------
+
+In the shift mode the test multiplexers (``u_core.u_adc_clock_mux.u_cell`` and ``u_core.u_spi_clock_mux.u_cell``) give the 154 ADC-domain and 61 SPI-domain registers ``clk`` through trees of their own.
+Each multiplexer's ``clk`` input is delayed by buffers beside it (``adc_clk_shift_delay_N`` and ``spi_sclk_shift_delay_N``) until its tree's middle arrival meets the core tree's at the slow corner.
+The stitch keeps each multiplexed tree's registers as one run on a chain and closes the run with a lockup latch (``scan_lockup_adc`` and ``scan_lockup_spi``, an ``sg13g2_dllrq_1`` with ``GATE_N`` on that tree's clock and ``RESET_B`` tied high).
+The latch passes the run's last bit on the falling edge, so the core register after it has half a period of hold.
+The link into a run has no latch and relies on the trees being balanced.
+
+The skew script (``scripts/clock_skew.py``) times each corner in each mode in a session of its own, because with several corners loaded a generated clock's latency mixes them.
+A register belongs to a multiplexed tree when its clock pin lies in the fanout of that multiplexer's output, and to the core tree otherwise.
+You run it with ``make check-skew`` on the tile and ``make check-skew-chip`` on the chip.
+In the shift mode it checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pins
+     - Limit
+   * - ``clk`` insertion and skew
+     - every register and macro clock pin of both levels, the multiplexed trees' registers included
+     - skew at most 0.6 ns at every corner
+   * - links between clock trees
+     - every scan link whose launching and capturing registers sit on different trees, and every link that a lockup latch launches, each with its hold slack
+     - no negative hold slack on a link between trees without a lockup latch
+   * - worst chain link hold
+     - every ``SCD`` pin and lockup latch ``D`` pin, at every corner, and at the fast corner again with a 10% derate (0.90 early, 1.10 late) in place of the constraints' 5%
+     - reported only
+
+The functional mode keeps its own limits (Clocking, Core clock tree), and the port register spread is checked in the functional mode only.
+``make check-skew-shift-fault`` takes the delay buffers off both multiplexers' ``clk`` inputs and expects the shift-mode skew to fail at the slow corner, and then also joins each latch's load to the latch's input and expects a link between trees to fail hold.
+
+The chip figures below come from a netlist written from the clock tree database of the flow at commit 8503449, timed with the routed tile's netlist and SPEFs but without the chip's own wire parasitics (``--chip-spef none``), so they are not sign-off figures.
+
+.. list-table:: Shift-mode clock arrivals on the clock tree netlist, without the chip's wires
+   :header-rows: 1
+
+   * - Corner
+     - Clock pins
+     - Insertion
+     - Skew
+     - Core tree
+     - ADC tree
+     - SPI tree
+   * - slow
+     - 8,318
+     - 2.232 ns
+     - 0.232 ns
+     - 2.000 to 2.232 ns
+     - 2.130 ns
+     - 2.055 ns
+   * - typical
+     - 8,318
+     - 1.411 ns
+     - 0.146 ns
+     - 1.265 to 1.411 ns
+     - 1.337 ns
+     - 1.290 ns
+   * - fast
+     - 8,318
+     - 0.959 ns
+     - 0.100 ns
+     - 0.859 to 0.959 ns
+     - 0.902 ns
+     - 0.872 ns
+
+The chains hold 8,310 timed link ends (8,308 ``SCD`` pins and the two latch inputs) and pass between trees at four links.
+
+.. list-table:: Links between clock trees on the clock tree netlist, hold slack at the slow, typical and fast corners
+   :header-rows: 1
+
+   * - From
+     - To
+     - Lockup latch
+     - Hold slack
+   * - ``u_rx.u_adc_reset.stage2`` (ADC tree)
+     - ``u_tx.u_gold_code.g1[5]`` (core tree)
+     - ``scan_lockup_adc``
+     - 20.919, 20.582 and 20.335 ns, with 0.351, 0.199 and 0.117 ns into the latch
+   * - ``u_spi.req_wdata[23]`` (SPI tree)
+     - ``u_rx.u_epoch.length[14]`` (core tree)
+     - ``scan_lockup_spi``
+     - 20.890, 20.564 and 20.322 ns, with 0.385, 0.221 and 0.132 ns into the latch
+   * - ``u_tx.u_gold_code.g1[6]`` (core tree)
+     - ``u_rx.sample_i[6]`` (ADC tree)
+     - none
+     - 0.385, 0.233 and 0.139 ns
+   * - ``u_rx.u_epoch.length[11]`` (core tree)
+     - ``u_spi.frame_busy`` (SPI tree)
+     - none
+     - 0.504, 0.310 and 0.188 ns
+
+The worst hold over all chain links is 0.289, 0.159 and 0.085 ns at the slow, typical and fast corners, and 0.045 ns at the fast corner with the 10% derate, none of them on a link between trees.
+On the same netlist the fault case gives a shift-mode skew of 0.604 ns at the slow corner, with the ADC tree at 1.627 ns and the SPI tree at 1.679 ns.
+Without the chip's wires this lies only 4 ps over the limit.
+With the latches bypassed as well, the two links out of the runs fail hold at every corner, by up to 0.085 ns (ADC) and 0.048 ns (SPI).
+
+Release 1.1.1 passed from the multiplexed trees to the core tree at 52 links without a latch (Open items).
+On a netlist written in the same way from the clock tree database of the flow before the new stitch (commit 54da8b2), the script lists 104 links between trees, 52 out of the multiplexed trees and 52 back into them, none with a latch, and 51 of the 52 outward links fail hold there before the flow's hold repair.
+
+The routed tile of the same build (``make check-skew``) has one tree and no link between trees.
+Its shift-mode figures equal its functional ones (insertion 1.301 ns and skew 0.113 ns at the slow corner), and its worst chain link holds by 0.332, 0.188 and 0.097 ns at the three corners and by 0.040 ns at the fast corner with the 10% derate.
+
 Test mode with scan_en low
 --------------------------
 
