@@ -327,7 +327,7 @@ check-four-state-fault:
 
 # Clock insertion, skew and port register spread, flat over both levels at the chip, in both modes, with the shift
 # mode's scan links between clock trees
-SKEW_JOBS ?= 1
+SKEW_JOBS ?= 3
 check-skew: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
 	python3 scripts/clock_skew.py tile $(TILE_TIMING_INPUTS) --work $(OWN)/clock_skew/tile --jobs $(SKEW_JOBS)
 check-skew-chip: $(BUILD)/$(CHIP)/final.v $(CHIP_SPEFS) $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
