@@ -262,3 +262,43 @@ Found at release 1.1.1
      - medium
      - The check sorts each unannotated driver by its net in the level's final DEF, and fails on a routed signal net of either level without parasitics and on a driver of no known kind. The 843 are 673 clock tree dummy loads whose output is on no net (319 at the top and 59 in each tile), 128 unused read outputs of the replica banks on one-pin nets without wire, and 42 pad connections made by abutment.
      - ``release_1.1.1.rst``: ``make check-flat-timing`` and ``make check-flat-timing-chip`` with the same counts in every mode and corner, and ``make check-flat-timing-spef-fault``, which names the net left out.
+
+Found in the shift-mode work
+----------------------------
+
+The work on row H1 for release 1.2 found the following, each shown on the development build of the new stitch (``shift_mode.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - T1
+     - The ECO decided whether to repair hold from the worst hold slack with ``test_mode`` held at 0. In that setting the links out of the test-multiplexed trees are timed against ``adc_clk`` and ``spi_sclk``, where the constraints waive hold, so a thin shift-mode link never started a repair. The rounds then took any hold slack of zero or more as met, so a link at 0.018 ns was left below the 0.05 ns margin, as H1's was.
+     - medium
+     - The ECO notes the worst hold in both settings before it repairs, and repairs in the shift setting of ``test_mode``, ``scan_en`` and ``rst_n`` at 1 (``shift_case`` in ``flow/open.tcl``), and writes each setting's worst hold endpoints before and after its repair. ``make flow-against-signoff`` times the final chip with the rounds' own session in each mode and corner beside sign-off's report and fails a difference over 5 ps.
+     - ``shift_mode.rst``: on the routed chip, the lockup latches' links read as untimed with ``test_mode`` at 0 and 3.80 and 4.03 ns in the shift setting. The release 1.1.1 databases were not rebuilt, so the reading of that run's 0.052 and 0.054 ns as the functional setting's figures is inferred from its flow and not shown on them.
+   * - T2
+     - The ECO's repair times the nets that it adds or changes on estimates, not on their routes. In the development build's first round it read its worst hold after repair at 0.0572 ns, while the same database, extracted after the reroute, gave -0.0065 ns at an SRAM address pin whose new hold buffer the repair had just placed.
+     - low
+     - None beyond what the rounds already do: every round is judged on its extracted timing in each mode and corner, and the next round repairs from those figures. The second round met hold at 0.0323 ns, and the repair's own figure is written to the log beside it (FLW-121) so that the two can be compared.
+     - ``shift_mode.rst``: ECO rounds 1 and 2.
+   * - T3
+     - With ``test_mode`` left free, as the flow's shift-path repair had it at global route and in the ECO, the multiplexed registers take ``adc_clk`` and ``clk`` at once, and at clock tree synthesis the lockup latches' links read as untimed.
+     - low
+     - The flow repairs hold once in the functional setting and once in the shift setting at clock tree synthesis, global route and the ECO.
+     - ``shift_mode.rst``: at clock tree synthesis the latches' links read as untimed with ``test_mode`` free and 3.86 and 4.13 ns in the shift setting, and the shift pass added 4 hold buffers.
+   * - T4
+     - The floorplan and scan check followed a chain through scan inputs only, so it stopped at the first lockup latch and counted the rest of the chain as loose registers.
+     - low
+     - The check follows a chain through a lockup latch, fails a multiplexed tree split over several runs or entering another tree without a latch on its own clock, and ``make check-floorplan-chip-fault``, run by CI, removes one latch and expects the failure.
+     - ``shift_mode.rst``: four crossings between trees on the placed chip, two through latches.
+   * - T5
+     - ``tap_a`` and ``enable`` of the tile's channel registers without their reset survived the tile's testbench, neither tested nor proved.
+     - low
+     - They cannot be caught by a test: the control clock gate is open at the first ``clk`` edge after any reset and loads the write data that the same reset cleared. The proofs ``control_tap`` and ``control_enable`` show both equivalent to the RTL from the state that a reset pulse between two edges leaves, and ``test=stopped_reset`` checks that behaviour at the tile's pins.
+     - ``make formal`` (15 proofs proved) and ``make formal-fault`` (15 faults disproved); the tile's sign-off with the new run (Verification page).
