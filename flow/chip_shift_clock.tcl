@@ -62,6 +62,9 @@ foreach port {adc_clk spi_sclk} {
     $input connect $output
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
     $buffer setDoNotTouch 1
     estimate_parasitics -placement
     set after [lindex [arrival_range [dict get [shift_arrivals] $port] 0] 2]
