@@ -108,9 +108,10 @@ In the shift mode it checks the following.
 The functional mode keeps its own limits (Clocking, Core clock tree), and the port register spread is checked in the functional mode only.
 ``make check-skew-shift-fault`` takes the delay buffers off both multiplexers' ``clk`` inputs and expects the shift-mode skew to fail at the slow corner, and then also joins each latch's load to the latch's input and expects a link between trees to fail hold.
 
-The chip figures below come from a netlist written from the clock tree database of the flow at commit 8503449, timed with the routed tile's netlist and SPEFs but without the chip's own wire parasitics (``--chip-spef none``), so they are not sign-off figures.
+The chip figures below come from the routed and extracted chip built by the flow at commit 0f5533f, timed with ``make check-skew-chip``, which passed in both modes.
+In the functional mode that run gives ``clk`` an insertion of 3.227 ns and a skew of 0.437 ns over 8,103 clock pins at the slow corner, with a port register spread of 24 ps at worst (fast corner).
 
-.. list-table:: Shift-mode clock arrivals on the clock tree netlist, without the chip's wires
+.. list-table:: Shift-mode clock arrivals on the routed chip
    :header-rows: 1
 
    * - Corner
@@ -122,29 +123,29 @@ The chip figures below come from a netlist written from the clock tree database 
      - SPI tree
    * - slow
      - 8,318
-     - 2.232 ns
-     - 0.232 ns
-     - 2.000 to 2.232 ns
-     - 2.130 ns
-     - 2.055 ns
+     - 3.227 ns
+     - 0.465 ns
+     - 2.791 to 3.227 ns
+     - 2.763 to 2.782 ns
+     - 2.776 to 2.841 ns
    * - typical
      - 8,318
-     - 1.411 ns
-     - 0.146 ns
-     - 1.265 to 1.411 ns
-     - 1.337 ns
-     - 1.290 ns
+     - 2.059 ns
+     - 0.298 ns
+     - 1.779 to 2.059 ns
+     - 1.762 to 1.776 ns
+     - 1.769 to 1.809 ns
    * - fast
      - 8,318
-     - 0.959 ns
-     - 0.100 ns
-     - 0.859 to 0.959 ns
-     - 0.902 ns
-     - 0.872 ns
+     - 1.405 ns
+     - 0.205 ns
+     - 1.206 to 1.405 ns
+     - 1.200 to 1.210 ns
+     - 1.203 to 1.228 ns
 
 The chains hold 8,310 timed link ends (8,308 ``SCD`` pins and the two latch inputs) and pass between trees at four links.
 
-.. list-table:: Links between clock trees on the clock tree netlist, hold slack at the slow, typical and fast corners
+.. list-table:: Links between clock trees on the routed chip, hold slack at the slow, typical and fast corners
    :header-rows: 1
 
    * - From
@@ -154,27 +155,29 @@ The chains hold 8,310 timed link ends (8,308 ``SCD`` pins and the two latch inpu
    * - ``u_rx.u_adc_reset.stage2`` (ADC tree)
      - ``u_tx.u_gold_code.g1[5]`` (core tree)
      - ``scan_lockup_adc``
-     - 20.919, 20.582 and 20.335 ns, with 0.351, 0.199 and 0.117 ns into the latch
+     - 20.711, 20.426 and 20.228 ns, with 0.394, 0.223 and 0.130 ns into the latch
    * - ``u_spi.req_wdata[23]`` (SPI tree)
      - ``u_rx.u_epoch.length[14]`` (core tree)
      - ``scan_lockup_spi``
-     - 20.890, 20.564 and 20.322 ns, with 0.385, 0.221 and 0.132 ns into the latch
+     - 21.440, 20.836 and 20.461 ns, with 0.510, 0.289 and 0.169 ns into the latch
    * - ``u_tx.u_gold_code.g1[6]`` (core tree)
      - ``u_rx.sample_i[6]`` (ADC tree)
      - none
-     - 0.385, 0.233 and 0.139 ns
+     - 0.755, 0.464 and 0.285 ns
    * - ``u_rx.u_epoch.length[11]`` (core tree)
      - ``u_spi.frame_busy`` (SPI tree)
      - none
-     - 0.504, 0.310 and 0.188 ns
+     - 0.786, 0.485 and 0.303 ns
 
-The worst hold over all chain links is 0.289, 0.159 and 0.085 ns at the slow, typical and fast corners, and 0.045 ns at the fast corner with the 10% derate, none of them on a link between trees.
-On the same netlist the fault case gives a shift-mode skew of 0.604 ns at the slow corner, with the ADC tree at 1.627 ns and the SPI tree at 1.679 ns.
-Without the chip's wires this lies only 4 ps over the limit.
-With the latches bypassed as well, the two links out of the runs fail hold at every corner, by up to 0.085 ns (ADC) and 0.048 ns (SPI).
+The worst hold over all chain links is 0.332, 0.181 and 0.085 ns at the slow, typical and fast corners, and 0.028 ns at the fast corner with the 10% derate, none of them on a link between trees.
+On the same chip ``make check-skew-shift-fault`` passed.
+Without the shift delay the ADC tree arrives at 2.229 ns and the SPI tree at 2.360 ns at the slow corner, and the shift-mode skew grows to 0.999 ns (slow), 0.630 ns (typical) and 0.432 ns (fast), so the fault is caught at the slow and typical corners.
+With the latches bypassed as well, the two links out of the runs fail hold at every corner, by up to 0.450 ns (ADC) and 0.206 ns (SPI) at the slow corner.
 
 Release 1.1.1 passed from the multiplexed trees to the core tree at 52 links without a latch (Open items).
-On a netlist written in the same way from the clock tree database of the flow before the new stitch (commit 54da8b2), the script lists 104 links between trees, 52 out of the multiplexed trees and 52 back into them, none with a latch, and 51 of the 52 outward links fail hold there before the flow's hold repair.
+On a netlist written from the clock tree database of the flow before the new stitch (commit 54da8b2) and timed without the chip's own wires (``--chip-spef none``), the script lists 104 links between trees, 52 out of the multiplexed trees and 52 back into them, none with a latch, and 51 of the 52 outward links fail hold there before the flow's hold repair.
+The same kind of netlist from the new stitch's clock tree database (commits 8503449 and 0f5533f, which give equal figures) shows the four links above, all holding, and a shift-mode skew of 0.232 ns at the slow corner.
+Without the chip's wires the fault case there gives 0.604 ns, only 4 ps over the limit, so the fault case is meant for the routed chip.
 
 The routed tile of the same build (``make check-skew``) has one tree and no link between trees.
 Its shift-mode figures equal its functional ones (insertion 1.301 ns and skew 0.113 ns at the slow corner), and its worst chain link holds by 0.332, 0.188 and 0.097 ns at the three corners and by 0.040 ns at the fast corner with the 10% derate.

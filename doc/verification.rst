@@ -742,7 +742,7 @@ Each has a twin, ``make check-NAME-fault``, that writes a bad input from the til
    * - ``clock_skew.py``
      - Measures the late arrival of ``clk`` at every register clock pin from the port or pad, flat over both levels, on the final netlists and SPEFs, one mode and corner a session, and the spread of the port registers around their mean in the functional mode. In the shift mode it also times every scan link and lists those between the core tree and the test-multiplexed trees (Scan, Clock trees in the shift mode).
      - 3.5 ns insertion and 0.6 ns skew at the slow corner and 300 ps spread at every corner in the functional mode, 0.6 ns skew at every corner in the shift mode, and no negative hold on a link between trees without a lockup latch
-     - ``release_1.1.1.rst``: tile passed (1.301 ns, 0.113 ns, 46 ps), chip passed (3.302 ns, 0.475 ns over 8,103 clock pins of both levels, 41 ps), both in the functional mode only. The shift mode has not run on a routed chip yet.
+     - ``release_1.1.1.rst``: tile passed (1.301 ns, 0.113 ns, 46 ps), chip passed (3.302 ns, 0.475 ns over 8,103 clock pins of both levels, 41 ps), both in the functional mode only. The shift mode passed on the routed chip of the flow at commit 0f5533f (Scan, Clock trees in the shift mode), which is no release.
    * - ``flat_timing.py``
      - Times the chip's netlist with each tile's netlist and SPEF under its instance path in OpenSTA, in both modes and all three corners, one a session, and reports setup and hold WNS and TNS and the insertion and skew over the registers of both levels. It sorts every driver that the parasitics leave unannotated by its net in the level's final DEF: clock tree dummy loads whose output is on no net, unused SRAM outputs on one-pin nets without wire, and the pad connections made by abutment.
      - no negative slack, no routed net of either level without parasitics, and no unannotated driver of another kind
