@@ -496,4 +496,13 @@ tee -append -file $reports/cts_summary.txt {report_tns -min}
 tee -append -file $reports/cts_summary.txt {report_design_area}
 tee -append -file $reports/cts_summary.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
+# Stop on a cell without supply, such as one held by dont_touch before global_connect reached it
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 132 "[$inst getName]/[[$iterm getMTerm] getName] has no supply."
+    }
+  }
+}
+
 save_stage 7_cts
