@@ -703,6 +703,7 @@ Short scripts under ``scripts/`` check what sign-off does not measure.
 Each prints its progress and ends with a PASS or FAIL line, and it fails on a missing input, a missing figure, an unparsed line or a time-out.
 Run them with ``make own-checks`` on the tile and ``make own-checks-chip`` on the chip, one at a time with ``make check-NAME`` or ``make check-NAME-chip``.
 Each has a twin, ``make check-NAME-fault``, that writes a bad input from the tile's build with a generator in ``tests/cases/`` and expects the check to fail on it.
+The shift with the layout's delays runs apart from these, with ``make check-scan-sdf`` on the tile and ``make check-scan-sdf-chip`` on the chip, and its twins are ``make check-scan-sdf-fault`` and ``make check-scan-latch``.
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +716,10 @@ Each has a twin, ``make check-NAME-fault``, that writes a bad input from the til
      - Traces every chain by its scan inputs in the final netlist, from ``scan_in`` to ``scan_out`` in the tile and from ``adc_i[c]`` to ``dac_data[c]`` through the tiles in the chip, then shifts a random pattern 96 bits longer than the chain in Icarus at 40 ns with ``test_mode`` and ``scan_en`` at 1.
      - the pattern leaves each chain after exactly its traced length, with no unknown bit
      - ``release_1.1.1.rst``: tile passed (869), chip passed on its final netlist (four chains of 2,077 through the tiles' netlists)
+   * - ``scan_shift.py --sdf``
+     - The same shift with the layout's delays: an SDF of the fast and of the slow corner written by OpenSTA from the final netlists and SPEFs of both levels, annotated in Icarus on the kit's models with their specify blocks, at the tester's timing of the shift mode. Probes on every chain element apply the SDF's setup, hold, recovery, removal and width windows, which Icarus does not.
+     - as above, every chain register's clock-to-output delay equal to its SDF value, every chain clock pin within 10 ps of STA's arrival, no timing check violation and no message from the annotation
+     - ``scan_sdf.rst``: tile passed at both corners (869, hold margin 0.202 ns fast and 0.477 ns slow). The chip has not run on a final netlist, only on its clock tree netlist without chip parasitics, where it passed at both corners in about 12 min each.
    * - ``four_state.py``
      - Simulates each level's RTL in four states in Icarus, with ``rst_n`` low and then released with the clocks running and ``spi_cs_n`` raised once, and checks the outputs for 400 ``clk`` cycles after the release.
      - no unknown bit on any tile output, or on ``spi_miso``, ``dac_data``, ``dac_clk``, ``fe_gain``, ``pps``, ``lock`` or ``irq``
@@ -740,6 +745,7 @@ Note these points when you read the figures.
 
 * Icarus 13 reads neither the RTL's unpacked array parameters nor its concurrent assertions, so ``four_state.py`` first elaborates the RTL in Yosys (``read_slang --ignore-assertions``, ``proc``) and simulates that. A register without a reset still starts unknown there, but a multiplexer with an unknown select gives an unknown wherever its inputs differ, where an ``if`` in the RTL would take the else branch.
 * ``scan_shift.py`` gives every storage cell model of the kit a clock-to-output delay of 0.1 ns, because with zero-delay models a register deeper in the clock tree can take its neighbour's new value on the same edge. It checks shifting only, with no capture cycle.
+* With ``--sdf`` Icarus annotates only the cells and wires that a chain bit or a chain clock passes, and rewrites or leaves out what it cannot take, as the Scan page lists. The functional logic that feeds only ``D`` pins keeps zero delay, and the probes check no ``D`` pin, clock gate or SRAM.
 * The skew figures are late rising arrivals with the 5% derate of the SDC, counted for each clock over the register clock pins that the clock reaches with the mode's case analysis. Port registers are those that capture a data input, found by its timing paths, or launch a data output, found by walking back from the port through its pad and logic, so that the status outputs with their false paths count too. The clock, reset, test and scan ports are left out.
 * The chip's SDC disables an arc of each tile's timing view (``clk`` to ``scan_in``). The flat session reads it as a false path through the tile's ``scan_in`` pin, and says so.
 * ``current_density.py`` takes a via's current as shared evenly by its cuts, over each group of vias and cuts within a node pitch of the segments' ends, as the Power page describes. It matches segments to metal by position alone, so a segment moved onto other metal of the same rail would still be judged. Its fault twin runs three cases on the tile's files: every current times ten, a Metal1 and a Via1 segment of each rail moved 1,000 um east, off the layout, and the tile's DEF with one Via1 array stripped of its ``CUTSIZE`` or given a cut of zero width (``tests/cases/current_density_no_cut.py``).

@@ -531,3 +531,4 @@ From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registe
 The project's own check scripts are recorded in ``own_checks.rst`` rather than in the table, because they check a finished database and do not build one.
 On the routed tile every one of them passed, and each failed on its bad input.
 On the first routed chip they ran on its final database and netlist, and their results are in ``chip_route.rst``.
+The scan shift with the layout's delays, which passed on the tile at both corners and ran on the chip's clock tree netlist only, is recorded in ``scan_sdf.rst``.
