@@ -226,7 +226,7 @@ In the shift mode it checks the following.
 The functional mode keeps its own limits (Clocking, Core clock tree), and the port register spread is checked in the functional mode only.
 ``make check-skew-shift-fault`` takes the delay buffers off both multiplexers' ``clk`` inputs and expects the shift-mode skew to fail at the slow corner, and then also joins each latch's load to the latch's input and expects a link between trees to fail hold.
 
-The chip figures below come from the routed and extracted chip built by the flow at commit 0f5533f, timed with ``make check-skew-chip``, which passed in both modes.
+The chip figures below come from the routed and extracted development chip of the flow at commit 0f5533f (``shift_mode.rst``), timed with ``make check-skew-chip``, which passed in both modes.
 In the functional mode that run gives ``clk`` an insertion of 3.227 ns and a skew of 0.437 ns over 8,103 clock pins at the slow corner, with a port register spread of 24 ps at worst (fast corner).
 
 .. list-table:: Shift-mode clock arrivals on the routed chip
@@ -292,7 +292,7 @@ On the same chip ``make check-skew-shift-fault`` passed.
 Without the shift delay the ADC tree arrives at 2.229 ns and the SPI tree at 2.360 ns at the slow corner, and the shift-mode skew grows to 0.999 ns (slow), 0.630 ns (typical) and 0.432 ns (fast), so the fault is caught at the slow and typical corners.
 With the latches bypassed as well, the two links out of the runs fail hold at every corner, by up to 0.450 ns (ADC) and 0.206 ns (SPI) at the slow corner.
 
-Release 1.1.1 passed from the multiplexed trees to the core tree at 52 links without a latch (Open items).
+Release 1.1.1 passed from the multiplexed trees to the core tree at 52 links without a latch (Design review, H1).
 On a netlist written from the clock tree database of the flow before the new stitch (commit 54da8b2) and timed without the chip's own wires (``--chip-spef none``), the script lists 104 links between trees, 52 out of the multiplexed trees and 52 back into them, none with a latch, and 51 of the 52 outward links fail hold there before the flow's hold repair.
 The same kind of netlist from the new stitch's clock tree database (commits 8503449 and 0f5533f, which give equal figures) shows the four links above, all holding, and a shift-mode skew of 0.232 ns at the slow corner.
 Without the chip's wires the fault case there gives 0.604 ns, only 4 ps over the limit, so the fault case is meant for the routed chip.
