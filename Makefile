@@ -293,8 +293,9 @@ TILE_TIMING_INPUTS := --tile-netlist $(BUILD)/$(TILE)/final.v --tile-spef '$(BUI
 CHIP_TIMING_INPUTS := $(TILE_TIMING_INPUTS) --chip-netlist $(BUILD)/$(CHIP)/final.v \
   --chip-spef '$(BUILD)/$(CHIP)/final_{corner}.spef'
 
-own-checks: check-scan check-four-state check-skew check-flat-timing check-current check-utilization
-own-checks-chip: check-scan-chip check-skew-chip check-flat-timing-chip check-current-chip check-utilization-chip
+own-checks: check-scan check-scan-sdf check-four-state check-skew check-flat-timing check-current check-utilization
+own-checks-chip: check-scan-chip check-scan-sdf-chip check-skew-chip check-flat-timing-chip check-current-chip \
+  check-utilization-chip
 
 # Scan shift through every chain of the final netlists
 check-scan: $(BUILD)/$(TILE)/final.v

@@ -10,12 +10,20 @@ check-scan-sdf: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
 	for corner in $(SCAN_SDF_CORNERS); do \
 	  $(SCAN_SDF) tile $< --sdf $$corner $(SCAN_SDF_TILE) --work $(SCAN_SDF_WORK)/tile_$$corner || exit 1; \
 	done
+# The chip's corners run side by side, about 12 minutes each, and each prints its log when it ends
 check-scan-sdf-chip: $(BUILD)/$(CHIP)/final.v $(CHIP_SPEFS) $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
+	@mkdir -p $(SCAN_SDF_WORK)
 	for corner in $(SCAN_SDF_CORNERS); do \
 	  $(SCAN_SDF) chip $< --tile-netlist $(BUILD)/$(TILE)/final.v --sdf $$corner $(SCAN_SDF_TILE) \
 	    --chip-spef '$(BUILD)/$(CHIP)/final_{corner}.spef' --timeout 7200 \
-	    --work $(SCAN_SDF_WORK)/chip_$$corner || exit 1; \
-	done
+	    --work $(SCAN_SDF_WORK)/chip_$$corner > $(SCAN_SDF_WORK)/chip_$$corner.txt 2>&1 & \
+	done; \
+	failed=0; \
+	for corner in $(SCAN_SDF_CORNERS); do \
+	  wait -n || failed=1; \
+	done; \
+	cat $(foreach corner,$(SCAN_SDF_CORNERS),$(SCAN_SDF_WORK)/chip_$(corner).txt); \
+	exit $$failed
 
 # Expect a failure on a capture clock a nanosecond late and on a hold window wider than the scan path
 check-scan-sdf-fault: $(BUILD)/$(TILE)/final.v $(TILE_SPEFS)
