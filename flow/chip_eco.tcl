@@ -28,9 +28,18 @@ foreach inst [$block getInsts] {
 # Note the SRAM inputs over their slew limit, and those short of hold, on the extracted wires
 tee -quiet -variable limits {report_check_types -max_slew -violators}
 set sram_pins {}
+set slew_drivers {}
 foreach line [split $limits "\n"] {
   if {[regexp {^(\S+\.u_macro/\S+)\s.*VIOLATED} $line -> pin]} {
     lappend sram_pins $pin
+  } elseif {[regexp {^(\S+)\s.*VIOLATED} $line -> pin] && ![string match u_pad_* $pin]} {
+    set load [get_pins -quiet $pin]
+    if {$load eq ""} {
+      utl::error FLW 122 "The pin $pin over its slew limit is not found."
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] {
+      lappend slew_drivers [get_full_name $driver]
+    }
   }
 }
 set hold_pins {}
@@ -69,15 +78,20 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 
 # Put a buffer beside each gate that still drives a failing path's wire with a slow edge, since the multiplexer's
 # sg13g2_a221oi_1, sg13g2_o21ai_1 and sg13g2_nand3_1 have no larger size. Its new net is routed, not estimated.
+# Buffer the drivers of pins over their slew limit too: a steering gate's routed wire, with an antenna diode on it,
+# reached 2.59 ns against 2.507 ns at the slow corner, which no repair after detailed routing had looked at.
 set micron [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $eco_driver_buffer]
 set drivers 0
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-  if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < $eco_driver_slew} continue
+  set over_slew [expr {[get_full_name $pin] in $slew_drivers}]
+  if {!$over_slew && ([get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < $eco_driver_slew)} continue
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set net [$iterm getNet]
-  if {[[$inst getMaster] getType] ne "CORE" || [string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  if {[[$inst getMaster] getType] ne "CORE" || (!$over_slew && [string match sg13g2_buf_* [[$inst getMaster] getName]])} {
+    continue
+  }
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
   set buffer [odb::dbInst_create $block $buffer_master driver_buffer_$::env(ECO_OUTPUT)_$drivers]
   $buffer setLocation {*}[$inst getLocation]
@@ -93,7 +107,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   [$buffer findITerm X] connect $output
   incr drivers
 }
-utl::info FLW 118 "Buffered $drivers gates that drive a failing path with a slow edge."
+utl::info FLW 118 "Buffered $drivers gates that drive a failing path with a slow edge or a pin over its slew limit."
 
 # Drive an SRAM input from a cell beside its pin, outside the bank's halo
 proc buffer_sram_pin {pin master name} {

@@ -626,10 +626,13 @@ def read_sdf(path, selection, copy=None, layout=None):
                     re.fullmatch(rf"\({word} \(.+\) {value}\)", text).group(0)
                     counts["conditional check"] += 1
                 elif word in ("SETUP", "HOLD", "RECOVERY", "REMOVAL"):
-                    match = re.fullmatch(rf"\({word} \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) {value}\)",
-                                         text)
-                    cell["checks"][(word, match.group(1), match.group(2), match.group(3), match.group(4))] = \
-                        sdf_value(match.group(5), selection)
+                    # A data pin without an edge holds for both of its edges
+                    match = re.fullmatch(rf"\({word} (?:\((posedge|negedge) (\S+)\)|([^\s()]+)) "
+                                         rf"\((posedge|negedge) (\S+)\) {value}\)", text)
+                    edges = [match.group(1)] if match.group(1) else ["posedge", "negedge"]
+                    for edge in edges:
+                        cell["checks"][(word, edge, match.group(2) or match.group(3), match.group(4),
+                                        match.group(5))] = sdf_value(match.group(6), selection)
                     counts["check"] += 1
                 elif word == "WIDTH":
                     match = re.fullmatch(rf"\(WIDTH \((posedge|negedge) (\S+)\) {value}\)", text)
