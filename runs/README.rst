@@ -524,6 +524,15 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - 2,046,509
+   * - ``shift_mode.rst``
+     - chip, development run of the shift-mode stitch and clock (flow at ``0f5533f``), not a release
+     - whole sign-off run, SIGNOFF FAIL on three slew pins, and on LVS, levels and the record for a missing tile run, which passed when run again
+     - +0.1028
+     - 0
+     - +0.0323
+     - 0
+     - clean, density included
+     - 2,044,635
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.
@@ -531,4 +540,4 @@ From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registe
 The project's own check scripts are recorded in ``own_checks.rst`` rather than in the table, because they check a finished database and do not build one.
 On the routed tile every one of them passed, and each failed on its bad input.
 On the first routed chip they ran on its final database and netlist, and their results are in ``chip_route.rst``.
-The scan shift with the layout's delays, which passed on the tile at both corners and ran on the chip's clock tree netlist only, is recorded in ``scan_sdf.rst``.
+The scan shift with the layout's delays passed on the tile at both corners (``scan_sdf.rst``) and on the development chip of ``shift_mode.rst`` at both corners.
