@@ -250,8 +250,8 @@ Found at release 1.1.1
    * - H1
      - In the shift mode the test multiplexers give the ADC and SPI registers ``clk`` through trees of their own, five (ADC) and seven (SPI) cells below the centre buffer where the core's registers have twelve. These registers see the edge up to 0.44 ns before the core tree's clock pins at the fast corner and 1.02 ns before at the slow corner, which is the 1.024 ns ``clk`` spread of flat timing. The scan stitch orders registers by place alone and sees one clock in this mode, so the chains pass from a multiplexed register to a core register at 52 links with no lockup latch. Of these links, 51 carry the flow's hold delay cells. The link from ``u_spi.spi_miso`` to the scan input of ``u_rx.epoch_cycles[10]`` on chain 3 is a bare wire. At the fast corner its capture clock lags its launch by 0.292 ns against 0.239 ns of clock-to-output and wire delay, and it holds by 0.0189 ns.
      - medium
-     - None in this release, because the design is frozen. For a later release, the stitch should keep each multiplexed tree's registers in one run and end the run with a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high and ``GATE_N`` on that tree's clock), so that the data reaches the core's tree at the falling edge with half a period of hold. The 52 links back into the multiplexed trees gain from the skew (0.323 ns at worst, fast corner) and need no latch. Note that the flow's hold repair read this link at 0.018 ns against its 0.05 ns margin in both ECO rounds and ended at 0.052 and 0.054 ns with no cell added to it, a reading that was not explained. On a tester only the supply and temperature reach the link, since the shift rate and the pin timing do not: shifting at the nominal 1.2 V and at room temperature or above, as the typical corner's +0.081 ns shows, keeps it away from the fast corner's margin.
-     - ``release_1.1.1.rst``: sign-off's hold in the shift mode, worst on this link at every corner (+0.1966, +0.0807 and +0.0189 ns at the slow, typical and fast corners). A flat OpenSTA session of both levels on the release databases repeats these slacks to 0.3 ps on all 267 chain links with a multiplexed register at either end, and gives this link +0.4207, +0.2383 and +0.1405 ns without the derate and the hold uncertainty. With a 10% derate in place of 5% it fails by 0.053 ns at the fast corner and 0.027 ns at the typical one. The shift rate and the tester's pin timing do not reach this link, and no test shifts the chains with the layout's delays.
+     - None in release 1.1.1, because the design was frozen. For release 1.2 the flow's stitch keeps each multiplexed tree's registers in one run and ends the run with a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high and ``GATE_N`` on that tree's clock), so that the data reaches the core's tree at the falling edge with half a period of hold, and delays each multiplexer's ``clk`` input by buffers until its tree meets the core tree's middle arrival (Scan page). The RTL is unchanged. The row stays open until the release run of this work. The 52 links back into the multiplexed trees gain from the skew (0.323 ns at worst, fast corner) and need no latch. Note that the flow's hold repair read this link at 0.018 ns against its 0.05 ns margin in both ECO rounds and ended at 0.052 and 0.054 ns with no cell added to it, a reading that was not explained. On a tester only the supply and temperature reach the link, since the shift rate and the pin timing do not: shifting at the nominal 1.2 V and at room temperature or above, as the typical corner's +0.081 ns shows, keeps it away from the fast corner's margin.
+     - ``release_1.1.1.rst``: sign-off's hold in the shift mode, worst on this link at every corner (+0.1966, +0.0807 and +0.0189 ns at the slow, typical and fast corners). A flat OpenSTA session of both levels on the release databases repeats these slacks to 0.3 ps on all 267 chain links with a multiplexed register at either end, and gives this link +0.4207, +0.2383 and +0.1405 ns without the derate and the hold uncertainty. With a 10% derate in place of 5% it fails by 0.053 ns at the fast corner and 0.027 ns at the typical one. The shift rate and the tester's pin timing do not reach this link, and no test shifts the chains with the layout's delays. ``shift_mode.rst`` (development build, not a release): two latches, four links between trees, the worst of them 0.285 ns at the fast corner, a shift-mode spread of 0.465 ns at the slow corner, the worst chain link at +0.028 ns with a 10% derate, and the chains shifted with the layout's delays at both corners.
    * - H2
      - ``pps`` is the station's time mark, yet the constraints leave it untimed as a static level, as they do ``lock``, ``irq`` and ``fe_gain``, and it leaves on a 4 mA pad whose edge into the board's 10 pF takes 14.17 ns at the slow corner. The board's time-transfer calibration had no figure for its delay.
      - medium
