@@ -74,10 +74,22 @@ Closed, in the release 1.1.1 run:
 Open, and known weaknesses:
 
 - The chip's setup margin is 2.8 ps at the slow corner, and its hold margin 18.9 ps in the shift mode at the fast corner: met, with little room for a change of tools or extraction.
-- Five mutants of the chip survive its bench (sign-off's mutant check passes with them); each is proved equivalent to the RTL by `make formal` (13 proofs proved, 13 faults disproved; Verification page), not caught by a test.
-- The shift mode: `clk` arrivals spread 1.024 ns at the slow corner over the registers that the test multiplexers clock, and the chain link from `u_spi.spi_miso` to `u_rx.epoch_cycles[10]` holds by 18.9 ps at the fast corner with no lockup latch. It is listed as a weakness (H1 of the review table), left as it is because the design is frozen.
+- Five mutants of the chip and two of the tile survive their benches (sign-off's mutant checks pass with them); each is proved equivalent to the RTL by `make formal` (15 proofs proved, 15 faults disproved; Verification page), not caught by a test. The tile's two, `tap_a` and `enable` without their reset, can't be caught by any test, since the control clock gate reloads both at the first edge after a reset.
+- The shift mode of release 1.1.1: `clk` arrivals spread 1.024 ns at the slow corner over the registers that the test multiplexers clock, and the chain link from `u_spi.spi_miso` to `u_rx.epoch_cycles[10]` holds by 18.9 ps at the fast corner with no lockup latch (H1 of the review table). The work toward release 1.2 below removes the cause, but no release carries it yet.
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
-- No test shifts the chains with the layout's delays.
+- No release has been shifted with the layout's delays; the development chip of `runs/shift_mode.rst` has, at both corners.
+
+## Work toward release 1.2
+
+Release 1.2 is to carry a scan shift that holds on a tester. Its flow, checks and documents are on main, and its release run, one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout, has not been made yet, so none of the figures below is a release figure.
+The development run of `runs/shift_mode.rst` built the chip with this work's flow at commit 0f5533f.
+
+- The scan stitch keeps the 154 registers of the `adc_clk` tree and the 61 of the `spi_sclk` tree as one run each, closed by a lockup latch where it enters the core tree; the chains stay at 2,077 registers each. The floorplan and scan check follows the chains through the latches and fails a split run or a crossing without one (`make check-floorplan-chip-fault`, in CI).
+- The flow delays each test multiplexer's `clk` input by buffers until its tree meets the core tree's middle arrival: the shift-mode spread on the development chip is 0.465 ns (slow), 0.298 ns (typical) and 0.205 ns (fast), against 1.024 ns at the slow corner in release 1.1.1. `make check-skew-chip` checks it in both modes, and `make check-skew-shift-fault` fails it without the delay and without the latches.
+- The flow repairs and notes hold in the shift mode's own setting at clock tree synthesis, global route and the ECO. The ECO had judged hold with `test_mode` at 0 alone, where the links out of the multiplexed trees are waived crossings (review row T1). `make flow-against-signoff` times the final chip with the flow's session beside sign-off in each mode and corner; on the development chip all twelve slacks agree within 0.4 ps.
+- `make check-scan-sdf` and `make check-scan-sdf-chip` shift the chains in Icarus Verilog with the SDF of the fast and slow corners from the final SPEFs; both corners passed on the development chip (11 and 15 minutes), and `make check-scan-sdf-fault` fails on a capture clock 1 ns late.
+- The ECO buffers the drivers of pins over their slew limit, after the development chip's sign-off failed on three pins of one steering net; the clock tree stage stops on a cell without supply, after the shift delay buffers were left without one. Both fixes are in the flow and have not yet run end to end.
+- The tile's bench gains `test=stopped_reset`, and `make formal` proves its two surviving mutants equivalent.
 
 ## Changes since release 1.1
 
@@ -128,9 +140,9 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, and 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit.
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, and 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added.
 
-- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks, the status output delay and the latency checks on the RTL and both final netlists (3 h 34 min on a clean checkout of the release 1.1.1 commit; 121 min on an idle machine for commit 3aa21b9). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
+- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (3 h 34 min, without the shift simulations and the timing comparison, on a clean checkout of the release 1.1.1 commit; 121 min on an idle machine for commit 3aa21b9). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
 - `make signoff SIGNOFF_FLAGS=--record`: the same, with both sign-off runs writing their figures to `runs/signoff.csv`, as a release run does; commit the file after it
 - `make tile`, `make tile-final`, `make tile-gds`, `make tile-signoff`: the tile, stage by stage
@@ -139,7 +151,10 @@ It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,
 - `make handoff`: the hand-off views
 - `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists (6.5 min in the release 1.1.1 run); `make netlist-latency-fault` expects each assertion to fail on its late event
 - `make output-delay`: the status outputs' delay from the `clk` pin at 10 pF, three corners (about 15 s)
-- `make formal`: the equivalence proofs of the chip's surviving mutants
+- `make formal`: the equivalence proofs of the chip's and the tile's surviving mutants
+- `make check-scan-sdf`, `make check-scan-sdf-chip`: the chains shifted with the layout's delays at the fast and slow corners (about 15 minutes at the chip, corners side by side), run by `make signoff`; `make check-scan-sdf-fault` and `make check-scan-latch` test the check
+- `make flow-against-signoff`: the flow's timing of the final chip beside sign-off's in every mode and corner, run by `make signoff`; `make flow-against-signoff-fault` tests it
+- `make check-skew-shift-fault`, `make check-floorplan-chip-fault`: the shift-mode skew and chain checks on a chip without its shift delay or a lockup latch
 - `python3 model/make_vectors.py`: regenerates `tests/cases/` from the reference model
 
 The documents start at [doc/index.rst](doc/index.rst), and the run records at [runs/README.rst](runs/README.rst).
