@@ -533,6 +533,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - 2,044,635
+   * - ``release_1.2.rst``
+     - tile, release 1.2, clean checkout of ``84a3699``, the netlist of release 1.1.1
+     - whole sign-off run and ``--release`` run, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.097
+     - 0
+     - clean
+     - 103,321
+   * - ``release_1.2.rst``
+     - chip, release 1.2, the same run: lockup latches, balanced shift clock
+     - whole sign-off run and ``--release`` run, SIGNOFF PASS; own checks with the shift simulations, latency checks and the flow against sign-off
+     - +0.1017
+     - 0
+     - +0.0324
+     - 0
+     - clean, density included
+     - 2,044,640
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.
@@ -540,4 +558,4 @@ From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registe
 The project's own check scripts are recorded in ``own_checks.rst`` rather than in the table, because they check a finished database and do not build one.
 On the routed tile every one of them passed, and each failed on its bad input.
 On the first routed chip they ran on its final database and netlist, and their results are in ``chip_route.rst``.
-The scan shift with the layout's delays passed on the tile at both corners (``scan_sdf.rst``) and on the development chip of ``shift_mode.rst`` at both corners.
+The scan shift with the layout's delays passed on the tile at both corners (``scan_sdf.rst``) on the development chip of ``shift_mode.rst`` at both corners, and on the release 1.2 chip at both corners inside ``make signoff`` (``release_1.2.rst``).
