@@ -174,6 +174,7 @@ The Scan page gives the chains and the shift mode.
 
 Before the delay the multiplexed registers saw the edge up to 1.02 ns (slow) and 0.44 ns (fast) ahead of the core tree's on the routed release 1.1.1 chip.
 The skew script measures the shift mode's spread on the routed chip at every corner against the same 0.6 ns as the functional mode.
+On the release 1.2 chip it is 0.461, 0.294 and 0.202 ns at the slow, typical and fast corners over 8,318 clock pins, with the ADC tree at 2.761 to 2.780 ns, the SPI tree at 2.772 to 2.838 ns and the core tree at 2.785 to 3.222 ns at the slow corner (``release_1.2.rst``).
 
 Clock-domain crossings
 ----------------------

@@ -250,8 +250,8 @@ Found at release 1.1.1
    * - H1
      - In the shift mode the test multiplexers give the ADC and SPI registers ``clk`` through trees of their own, five (ADC) and seven (SPI) cells below the centre buffer where the core's registers have twelve. These registers see the edge up to 0.44 ns before the core tree's clock pins at the fast corner and 1.02 ns before at the slow corner, which is the 1.024 ns ``clk`` spread of flat timing. The scan stitch orders registers by place alone and sees one clock in this mode, so the chains pass from a multiplexed register to a core register at 52 links with no lockup latch. Of these links, 51 carry the flow's hold delay cells. The link from ``u_spi.spi_miso`` to the scan input of ``u_rx.epoch_cycles[10]`` on chain 3 is a bare wire. At the fast corner its capture clock lags its launch by 0.292 ns against 0.239 ns of clock-to-output and wire delay, and it holds by 0.0189 ns.
      - medium
-     - None in release 1.1.1, because the design was frozen. For release 1.2 the flow's stitch keeps each multiplexed tree's registers in one run and ends the run with a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high and ``GATE_N`` on that tree's clock), so that the data reaches the core's tree at the falling edge with half a period of hold, and delays each multiplexer's ``clk`` input by buffers until its tree meets the core tree's middle arrival (Scan page). The RTL is unchanged. The row stays open until the release run of this work. The 52 links back into the multiplexed trees gain from the skew (0.323 ns at worst, fast corner) and need no latch. Note that the flow's hold repair read this link at 0.018 ns against its 0.05 ns margin in both ECO rounds and ended at 0.052 and 0.054 ns with no cell added to it, a reading that was not explained. On a tester only the supply and temperature reach the link, since the shift rate and the pin timing do not: shifting at the nominal 1.2 V and at room temperature or above, as the typical corner's +0.081 ns shows, keeps it away from the fast corner's margin.
-     - ``release_1.1.1.rst``: sign-off's hold in the shift mode, worst on this link at every corner (+0.1966, +0.0807 and +0.0189 ns at the slow, typical and fast corners). A flat OpenSTA session of both levels on the release databases repeats these slacks to 0.3 ps on all 267 chain links with a multiplexed register at either end, and gives this link +0.4207, +0.2383 and +0.1405 ns without the derate and the hold uncertainty. With a 10% derate in place of 5% it fails by 0.053 ns at the fast corner and 0.027 ns at the typical one. The shift rate and the tester's pin timing do not reach this link, and no test shifts the chains with the layout's delays. ``shift_mode.rst`` (development build, not a release): two latches, four links between trees, the worst of them 0.285 ns at the fast corner, a shift-mode spread of 0.465 ns at the slow corner, the worst chain link at +0.028 ns with a 10% derate, and the chains shifted with the layout's delays at both corners.
+     - None in release 1.1.1, because the design was frozen. For release 1.2 the flow's stitch keeps each multiplexed tree's registers in one run and ends the run with a lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high and ``GATE_N`` on that tree's clock), so that the data reaches the core's tree at the falling edge with half a period of hold, and delays each multiplexer's ``clk`` input by buffers until its tree meets the core tree's middle arrival (Scan page). The RTL is unchanged. Closed by the release 1.2 run. The 52 links back into the multiplexed trees gain from the skew (0.323 ns at worst, fast corner) and need no latch. Note that the flow's hold repair read this link at 0.018 ns against its 0.05 ns margin in both ECO rounds and ended at 0.052 and 0.054 ns with no cell added to it, a reading that was not explained. On a tester only the supply and temperature reach the link, since the shift rate and the pin timing do not: shifting at the nominal 1.2 V and at room temperature or above, as the typical corner's +0.081 ns shows, keeps it away from the fast corner's margin.
+     - ``release_1.1.1.rst``: sign-off's hold in the shift mode, worst on this link at every corner (+0.1966, +0.0807 and +0.0189 ns at the slow, typical and fast corners). A flat OpenSTA session of both levels on the release databases repeats these slacks to 0.3 ps on all 267 chain links with a multiplexed register at either end, and gives this link +0.4207, +0.2383 and +0.1405 ns without the derate and the hold uncertainty. With a 10% derate in place of 5% it fails by 0.053 ns at the fast corner and 0.027 ns at the typical one. The shift rate and the tester's pin timing do not reach this link, and no test shifts the chains with the layout's delays. ``release_1.2.rst``: two lockup latches on chains 2 and 3 of four chains of 2,077; four links between trees, two through the latches and two without one holding by +0.786/+0.484/+0.302 ns (SPI) and +0.750/+0.460/+0.281 ns (ADC) at the slow, typical and fast corners; a shift-mode spread of 0.461, 0.294 and 0.202 ns; the worst chain link at +0.085 ns at the fast corner and +0.028 ns with a 10% derate; the worst shift-mode hold +0.0324 ns at an SRAM address pin, no longer on a chain link; the flow's slacks within 0.5 ps of sign-off's; and the chains shifted with the layout's delays at the fast and slow corners, all inside one ``make signoff`` with SIGNOFF PASS at both levels. The development build of ``shift_mode.rst`` gave the same figures within 5 ps.
    * - H2
      - ``pps`` is the station's time mark, yet the constraints leave it untimed as a static level, as they do ``lock``, ``irq`` and ``fe_gain``, and it leaves on a 4 mA pad whose edge into the board's 10 pF takes 14.17 ns at the slow corner. The board's time-transfer calibration had no figure for its delay.
      - medium
@@ -266,7 +266,7 @@ Found at release 1.1.1
 Found in the shift-mode work
 ----------------------------
 
-The work on row H1 for release 1.2 found the following, each shown on the development build of the new stitch (``shift_mode.rst``).
+The work on row H1 for release 1.2 found the following, each shown on the development build of the new stitch (``shift_mode.rst``) and, where the row says so, on the release 1.2 run (``release_1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -281,12 +281,12 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - The ECO decided whether to repair hold from the worst hold slack with ``test_mode`` held at 0. In that setting the links out of the test-multiplexed trees are timed against ``adc_clk`` and ``spi_sclk``, where the constraints waive hold, so a thin shift-mode link never started a repair. The rounds then took any hold slack of zero or more as met, so a link at 0.018 ns was left below the 0.05 ns margin, as H1's was.
      - medium
      - The ECO notes the worst hold in both settings before it repairs, and repairs in the shift setting of ``test_mode``, ``scan_en`` and ``rst_n`` at 1 (``shift_case`` in ``flow/open.tcl``), and writes each setting's worst hold endpoints before and after its repair. ``make flow-against-signoff`` times the final chip with the rounds' own session in each mode and corner beside sign-off's report and fails a difference over 5 ps.
-     - ``shift_mode.rst``: on the routed chip, the lockup latches' links read as untimed with ``test_mode`` at 0 and 3.80 and 4.03 ns in the shift setting. The release 1.1.1 databases were not rebuilt, so the reading of that run's 0.052 and 0.054 ns as the functional setting's figures is inferred from its flow and not shown on them.
+     - ``shift_mode.rst``: on the routed chip, the lockup latches' links read as untimed with ``test_mode`` at 0 and 3.80 and 4.03 ns in the shift setting. The release 1.1.1 databases were not rebuilt, so the reading of that run's 0.052 and 0.054 ns as the functional setting's figures is inferred from its flow and not shown on them. ``release_1.2.rst``: ``make flow-against-signoff`` inside ``make signoff``, all twelve slacks within 0.5 ps of sign-off's.
    * - T2
      - The ECO's repair times the nets that it adds or changes on estimates, not on their routes. In the development build's first round it read its worst hold after repair at 0.0572 ns, while the same database, extracted after the reroute, gave -0.0065 ns at an SRAM address pin whose new hold buffer the repair had just placed.
      - low
      - None beyond what the rounds already do: every round is judged on its extracted timing in each mode and corner, and the next round repairs from those figures. The second round met hold at 0.0323 ns, and the repair's own figure is written to the log beside it (FLW-121) so that the two can be compared.
-     - ``shift_mode.rst``: ECO rounds 1 and 2.
+     - ``shift_mode.rst``: ECO rounds 1 and 2. ``release_1.2.rst``: the same in round 1 (0.0572 ns read by the repair, -0.007 ns extracted), met in round 2.
    * - T3
      - With ``test_mode`` left free, as the flow's shift-path repair had it at global route and in the ECO, the multiplexed registers take ``adc_clk`` and ``clk`` at once, and at clock tree synthesis the lockup latches' links read as untimed.
      - low
@@ -302,3 +302,8 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - low
      - They cannot be caught by a test: the control clock gate is open at the first ``clk`` edge after any reset and loads the write data that the same reset cleared. The proofs ``control_tap`` and ``control_enable`` show both equivalent to the RTL from the state that a reset pulse between two edges leaves, and ``test=stopped_reset`` checks that behaviour at the tile's pins.
      - ``make formal`` (15 proofs proved) and ``make formal-fault`` (15 faults disproved); the tile's sign-off with the new run (Verification page).
+   * - T6
+     - Sign-off's clock pin slew on the release 1.2 chip is 145.7 ps at the typical corner against its 150 ps limit, on ``u_cordic.stage[4]``. The tree builder hung that register straight on the branch net ``clknet_7_104__leaf_clk_centre_regs``, 541 um by Manhattan distance from its ``sg13g2_buf_8`` with 0.151 pF of wire. The clock stage gives such a register a buffer of its own only beyond 600 um, so this one was left on the branch. Release 1.1.1's worst was 105.2 ps.
+     - low
+     - None in release 1.2: the limit is met and the flow's rule is unchanged for this release. A later job can choose the registers to separate by the branch net's slew at the typical corner, or lower the distance, and judge it at clock tree synthesis.
+     - ``release_1.2.rst``: sign-off's clocks check (145.7 ps, 0 of 3,096 pins over), and the net's report on the final database.

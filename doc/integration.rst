@@ -7,8 +7,8 @@ The ADC sends samples with its own clock, the chip sends the DAC a clock that it
 This page gives what the board and the package see of the chip.
 The register map, the frame layout bit by bit and the full pad table are in the Interface page.
 
-Release 1.1.1 rebuilds the design of release 1.1 (commit ``ec6b563``) unchanged, and its run record is ``release_1.1.1.rst``.
-The figures on this page come from that design's final databases and sign-off reports.
+Release 1.2 (commit ``84a3699``) carries the RTL of release 1.1 with a new scan stitch and shift-mode clock, and its run record is ``release_1.2.rst``.
+The figures on this page come from that release's final databases and sign-off reports unless a table names another record.
 
 Pads and supplies
 -----------------
@@ -19,7 +19,7 @@ The bond pads stand on a pitch of 127 um with their centres 105 um inside the di
 Pads are numbered from the west end of the south and north sides and from the south end of the west and east sides, and the centre of bond pad n lies 407 + 127 (n - 1) um from that end.
 The hand-off pad list gives each bond pad's centre, cell, signal, direction and drive, written from the routed database and checked against the Interface page's pad table.
 
-.. list-table:: Pads by side, in bond order (``release_1.1.1.rst``)
+.. list-table:: Pads by side, in bond order (``release_1.2.rst``)
    :header-rows: 1
 
    * - Side
@@ -47,7 +47,7 @@ Every output is timed into a board load of 10 pF, the largest that the board may
 A load of 10 pF lies beyond the kit's own slew and capacitance limits for these cells (1.2 ns, and 0.66 pF to 6.5 pF by cell and corner), though inside their delay tables, so sign-off holds the pad pins to the tables' range.
 The board therefore sees slow edges.
 
-.. list-table:: Output transition at 10 pF, from sign-off (``release_1.1.1.rst``)
+.. list-table:: Output transition at 10 pF, from sign-off (``release_1.2.rst``)
    :header-rows: 1
 
    * - Output cell
@@ -128,11 +128,11 @@ The budgets below are those of the specification, at the pins, with 10 pF on eve
      - none
      - ``rst_n`` is asynchronous. ``test_mode`` and ``scan_en`` are held in each mode.
 
-Sign-off met every one of these budgets with the margins below, with 5% OCV.
+Sign-off met every one of these budgets, with 5% OCV. The margins below are the worst slacks from or to each interface's ports in the flow's timing session on the final database (``flow/chip_sta.tcl`` with the final SPEFs), whose worst slacks equal sign-off's within 0.5 ps; the DAC rows equal sign-off's output checks.
 Each margin is the slack against the budget, so the DAC data, for instance, is valid 6.77 ns before each ``dac_clk`` edge at the typical corner.
 ``spi_cs_n`` resets the SPI frame logic, so its budget is checked as recovery and removal.
 
-.. list-table:: Margins at the pins, from sign-off (``release_1.1.1.rst``)
+.. list-table:: Margins at the pins (``release_1.2.rst``)
    :header-rows: 1
 
    * - Interface
@@ -142,28 +142,28 @@ Each margin is the slack against the budget, so the DAC data, for instance, is v
      - Fast
    * - ADC
      - setup
-     - 13.71 ns
-     - 13.95 ns
+     - 13.70 ns
+     - 13.94 ns
      - 14.09 ns
    * - ADC
      - hold
-     - 1.10 ns
+     - 1.11 ns
      - 1.42 ns
      - 1.61 ns
    * - DAC
      - setup
      - 0.80 ns
-     - 0.77 ns
-     - 0.84 ns
+     - 0.75 ns
+     - 0.82 ns
    * - DAC
      - hold
-     - 1.98 ns
-     - 2.91 ns
-     - 3.49 ns
+     - 1.62 ns
+     - 2.72 ns
+     - 3.38 ns
    * - ``spi_mosi``
      - setup
-     - 52.19 ns
-     - 53.19 ns
+     - 52.21 ns
+     - 53.20 ns
      - 53.74 ns
    * - ``spi_mosi``
      - hold
@@ -171,25 +171,25 @@ Each margin is the slack against the budget, so the DAC data, for instance, is v
      - 0.41 ns
      - 0.26 ns
    * - ``spi_cs_n``
-     - recovery
-     - 50.49 ns
-     - 52.21 ns
-     - 53.21 ns
+     - recovery or setup
+     - 50.23 ns
+     - 52.05 ns
+     - 53.12 ns
    * - ``spi_cs_n``
-     - removal
-     - 1.04 ns
-     - 0.60 ns
-     - 0.34 ns
+     - removal or hold
+     - 1.34 ns
+     - 0.79 ns
+     - 0.45 ns
    * - ``spi_miso``
      - setup
-     - 43.20 ns
-     - 47.56 ns
-     - 49.87 ns
+     - 43.02 ns
+     - 47.46 ns
+     - 49.82 ns
    * - ``spi_miso``
      - hold
-     - 10.04 ns
-     - 6.08 ns
-     - 4.14 ns
+     - 10.15 ns
+     - 6.14 ns
+     - 4.17 ns
 
 A host that changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge of ``spi_sclk``, as mode 0 masters usually do, changes them 50 ns after the rising edge at 10 MHz.
 That is 5 ns beyond the budget, and well inside the margins of at least 50 ns that sign-off found for both inputs.
@@ -208,7 +208,7 @@ No OCV derate is applied, because the figures serve calibration and are not a bo
 Each figure is that of the latest path, and the earliest path is at most 0.06 ns shorter.
 The transitions equal sign-off's slews at the same pad pins, which the target checks.
 
-.. list-table:: Delay from the ``clk`` pin to each status output, rising and falling, at 10 pF (``release_1.1.1.rst``)
+.. list-table:: Delay from the ``clk`` pin to each status output, rising and falling, at 10 pF (``release_1.2.rst``)
    :header-rows: 1
 
    * - Output
@@ -216,36 +216,36 @@ The transitions equal sign-off's slews at the same pad pins, which the target ch
      - Typical
      - Fast
    * - ``pps``
-     - 12.418 and 12.277 ns
-     - 7.829 and 7.554 ns
-     - 5.403 and 5.218 ns
+     - 12.319 and 12.176 ns
+     - 7.753 and 7.476 ns
+     - 5.341 and 5.153 ns
    * - ``lock``
-     - 13.392 and 12.510 ns
-     - 8.357 and 7.660 ns
-     - 5.646 and 5.261 ns
+     - 12.343 and 12.206 ns
+     - 7.765 and 7.492 ns
+     - 5.346 and 5.164 ns
    * - ``irq``
-     - 12.354 and 12.223 ns
-     - 7.793 and 7.526 ns
-     - 5.383 and 5.202 ns
+     - 12.412 and 12.258 ns
+     - 7.799 and 7.514 ns
+     - 5.360 and 5.171 ns
    * - ``fe_gain[0]``
-     - 12.184 and 12.029 ns
-     - 7.707 and 7.421 ns
-     - 5.337 and 5.135 ns
+     - 12.294 and 12.136 ns
+     - 7.768 and 7.478 ns
+     - 5.369 and 5.169 ns
    * - ``fe_gain[1]``
-     - 12.140 and 12.009 ns
-     - 7.703 and 7.427 ns
-     - 5.354 and 5.159 ns
+     - 12.097 and 11.950 ns
+     - 7.648 and 7.368 ns
+     - 5.294 and 5.096 ns
    * - ``fe_gain[2]``
-     - 12.131 and 11.992 ns
-     - 7.669 and 7.393 ns
-     - 5.310 and 5.115 ns
+     - 12.127 and 11.984 ns
+     - 7.668 and 7.392 ns
+     - 5.309 and 5.115 ns
    * - Transition at every one of these pins, rising and falling
      - 14.17 and 13.33 ns
      - 9.19 and 8.48 ns
      - 6.43 and 6.01 ns
 
-Most of each delay is the 4 mA pad charging its load (8.7 ns of the 12.4 ns of ``pps`` at the slow corner), so a board load other than 10 pF changes these figures.
-``lock`` is later than the others, because its port register drives the wire to its pad without a buffer and the pad's delay grows with that slower edge.
+Most of each delay is the 4 mA pad charging its load (8.7 ns of the 12.3 ns of ``pps`` at the slow corner), so a board load other than 10 pF changes these figures.
+In release 1.1.1 ``lock`` was about 1 ns later than the others at the slow corner (13.392 ns rising), because its port register drove the wire to its pad without a buffer; in release 1.2 the repair put an ``sg13g2_buf_8`` on that wire, and ``lock`` is in line with the others.
 
 Reset
 -----
@@ -414,7 +414,7 @@ Scan test
 Every register of the chip lies on one of four scan chains, and the six SRAMs lie on none.
 The chains shift in on ``adc_i[3:0]`` and out on ``dac_data[3:0]``, so scan needs no pads of its own.
 
-.. list-table:: Chains of the released chip (``release_1.1.1.rst``)
+.. list-table:: Chains of the released chip (``release_1.2.rst``)
    :header-rows: 1
 
    * - Chain
@@ -447,7 +447,8 @@ The project's scan shift simulation passed a pattern through all four chains of 
 Shift at 25 MHz on ``clk`` (40 ns), with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` held high.
 The tester changes its inputs from 5 ns to 10 ns after each ``clk`` edge at the pins and strobes the chain outputs up to 10 ns before the next edge.
 In test mode the ``adc_clk`` and ``spi_sclk`` registers run on ``clk``, and ``dac_data[9:4]`` and ``dac_clk`` keep their functional registers.
-In the shift mode sign-off found at least 15.43 ns of setup slack and 0.019 ns of hold slack at every corner.
+Chains 2 and 3 pass through a lockup latch each, where they leave the ``adc_clk`` and ``spi_sclk`` registers; a latch adds no shift cycle (Scan page).
+In the shift mode sign-off found at least 16.46 ns of setup slack and 0.032 ns of hold slack at every corner, and the chains shifted with the layout's delays at the fast and slow corners.
 
 Switch the clock multiplexers only while every register is held in reset, so that a short pulse on a switched clock changes nothing.
 
@@ -477,7 +478,7 @@ Power
 
 .. note::
 
-   The figures in this section are those of the release run, ``release_1.1.1.rst``.
+   The figures in this section are those of the release run, ``release_1.2.rst``.
 
 Sign-off computes the power of the routed chip at the typical corner, with the switching activity of the testbench's sustained workload in the functional mode.
 
@@ -487,7 +488,7 @@ Sign-off computes the power of the routed chip at the typical corner, with the s
    * - Part
      - Power
    * - clock network
-     - 17.0 mW
+     - 17.2 mW
    * - registers
      - 17.0 mW
    * - other logic
@@ -497,10 +498,10 @@ Sign-off computes the power of the routed chip at the typical corner, with the s
    * - pads
      - 20.1 mW
    * - total
-     - 79.1 mW
+     - 79.3 mW
 
 Leakage is 0.01 mW of the total.
-The static IR drop analysis feeds ``VDD`` and ``VSS`` at their supply pads as ideal sources, with 59.0 mW on the core rails, about 49 mA at 1.2 V.
+The static IR drop analysis feeds ``VDD`` and ``VSS`` at their supply pads as ideal sources, with 59.2 mW on the core rails, about 49 mA at 1.2 V.
 The drop of the bond wires, the package and the board comes on top.
 The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) inside a tile, because the two drops add.
 
@@ -512,11 +513,11 @@ The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) i
      - Tile, its pins to its cells
      - Limit, chip and tile
    * - ``VDD``
-     - 9.53 mV (0.79%)
+     - 9.48 mV (0.79%)
      - 0.568 mV (0.05%)
      - 2% and 1%
    * - ``VSS``
-     - 8.32 mV (0.69%)
+     - 9.63 mV (0.80%)
      - 0.385 mV (0.03%)
      - 2% and 1%
 
@@ -524,7 +525,7 @@ The 3% limit per rail is shared as 2% (24 mV) at the chip level and 1% (12 mV) i
 
 DC current density was checked on both levels against the technology LEF's limits, on every segment of both rails of sign-off's drop analysis.
 On the tile the worst of 62,799 segments reaches 0.41 of its limit.
-On the chip the worst of 690,345 segments is a Via1 to Via4 stack of ``VSS`` with 14 cuts at 0.65 of its limit, and the TopMetal1 and TopMetal2 straps reach at most 0.06 of theirs.
+On the chip the worst of 689,564 segments is a Via1 to Via4 stack of ``VDD`` with 14 cuts at 0.74 of its limit, beside three clock buffers in one row, and the TopMetal1 and TopMetal2 straps reach at most 0.06 of theirs.
 
 Sign-off
 --------
@@ -532,15 +533,16 @@ Sign-off
 Both levels of this design are signed off.
 In the release 1.1 run (``runs/release_1.1.rst``) sign-off ended ``SIGNOFF PASS tlt_channel: 27 passed`` and ``SIGNOFF PASS tlt_chip: 30 passed``, with no open item, and the project's own checks (scan shift, four-state reset, clock insertion and skew, flat timing over both levels, current density, utilization and the bus plan) passed on the same databases.
 The release 1.1.1 run (``release_1.1.1.rst``) rebuilt that design with the same netlists and figures and ended ``SIGNOFF PASS tlt_channel: 28 passed`` and ``SIGNOFF PASS tlt_chip: 31 passed``, and ``signoff run --release`` gave the same verdicts at both levels; the own checks, the status output delay and the latency checks on the RTL and on both final netlists passed in the same run.
-The chip meets 140 MHz at the slow corner with 2.8 ps of setup margin, on one path inside the steering loop's CORDIC, and 2.72 ns and 4.18 ns at the typical and fast corners.
-Its worst hold margin is 18.9 ps, in the shift mode at the fast corner.
+The release 1.2 run (``release_1.2.rst``) ended ``SIGNOFF PASS tlt_channel: 27 passed`` and ``SIGNOFF PASS tlt_chip: 30 passed`` with ``--record``, and ``signoff run --release`` gave ``SIGNOFF PASS tlt_channel: 28 passed`` and ``SIGNOFF PASS tlt_chip: 31 passed``; the own checks with the shift simulations, the status output delay, the latency checks and the flow against sign-off passed in the same run.
+The chip meets 140 MHz at the slow corner with 0.102 ns of setup margin, on one path inside the steering loop's CORDIC, and 2.71 ns and 4.15 ns on register paths at the typical and fast corners.
+Its worst hold margin is 32.4 ps at a replica SRAM's address pin, at the fast corner in both modes.
 Release 1.0 did not sign off the chip: it missed setup by 0.309 ns on the prompt multiplexers, and the slew limits of six SRAM inputs and four clock pins (``runs/release_1.0.rst``).
 
 Hand-off views
 --------------
 
 ``make -j1 handoff`` builds every view below into ``build/handoff/`` from the final databases of both levels (``final.odb``, ``final.v``, the three SPEF files and ``final.gds``).
-It took 168 s on the results of the release 1.1 run (``runs/release_1.1.rst``), when no stage of the flow needed a rebuild, with at most four threads in any tool and the machine shared with other runs.
+It took 82 s on the results of the release 1.2 run (``runs/release_1.2.rst``) and 168 s on those of release 1.1, when no stage of the flow needed a rebuild, with at most four threads in any tool and the machine shared with other runs.
 It depends on the final databases, so it first rebuilds any stage of the flow whose inputs have changed.
 It also needs a sign-off run of each level (``make tile-signoff`` and ``make chip-signoff``) on exactly those databases, whose reports it copies.
 

@@ -20,7 +20,7 @@ Where a run enters the core tree, a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`
 Its ``GATE_N`` takes the clock of the run's last register, so the latch opens while that clock is low and the core register after it takes the data half a shift period after its launch.
 The link from a core register into a run needs no latch, and the skew script lists its hold slack at every corner.
 
-.. list-table:: Runs and lockup latches of the ``scan-stitch`` development build
+.. list-table:: Runs and lockup latches of the release 1.2 chip (``release_1.2.rst``)
    :header-rows: 1
 
    * - Tree
@@ -104,7 +104,7 @@ Shift simulation
 ``scripts/scan_shift.py`` traces every chain through the final netlist by its scan inputs and then shifts a random pattern, 96 bits longer than the longest chain, through all chains at once in Icarus Verilog.
 The bench holds ``test_mode`` and ``scan_en`` at 1, releases ``rst_n`` after three cycles, and keeps the tester's timing of the table above: it changes the scan inputs 5 ns after each ``clk`` edge and strobes the scan outputs 10 ns before the next.
 A chain passes when its 96 pattern bits leave it after exactly its traced length, bit for bit, and no sample after that is unknown.
-In zero delay on release 1.1.1's netlists the tile's chain held 869 registers and each of the chip's four chains 2,077 through the tiles' netlists (``release_1.1.1.rst``).
+In zero delay on release 1.2's netlists the tile's chain held 869 registers and each of the chip's four chains 2,077 through the tiles' netlists, chains 2 and 3 through one lockup latch each (``release_1.2.rst``).
 
 The trace passes buffers, inverters, delay cells and pads.
 It also passes a lockup latch without counting a shift cycle: an ``sg13g2_dllrq_1`` whose ``D`` is on the chain, whose ``RESET_B`` is tied high, and whose ``GATE_N`` is on the launching register's clock.
@@ -226,8 +226,9 @@ In the shift mode it checks the following.
 The functional mode keeps its own limits (Clocking, Core clock tree), and the port register spread is checked in the functional mode only.
 ``make check-skew-shift-fault`` takes the delay buffers off both multiplexers' ``clk`` inputs and expects the shift-mode skew to fail at the slow corner, and then also joins each latch's load to the latch's input and expects a link between trees to fail hold.
 
-The chip figures below come from the routed and extracted development chip of the flow at commit 0f5533f (``shift_mode.rst``), timed with ``make check-skew-chip``, which passed in both modes.
-In the functional mode that run gives ``clk`` an insertion of 3.227 ns and a skew of 0.437 ns over 8,103 clock pins at the slow corner, with a port register spread of 24 ps at worst (fast corner).
+The chip figures below come from the release 1.2 chip (``release_1.2.rst``), timed with ``make check-skew-chip`` inside its ``make signoff``, which passed in both modes.
+In the functional mode that run gives ``clk`` an insertion of 3.222 ns and a skew of 0.436 ns over 8,103 clock pins at the slow corner, with a port register spread of 34 ps at worst (``spi_sclk``, slow corner).
+The development chip of ``shift_mode.rst`` (flow at commit 0f5533f) gave the same figures within 5 ps.
 
 .. list-table:: Shift-mode clock arrivals on the routed chip
    :header-rows: 1
@@ -241,25 +242,25 @@ In the functional mode that run gives ``clk`` an insertion of 3.227 ns and a ske
      - SPI tree
    * - slow
      - 8,318
-     - 3.227 ns
-     - 0.465 ns
-     - 2.791 to 3.227 ns
-     - 2.763 to 2.782 ns
-     - 2.776 to 2.841 ns
+     - 3.222 ns
+     - 0.461 ns
+     - 2.785 to 3.222 ns
+     - 2.761 to 2.780 ns
+     - 2.772 to 2.838 ns
    * - typical
      - 8,318
-     - 2.059 ns
-     - 0.298 ns
-     - 1.779 to 2.059 ns
-     - 1.762 to 1.776 ns
-     - 1.769 to 1.809 ns
+     - 2.055 ns
+     - 0.294 ns
+     - 1.774 to 2.055 ns
+     - 1.761 to 1.775 ns
+     - 1.766 to 1.807 ns
    * - fast
      - 8,318
-     - 1.405 ns
-     - 0.205 ns
-     - 1.206 to 1.405 ns
-     - 1.200 to 1.210 ns
-     - 1.203 to 1.228 ns
+     - 1.401 ns
+     - 0.202 ns
+     - 1.202 to 1.401 ns
+     - 1.199 to 1.210 ns
+     - 1.201 to 1.226 ns
 
 The chains hold 8,310 timed link ends (8,308 ``SCD`` pins and the two latch inputs) and pass between trees at four links.
 
@@ -273,22 +274,22 @@ The chains hold 8,310 timed link ends (8,308 ``SCD`` pins and the two latch inpu
    * - ``u_rx.u_adc_reset.stage2`` (ADC tree)
      - ``u_tx.u_gold_code.g1[5]`` (core tree)
      - ``scan_lockup_adc``
-     - 20.711, 20.426 and 20.228 ns, with 0.394, 0.223 and 0.130 ns into the latch
+     - 20.716, 20.430 and 20.233 ns, with 0.394, 0.223 and 0.130 ns into the latch
    * - ``u_spi.req_wdata[23]`` (SPI tree)
      - ``u_rx.u_epoch.length[14]`` (core tree)
      - ``scan_lockup_spi``
-     - 21.440, 20.836 and 20.461 ns, with 0.510, 0.289 and 0.169 ns into the latch
+     - 21.443, 20.839 and 20.464 ns, with 0.510, 0.289 and 0.169 ns into the latch
    * - ``u_tx.u_gold_code.g1[6]`` (core tree)
      - ``u_rx.sample_i[6]`` (ADC tree)
      - none
-     - 0.755, 0.464 and 0.285 ns
+     - 0.750, 0.460 and 0.281 ns
    * - ``u_rx.u_epoch.length[11]`` (core tree)
      - ``u_spi.frame_busy`` (SPI tree)
      - none
-     - 0.786, 0.485 and 0.303 ns
+     - 0.786, 0.484 and 0.302 ns
 
 The worst hold over all chain links is 0.332, 0.181 and 0.085 ns at the slow, typical and fast corners, and 0.028 ns at the fast corner with the 10% derate, none of them on a link between trees.
-On the same chip ``make check-skew-shift-fault`` passed.
+On the development chip ``make check-skew-shift-fault`` passed; it was not run on the release chip.
 Without the shift delay the ADC tree arrives at 2.229 ns and the SPI tree at 2.360 ns at the slow corner, and the shift-mode skew grows to 0.999 ns (slow), 0.630 ns (typical) and 0.432 ns (fast), so the fault is caught at the slow and typical corners.
 With the latches bypassed as well, the two links out of the runs fail hold at every corner, by up to 0.450 ns (ADC) and 0.206 ns (SPI) at the slow corner.
 

@@ -735,31 +735,31 @@ The shift with the layout's delays runs apart from these, with ``make check-scan
    * - ``scan_shift.py``
      - Traces every chain by its scan inputs in the final netlist, from ``scan_in`` to ``scan_out`` in the tile and from ``adc_i[c]`` to ``dac_data[c]`` through the tiles in the chip, then shifts a random pattern 96 bits longer than the chain in Icarus at 40 ns with ``test_mode`` and ``scan_en`` at 1.
      - the pattern leaves each chain after exactly its traced length, with no unknown bit
-     - ``release_1.1.1.rst``: tile passed (869), chip passed on its final netlist (four chains of 2,077 through the tiles' netlists)
+     - ``release_1.2.rst``: tile passed (869), chip passed on its final netlist (four chains of 2,077 through the tiles' netlists, two through a lockup latch)
    * - ``scan_shift.py --sdf``
      - The same shift with the layout's delays: an SDF of the fast and of the slow corner written by OpenSTA from the final netlists and SPEFs of both levels, annotated in Icarus on the kit's models with their specify blocks, at the tester's timing of the shift mode. Probes on every chain element apply the SDF's setup, hold, recovery, removal and width windows, which Icarus does not.
      - as above, every chain register's clock-to-output delay equal to its SDF value, every chain clock pin within 10 ps of STA's arrival, no timing check violation and no message from the annotation
-     - ``scan_sdf.rst``: tile passed at both corners (869, hold margin 0.202 ns fast and 0.477 ns slow). The chip has not run on a final netlist, only on its clock tree netlist without chip parasitics, where it passed at both corners in about 12 min each.
+     - ``release_1.2.rst``: tile passed at both corners (869, hold margin 0.202 ns fast and 0.477 ns slow), chip passed at both corners on its final netlists (four chains of 2,077, worst hold margin 0.176 ns fast and 0.434 ns slow, 827 and 853 s side by side). The fault cases ran on the tile (``scan_sdf.rst``).
    * - ``four_state.py``
      - Simulates each level's RTL in four states in Icarus, with ``rst_n`` low and then released with the clocks running and ``spi_cs_n`` raised once, and checks the outputs for 400 ``clk`` cycles after the release.
      - no unknown bit on any tile output, or on ``spi_miso``, ``dac_data``, ``dac_clk``, ``fe_gain``, ``pps``, ``lock`` or ``irq``
-     - ``release_1.1.1.rst``: tile and chip passed
+     - ``release_1.2.rst``: tile and chip passed
    * - ``clock_skew.py``
      - Measures the late arrival of ``clk`` at every register clock pin from the port or pad, flat over both levels, on the final netlists and SPEFs, one mode and corner a session, and the spread of the port registers around their mean in the functional mode. In the shift mode it also times every scan link and lists those between the core tree and the test-multiplexed trees (Scan, Clock trees in the shift mode).
      - 3.5 ns insertion and 0.6 ns skew at the slow corner and 300 ps spread at every corner in the functional mode, 0.6 ns skew at every corner in the shift mode, and no negative hold on a link between trees without a lockup latch
-     - ``release_1.1.1.rst``: tile passed (1.301 ns, 0.113 ns, 46 ps), chip passed (3.302 ns, 0.475 ns over 8,103 clock pins of both levels, 41 ps), both in the functional mode only. The shift mode passed on the routed chip of the flow at commit 0f5533f (Scan, Clock trees in the shift mode), which is no release.
+     - ``release_1.2.rst``: tile passed (1.301 ns, 0.113 ns, 46 ps; one tree), chip passed in both modes (functional: 3.222 ns, 0.436 ns over 8,103 clock pins of both levels, 34 ps; shift: 0.461, 0.294 and 0.202 ns over 8,318 pins at the slow, typical and fast corners, four links between trees, two through lockup latches and two holding by 0.281 ns or more)
    * - ``flat_timing.py``
      - Times the chip's netlist with each tile's netlist and SPEF under its instance path in OpenSTA, in both modes and all three corners, one a session, and reports setup and hold WNS and TNS and the insertion and skew over the registers of both levels. It sorts every driver that the parasitics leave unannotated by its net in the level's final DEF: clock tree dummy loads whose output is on no net, unused SRAM outputs on one-pin nets without wire, and the pad connections made by abutment.
      - no negative slack, no routed net of either level without parasitics, and no unannotated driver of another kind
-     - ``release_1.1.1.rst``: tile passed (setup +0.368 ns, hold +0.097 ns, 59 dummy loads unannotated), chip passed (setup +0.003 ns, hold +0.039 ns in the functional mode and +0.019 ns in the shift mode, 673 dummy loads, 128 one-pin nets and 42 pad connections unannotated)
+     - ``release_1.2.rst``: tile passed (setup +0.368 ns, hold +0.097 ns, 59 dummy loads unannotated), chip passed (setup +0.102 ns, hold +0.032 ns in both modes, 670 dummy loads, 128 one-pin nets and 42 pad connections unannotated)
    * - ``current_density.py``
      - Rebuilds each rail's metal from the DEF and the LEF views of its instances, matches every segment of sign-off's current files (``ir/VDD.current.csv``, ``ir/VSS.current.csv``) to it, and divides each wire segment's current by the narrowest width of metal across it and each via group's current by the total area of its cuts.
      - ``DCCURRENTDENSITY`` of the technology LEF (mA/um on a metal, mA/um2 of cut area on a via layer), every segment matched, and the size of every cut found
-     - ``release_1.1.1.rst``: tile passed (worst ratio 0.409, Via1 to Via4, 62,799 segments), chip passed (worst ratio 0.650, a Via1 to Via4 stack of ``VSS``, 690,345 segments)
+     - ``release_1.2.rst``: tile passed (worst ratio 0.409, Via1 to Via4, 62,799 segments), chip passed (worst ratio 0.742, a Via1 to Via4 stack of ``VDD`` beside three clock buffers, 689,564 segments)
    * - ``utilization.tcl``
      - Counts the top's standard cells, the SRAMs and each tile's whole outline over the core area, leaving out fill.
      - the upper bound of the level's ``utilization_window``, 52% at the chip
-     - ``release_1.1.1.rst``: tile passed (67.59% against 70%), chip passed (51.38% on its final database)
+     - ``release_1.2.rst``: tile passed (67.59% against 70%), chip passed (51.33% on its final database)
 
 Note these points when you read the figures.
 

@@ -3,51 +3,53 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.1.1.png" width="480" alt="The signed-off chip, routed, with its pad ring">
+<img src="runs/images/tlt_chip_release_1.2.png" width="480" alt="The signed-off chip, routed, with its pad ring">
 
-## Release 1.1.1
+## Release 1.2
 
-Release 1.1.1 is the build of commit a6b31d5 by one `make signoff` on a clean checkout of that commit; its record is [runs/release_1.1.1.rst](runs/release_1.1.1.rst).
-It is the last signed-off release, and it carries the design of release 1.1 (commit ec6b563) unchanged: the same netlists, the same figures.
-Every figure of the table below comes from that run unless the row names another record.
+Release 1.2 is the build of commit 84a3699 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit; its record is [runs/release_1.2.rst](runs/release_1.2.rst).
+It is the last signed-off release. It carries a scan shift that holds on a tester: lockup latches where the chains leave the test-multiplexed clock trees, a shift-mode clock balanced by delay buffers on the test multiplexers' `clk` inputs, flow timing that agrees with sign-off in both modes, and a shift simulation with the layout's delays.
+The RTL of both levels is release 1.1's; the tile's netlist and figures are release 1.1.1's. Every figure of the table below comes from that run unless the row names another record.
 
-**Both levels are signed off: `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF PASS tlt_chip: 31 passed`**, with `signoff/pending` empty and the record check equal on all 14 tile and 21 chip figures.
-`signoff run --release` at each level on the same databases gave the same verdicts: `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF PASS tlt_chip: 31 passed`.
-Inside the same `make signoff`, every one of the project's own checks passed, and the latency checks passed on the RTL and on both final netlists.
-The chip's setup margin is thin: +0.0028 ns at the slow corner, on one path inside the steering loop's CORDIC.
+**Both levels are signed off: `SIGNOFF PASS tlt_channel: 27 passed` and `SIGNOFF PASS tlt_chip: 30 passed`**, with `signoff/pending` empty; the record check wrote the figures to `runs/signoff.csv` in this run.
+`signoff run --release` at each level on the same databases gave `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF PASS tlt_chip: 31 passed`, with the record check equal on all 14 tile and 21 chip figures.
+Inside the same `make signoff`, every one of the project's own checks passed, the shift simulations with the fast and slow corners' delays among them, the latency checks passed on the RTL and on both final netlists, and the flow's twelve worst slacks agreed with sign-off's within 0.5 ps. `make handoff` built and read back every view on this run's databases.
 
-The run took 3 h 34 min in all and 3 h 17 min to the chip's sign-off verdict, on a machine idle but for CI's first 20 minutes.
-The same design took 121 minutes on an otherwise idle machine on a clean checkout of commit 3aa21b9, and 3 h 33 min to the chip's verdict in the release 1.1 run on a loaded machine; this run's stages took as long as release 1.1's, so its time is not explained by load.
+The run took 3 h 34 min in all and 3 h 6 min to the chip's sign-off verdict; its detailed routing took 105 minutes, twice release 1.1.1's, on five shorts that the ECO's reroute cleared.
 
-Release 1.1 (commit ec6b563, [runs/release_1.1.rst](runs/release_1.1.rst)) signed off both levels with the same figures; release 1.0 (commit 4ae0d2e, [runs/release_1.0.rst](runs/release_1.0.rst)) signed off the tile but not the chip.
+Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst)) and release 1.1 (commit ec6b563, [runs/release_1.1.rst](runs/release_1.1.rst)) signed off both levels with the design before this work; release 1.0 (commit 4ae0d2e, [runs/release_1.0.rst](runs/release_1.0.rst)) signed off the tile but not the chip.
 
 ## Targets
 
 | Target | Limit | Tile | Chip | Run |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.368 ns | +0.0028 ns, `u_x_even.a[10]` to `u_x_even.a[21]` in the CORDIC; +2.724 ns typical, +4.179 ns fast | `release_1.1.1.rst` |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns | +0.0189 ns (shift mode, fast corner); +0.039 ns in the functional mode | `release_1.1.1.rst` |
-| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.768 ns at worst (typical corner) | `release_1.1.1.rst` |
-| Slew and capacitance | Liberty and SDC limits | met | met in every mode and corner; the 18 pad pins facing the board are held to their delay tables' range | `release_1.1.1.rst` |
-| Clock pin slew | 150 ps | met | 105.2 ps at worst, typical corner | `release_1.1.1.rst` |
-| Clock insertion delay from the pad | 3.5 ns | 1.301 ns (tile alone) | 3.302 ns, slow, at a replica SRAM's `B_CLK` | `release_1.1.1.rst` |
-| Clock skew over both levels | 0.6 ns | 0.113 ns (tile alone) | 0.475 ns, slow, over 8,103 register and macro clock pins of both levels | `release_1.1.1.rst` |
-| Port-register spread from the mean | 0.3 ns | 0.046 ns | 0.041 ns | `release_1.1.1.rst` |
-| Square core, utilization as the top counts it | 52% | n/a | 51.38%, core 1,995.84 um, die 2,721.60 um | `release_1.1.1.rst` |
-| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 | `release_1.1.1.rst` |
-| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.79% on `VDD` (9.53 mV), 0.69% on `VSS` (8.32 mV), fed at the supply pads | `release_1.1.1.rst` |
-| Power, workload activity, typical corner | none | 3.60 mW | 79.1 mW | `release_1.1.1.rst` |
-| LVS | clean | clean | clean | `release_1.1.1.rst` |
-| DRC with the flow's fill | clean | clean | clean with the flow's fill, density included; sign-off leaves out, as inside the kit's cells, the 843 markers of the kit's recommended metal exit rule where each bond pad meets its I/O cell | `release_1.1.1.rst` |
-| DC current density | technology LEF | worst ratio 0.409 of 62,799 segments | worst ratio 0.650 of 690,345 segments, both rails | `release_1.1.1.rst` |
-| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
-| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
-| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
-| Core cycles per sample, sustained | 4 | | 4, RTL and release 1.1.1's final netlists | `release_1.1.1.rst` |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.368 ns | +0.1017 ns, `u_cordic.stage[5]` to `u_x_even.a[15]` in the CORDIC; +0.753 ns typical, +0.824 ns fast (both at a DAC output) | `release_1.2.rst` |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns | +0.0324 ns at `B_ADDR[4]` of a replica SRAM, fast corner, in both modes | `release_1.2.rst` |
+| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.753 ns at worst (typical corner) | `release_1.2.rst` |
+| Slew and capacitance | Liberty and SDC limits | met | met in every mode and corner; the 18 pad pins facing the board are held to their delay tables' range | `release_1.2.rst` |
+| Clock pin slew | 150 ps | met | 145.7 ps at worst, typical corner, on one register hung on a branch net (review row T6) | `release_1.2.rst` |
+| Clock insertion delay from the pad | 3.5 ns | 1.301 ns (tile alone) | 3.222 ns, slow, at a replica SRAM's `B_CLK` | `release_1.2.rst` |
+| Clock skew over both levels, functional mode | 0.6 ns | 0.113 ns (tile alone) | 0.436 ns, slow, over 8,103 register and macro clock pins of both levels | `release_1.2.rst` |
+| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.113 ns, slow | 0.461 ns slow, 0.294 ns typical, 0.202 ns fast, over 8,318 clock pins (release 1.1.1: 1.024 ns slow) | `release_1.2.rst` |
+| Scan links between clock trees | a lockup latch, or hold shown at every corner | none | 2 through lockup latches; 2 into the multiplexed trees without one, +0.281 ns at worst (fast); worst chain link +0.085 ns fast, +0.028 ns with a 10% derate | `release_1.2.rst` |
+| Port-register spread from the mean | 0.3 ns | 0.046 ns | 0.034 ns | `release_1.2.rst` |
+| Square core, utilization as the top counts it | 52% | n/a | 51.33%, core 1,995.84 um, die 2,721.60 um | `release_1.2.rst` |
+| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 | `release_1.2.rst` |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.79% on `VDD` (9.48 mV), 0.80% on `VSS` (9.63 mV), fed at the supply pads | `release_1.2.rst` |
+| Power, workload activity, typical corner | none | 3.60 mW | 79.3 mW | `release_1.2.rst` |
+| LVS | clean | clean | clean | `release_1.2.rst` |
+| DRC with the flow's fill | clean | clean | clean with the flow's fill, density included; sign-off leaves out, as inside the kit's cells, the 843 markers of the kit's recommended metal exit rule where each bond pad meets its I/O cell | `release_1.2.rst` |
+| DC current density | technology LEF | worst ratio 0.409 of 62,799 segments | worst ratio 0.742 of 689,564 segments, both rails | `release_1.2.rst` |
+| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,077 | `release_1.2.rst` |
+| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and release 1.2's final netlists | `release_1.2.rst` |
+| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and release 1.2's final netlists | `release_1.2.rst` |
+| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and release 1.2's final netlists | `release_1.2.rst` |
+| Core cycles per sample, sustained | 4 | | 4, RTL and release 1.2's final netlists | `release_1.2.rst` |
 | Standard cells | 31,000 planned, corrected to about 57,600 | 4,782 | 28,894 at the top, 57,586 with six tiles | synthesis report |
 
 The latency rows come from `make netlist-latency` inside the release run, on the RTL and on this release's final netlists of both levels, with the netlist run's bench output equal to the RTL run's; sign-off's goals check also holds the four latencies as its RTL bench measures them.
-The delay of the status outputs `pps`, `lock`, `irq` and `fe_gain` from the `clk` pin, which the specification does not budget, is given at 10 pF and three corners in the Integration page (`pps`: 12.42 ns slow, 7.83 ns typical, 5.40 ns fast, rising).
+The delay of the status outputs `pps`, `lock`, `irq` and `fe_gain` from the `clk` pin, which the specification does not budget, is given at 10 pF and three corners in the Integration page (`pps`: 12.32 ns slow, 7.75 ns typical, 5.34 ns fast, rising).
+The figures that moved from release 1.1.1, and their causes, are listed in the release record.
 
 ## Cell count
 
@@ -61,37 +63,37 @@ Placement, the clock trees and repair add buffers on top of these counts.
 
 RTL freeze is declared at commit 28e5b0e, the last change to `rtl/`; the core (1,995.84 um) and die (2,721.60 um) are constants of the flow since then.
 
-Closed, in the release 1.1.1 run:
+Closed, in the release 1.2 run:
 
 - The tile passes a whole `signoff run` (SIGNOFF PASS), and its own checks pass.
-- The chip passes a whole `signoff run` (SIGNOFF PASS, 31 checks, the record check among them): setup, hold, recovery and removal in both modes at every corner, slew, capacitance, fanout, clock pin slew and port skew, LVS, DRC (density included), routing, antennas, parasitics, macros, grid, placement, structure, equivalence with the synthesized netlist and with the RTL, crossings, constraints, exceptions, corners, gatesim, IR drop, power, bench, coverage, mutants, levels and goals.
-- The chip's own checks: scan shift through the four chains of 2,077 registers, the four-state reset simulation, clock insertion (3.302 ns), skew (0.475 ns) and port-register spread (41 ps), flat timing over both levels (setup +0.003 ns, hold +0.019 ns), current density, utilization and the bus plan all pass.
-- `signoff run --release` passes at both levels on the release databases.
-- The latency checks pass on the RTL and on both final netlists inside `make signoff` (the netlist run in under 5 minutes), and each assertion fails on its late event on both views (`make netlist-latency-fault`).
-- Flat timing sorts its unannotated drivers by kind (chip: 673 clock tree dummy loads, 128 one-pin nets, 42 pad abutments) and fails on a routed net without parasitics.
-- The hand-off views build from the final databases with `make handoff` (run on release 1.1's build, the same databases; not on this release's).
+- The chip passes a whole `signoff run` (SIGNOFF PASS, 30 checks, 31 with the record check in the `--release` run): setup, hold, recovery and removal in both modes at every corner, slew, capacitance, fanout, clock pin slew and port skew, LVS, DRC (density included), routing, antennas, parasitics, macros, grid, placement, structure with the two lockup latches listed, equivalence with the synthesized netlist and with the RTL, crossings, constraints, exceptions, corners, gatesim, IR drop, power, bench, coverage, mutants, levels and goals.
+- The scan shift holds on a tester: the stitch keeps the `adc_clk` tree's 154 registers and the `spi_sclk` tree's 61 in one run each, closed by a lockup latch; the shift-mode spread is within 0.6 ns at every corner; the two links without a latch hold by 0.281 ns or more at every corner (review row H1, closed).
+- The flow's worst setup and hold in each mode and corner equal sign-off's within 0.5 ps (`make flow-against-signoff`).
+- The chains shift with the layout's delays at the fast and slow corners in Icarus Verilog (`make check-scan-sdf-chip`).
+- The chip's own checks: scan shift in zero delay, the four-state reset simulation, clock insertion (3.222 ns), skew in both modes (0.436 and 0.461 ns) and port-register spread (34 ps), flat timing over both levels (setup +0.102 ns, hold +0.032 ns), current density, utilization and the bus plan all pass.
+- `signoff run --release` passes at both levels on the release databases, and `make handoff` builds and reads back every view from them.
+- The latency checks pass on the RTL and on both final netlists inside `make signoff`.
+- The tile's two surviving mutants, `tap_a` and `enable` without their reset, are proved equivalent to the RTL by `make formal` (15 proofs proved, 15 faults disproved), and `test=stopped_reset` checks their behaviour at the tile's pins.
 
 Open, and known weaknesses:
 
-- The chip's setup margin is 2.8 ps at the slow corner, and its hold margin 18.9 ps in the shift mode at the fast corner: met, with little room for a change of tools or extraction.
-- Five mutants of the chip and two of the tile survive their benches (sign-off's mutant checks pass with them); each is proved equivalent to the RTL by `make formal` (15 proofs proved, 15 faults disproved; Verification page), not caught by a test. The tile's two, `tap_a` and `enable` without their reset, can't be caught by any test, since the control clock gate reloads both at the first edge after a reset.
-- The shift mode of release 1.1.1: `clk` arrivals spread 1.024 ns at the slow corner over the registers that the test multiplexers clock, and the chain link from `u_spi.spi_miso` to `u_rx.epoch_cycles[10]` holds by 18.9 ps at the fast corner with no lockup latch (H1 of the review table). The work toward release 1.2 below removes the cause, but no release carries it yet.
+- The chip's clock pin slew is 145.7 ps against 150 ps at the typical corner, on a register that the tree builder hung on a branch net 541 um from its driver, under the 600 um at which the flow gives such a register a buffer of its own (review row T6).
+- The hold margin is 32.4 ps at the fast corner at a replica SRAM's address pin, and the worst chain link holds by 28 ps at the fast corner with a 10% derate: met, with little room.
+- Five mutants of the chip and two of the tile survive their benches (sign-off's mutant checks pass with them); each is proved equivalent to the RTL by `make formal`, not caught by a test. The tile's two can't be caught by any test, since the control clock gate reloads both at the first edge after a reset.
+- Detailed routing of the chip takes 105 minutes, twice release 1.1.1's, its last iterations on five shorts that only the ECO's reroute clears; the cause was not found.
+- The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
-- No release has been shifted with the layout's delays; the development chip of `runs/shift_mode.rst` has, at both corners.
 
-## Work toward release 1.2
+## Changes since release 1.1.1
 
-Release 1.2 is to carry a scan shift that holds on a tester. Its flow, checks and documents are on main, and its release run, one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout, has not been made yet, so none of the figures below is a release figure.
-The development run of `runs/shift_mode.rst` built the chip with this work's flow at commit 0f5533f.
-
-- The scan stitch keeps the 154 registers of the `adc_clk` tree and the 61 of the `spi_sclk` tree as one run each, closed by a lockup latch where it enters the core tree; the chains stay at 2,077 registers each. The floorplan and scan check follows the chains through the latches and fails a split run or a crossing without one (`make check-floorplan-chip-fault`, in CI).
-- The flow delays each test multiplexer's `clk` input by buffers until its tree meets the core tree's middle arrival: the shift-mode spread on the development chip is 0.465 ns (slow), 0.298 ns (typical) and 0.205 ns (fast), against 1.024 ns at the slow corner in release 1.1.1. `make check-skew-chip` checks it in both modes, and `make check-skew-shift-fault` fails it without the delay and without the latches.
-- The flow repairs and notes hold in the shift mode's own setting at clock tree synthesis, global route and the ECO. The ECO had judged hold with `test_mode` at 0 alone, where the links out of the multiplexed trees are waived crossings (review row T1). `make flow-against-signoff` times the final chip with the flow's session beside sign-off in each mode and corner; on the development chip all twelve slacks agree within 0.4 ps.
-- `make check-scan-sdf` and `make check-scan-sdf-chip` shift the chains in Icarus Verilog with the SDF of the fast and slow corners from the final SPEFs; both corners passed on the development chip (11 and 15 minutes), and `make check-scan-sdf-fault` fails on a capture clock 1 ns late.
-- The ECO buffers the drivers of pins over their slew limit, after the development chip's sign-off failed on three pins of one steering net; the clock tree stage stops on a cell without supply, after the shift delay buffers were left without one. Both fixes are in the flow and have not yet run end to end.
+- The scan stitch keeps each test-multiplexed tree's registers as one run and closes it with an `sg13g2_dllrq_1` lockup latch on the launching tree's clock; the floorplan and scan check follows the latches and fails a split run or a crossing without one (`make check-floorplan-chip-fault`, in CI).
+- The clock tree stage delays each test multiplexer's `clk` input by buffers until its tree meets the core tree's middle arrival, connects their supply pins, and stops on any cell without supply. `scripts/clock_skew.py` checks both modes and lists the links between trees, with `make check-skew-shift-fault`.
+- The flow repairs and notes hold in the shift mode's own setting at clock tree synthesis, global route and the ECO (review rows T1 and T3), and the ECO buffers the drivers of pins over their slew limit. `make flow-against-signoff` compares the flow's timing with sign-off's.
+- `make check-scan-sdf` and `make check-scan-sdf-chip` shift the chains with the SDF of the fast and slow corners, inside `make signoff`.
 - The tile's bench gains `test=stopped_reset`, and `make formal` proves its two surviving mutants equivalent.
+- The development run before the release is recorded in [runs/shift_mode.rst](runs/shift_mode.rst).
 
-## Changes since release 1.1
+## Changes between release 1.1 and release 1.1.1
 
 None touches either level's databases.
 
@@ -112,7 +114,7 @@ The attempts between the releases are recorded in [runs/release_1.1_candidate.rs
 
 ## Hand-off views
 
-`make handoff` builds every view below into `build/handoff/` from the final databases and the sign-off runs, and checks them; it took 168 s on release 1.1's results, beside another run (228 s on release 1.0's).
+`make handoff` builds every view below into `build/handoff/` from the final databases and the sign-off runs, and checks them; it took 82 s on release 1.2's results, beside the chip's `--release` run (168 s on release 1.1's, 228 s on release 1.0's).
 It needs `make signoff` (or the stages it builds) first, and commits nothing.
 
 - `tlt_chip.gds` with the kit's seal ring and the flow's fill, and `tlt_channel.gds`
@@ -140,16 +142,16 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, and 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added.
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, and 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit.
 
-- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (3 h 34 min, without the shift simulations and the timing comparison, on a clean checkout of the release 1.1.1 commit; 121 min on an idle machine for commit 3aa21b9). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
+- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (3 h 34 min on a clean checkout of the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
 - `make signoff SIGNOFF_FLAGS=--record`: the same, with both sign-off runs writing their figures to `runs/signoff.csv`, as a release run does; commit the file after it
 - `make tile`, `make tile-final`, `make tile-gds`, `make tile-signoff`: the tile, stage by stage
 - `make chip`, `make chip-cts`, `make chip-global-route`, `make chip-route`, `make chip-final`, `make chip-gds`, `make chip-signoff`: the chip, stage by stage
 - `make own-checks`, `make own-checks-chip`, `make check-bus-plan-chip`: the project's own checks
 - `make handoff`: the hand-off views
-- `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists (6.5 min in the release 1.1.1 run); `make netlist-latency-fault` expects each assertion to fail on its late event
+- `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists (4.5 min in the release 1.2 run); `make netlist-latency-fault` expects each assertion to fail on its late event
 - `make output-delay`: the status outputs' delay from the `clk` pin at 10 pF, three corners (about 15 s)
 - `make formal`: the equivalence proofs of the chip's and the tile's surviving mutants
 - `make check-scan-sdf`, `make check-scan-sdf-chip`: the chains shifted with the layout's delays at the fast and slow corners (about 15 minutes at the chip, corners side by side), run by `make signoff`; `make check-scan-sdf-fault` and `make check-scan-latch` test the check
