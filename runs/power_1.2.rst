@@ -205,10 +205,10 @@ Banks that hold, with a plain hold multiplexer, duty well under one and at least
      - request hold (48, 0.002), configuration registers (227, below 0.0001), stamps and latencies (80, below 0.0002), read data (33, 0.0016)
      - 4.21
    * - Total
-     - 1,188 bits
+     - 1,335 bits
      - 12.97
 
-Banks that load in every cycle but rarely change, which need a new load enable before a gate can replace anything:
+Banks that load in every cycle but rarely change, which need a new load enable before a gate can replace anything (their valid bits stay ungated):
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +246,15 @@ Banks that load in every cycle but rarely change, which need a new load enable b
    * - Transmit frequency words
      - 65
      - 10
-     - a new frequency word from the loop or a register write
+     - none found: left ungated (review row G3)
      - 0.73
-   * - Total
-     - 694
+   * - Total, transmit words aside
+     - 629
      -
      -
-     - 7.95
+     - 7.22
 
-Gating both groups is expected to save at most 20.9 mW, and taking out the dummy loads 1.2 mW more.
+Gating both groups is expected to save at most 20.2 mW, and taking out the dummy loads 1.2 mW more.
 The held banks alone give at most 13.0 mW, which would leave the chip near 66 mW, so the 65 mW target needs the new enables too.
 Against that stand the tree that still drives the gates, the delay buffers that balance the gated branches, and the enables' logic, each a fraction of a milliwatt.
 The expected figure is 60 to 62 mW.
@@ -273,6 +273,8 @@ Banks that are not gated
 Plan
 ----
 
+The plan below was read against the requirements by a reviewer who took no part in it, and its findings are rows G1 to G6 of the Design review page.
+
 RTL
 ~~~
 
@@ -280,10 +282,11 @@ RTL
   The gate's enable is the bank's load enable, and the hold multiplexer that it replaces is removed.
   About 40 gates are expected.
 - Each gate's test enable is ``scan_en``, so that every gate is open while the chains shift.
-  In the test mode with ``scan_en`` low the enables work as in the functional mode, as the bench's test-mode run expects of the registers.
-- Every enable is forced true while the core reset is asserted and for the first edge after its release, as in the tile, so that the gate's latch never holds an unknown value and the four-state reset simulation stays clean.
-  A gated register's input must then equal its reset value in that first cycle.
-- The new enables on the six banks that load in every cycle must leave every output unchanged, and the locked bench, the latency checks at 4 cycles per sample and the reference model's comparisons must pass unchanged.
+  In the test mode with ``scan_en`` low the enables work as in the functional mode, as the bench's test-mode run expects of the registers (review row G6).
+- Every enable is forced true while the core reset is asserted, ``load | !core_rst_n``, so that the gate's latch never holds an unknown value.
+  Unlike the tile's, the gates are not held open for the first edge after the release, because several banks would load there (review row G1).
+- The new enables on the five banks that load in every cycle gate only their data bits, and their valid bits stay ungated (review row G2).
+  They must leave every output unchanged, and the locked bench, the latency checks at 4 cycles per sample and the reference model's comparisons must pass unchanged.
 
 Clock tree
 ~~~~~~~~~~
@@ -299,6 +302,8 @@ Clock tree
 Tests
 ~~~~~
 
-- ``tests/power/run_bank_duty.sh`` is run again on the gated RTL: every gated bank must hold while its gate is closed.
+- The bank monitor checks each new enable on release 1.2's RTL before the change: no data bit may change in a cycle where its new enable is false (review row G4).
+- The gated RTL is compared with release 1.2's RTL at every chip output in every cycle of every chip run.
+  Both checks are seen to fail once on a wrong enable.
 - The locked bench, coverage and mutants are run at both levels, and a mutant that survives on a new enable gets a test outside the locked files or a proof in ``make formal``.
 - The scan shift checks, the shift simulations with both corners' SDF, and the four-state reset simulation are run again.
