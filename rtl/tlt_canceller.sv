@@ -3,6 +3,7 @@
 module tlt_canceller (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        clear,
   input  logic [2:0]  step,
@@ -97,6 +98,12 @@ module tlt_canceller (
   logic [7:0]         check_i;
   logic [7:0]         check_q;
 
+  logic               sample_clk;
+  logic               deltas_clk;
+  logic               window_clk;
+  logic               reference_clk;
+  logic               estimate_clk;
+
   function automatic logic signed [7:0] saturate_sample(input logic signed [9:0] value);
     if (value > 10'sd127) begin
       return 8'sd127;
@@ -128,6 +135,7 @@ module tlt_canceller (
   tlt_replica u_replica (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .delay        (delay),
     .rep_wr_valid (rep_wr_valid),
     .rep_wr_index (rep_wr_index),
@@ -149,21 +157,33 @@ module tlt_canceller (
       smp_epoch      <= 1'b0;
       smp_mid        <= 1'b0;
       smp_incomplete <= 1'b0;
-      smp_raw_i      <= '0;
-      smp_raw_q      <= '0;
-      smp_clean_i    <= '0;
-      smp_clean_q    <= '0;
     end else begin
       smp_valid      <= rx_valid;
       smp_epoch      <= rx_valid && rx_epoch;
       smp_mid        <= rx_valid && rx_mid;
       smp_incomplete <= rx_valid && rx_incomplete;
-      if (rx_valid) begin
-        smp_raw_i   <= rx_i;
-        smp_raw_q   <= rx_q;
-        smp_clean_i <= enable ? error_i : rx_i;
-        smp_clean_q <= enable ? error_q : rx_q;
-      end
+    end
+  end
+
+  // Clock the sample data and the reference signs with each sample
+  tlt_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (rx_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_raw_i   <= '0;
+      smp_raw_q   <= '0;
+      smp_clean_i <= '0;
+      smp_clean_q <= '0;
+    end else begin
+      smp_raw_i   <= rx_i;
+      smp_raw_q   <= rx_q;
+      smp_clean_i <= enable ? error_i : rx_i;
+      smp_clean_q <= enable ? error_q : rx_q;
     end
   end
 
@@ -182,39 +202,50 @@ module tlt_canceller (
   assign gradient_difference = 13'(9'(error_i) - 9'(error_q)) <<< 3;
   assign shifted_out         = ~(13'h1FFF << step);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_deltas_gate (
+    .clk         (clk),
+    .enable      (rx_valid | slot_stage[3] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (deltas_clk)
+  );
+
+  always_ff @(posedge deltas_clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_sum        <= '0;
       delta_difference <= '0;
       exact_sum        <= 1'b1;
       exact_difference <= 1'b1;
       zero_weights     <= 1'b0;
-      clear_pending    <= 1'b0;
+    end else if (rx_valid) begin
+      delta_sum        <= enable ? gradient_sum >>> step : 13'sd0;
+      delta_difference <= enable ? gradient_difference >>> step : 13'sd0;
+      exact_sum        <= !enable || (gradient_sum & shifted_out) == 13'h0000;
+      exact_difference <= !enable || (gradient_difference & shifted_out) == 13'h0000;
+      zero_weights     <= clear || clear_pending;
     end else begin
-      if (rx_valid) begin
-        delta_sum        <= enable ? gradient_sum >>> step : 13'sd0;
-        delta_difference <= enable ? gradient_difference >>> step : 13'sd0;
-        exact_sum        <= !enable || (gradient_sum & shifted_out) == 13'h0000;
-        exact_difference <= !enable || (gradient_difference & shifted_out) == 13'h0000;
-        zero_weights     <= clear || clear_pending;
-      end else if (slot_stage[3]) begin
-        delta_sum        <= '0;
-        delta_difference <= '0;
-        exact_sum        <= 1'b1;
-        exact_difference <= 1'b1;
-        zero_weights     <= 1'b0;
-      end
+      delta_sum        <= '0;
+      delta_difference <= '0;
+      exact_sum        <= 1'b1;
+      exact_difference <= 1'b1;
+      zero_weights     <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
       clear_pending <= !rx_valid && (clear || clear_pending);
     end
   end
 
   // Keep the reference signs of the last two samples
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sign_next   <= '0;
       sign_update <= '0;
       started     <= 1'b0;
-    end else if (rx_valid) begin
+    end else begin
       started <= 1'b1;
       if (started) begin
         sign_update <= sign_next;
@@ -245,12 +276,19 @@ module tlt_canceller (
   assign sign_first  = window_sign_later[17:2];
 
   // Shift returning replica samples into the window, newest at 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (ref_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         window[k] <= '0;
       end
-    end else if (ref_valid) begin
+    end else begin
       window[0] <= ref_sample;
       for (int k = 1; k < 8; k++) begin
         window[k] <= window[k - 1];
@@ -258,23 +296,30 @@ module tlt_canceller (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_sign_8 <= '0;
       window_sign_9 <= '0;
-    end else if (ref_valid) begin
+    end else begin
       window_sign_8 <= {window[7][7], window[7][3]};
       window_sign_9 <= window_sign_8;
     end
   end
 
   // Take the reference for the sample after next
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (slot_stage[0] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         reference[k] <= '0;
       end
-    end else if (slot_stage[0]) begin
+    end else begin
       for (int k = 0; k < 8; k++) begin
         reference[k] <= window[k];
       end
@@ -422,16 +467,27 @@ module tlt_canceller (
   // Hand the estimate on once the present one has been used, which a gap in the slot can delay
   assign hand_on = sum_ready && (rx_valid || estimate_used);
 
+  tlt_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (hand_on | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_i <= '0;
+      estimate_q <= '0;
+    end else begin
+      estimate_i <= clamp_estimate({high_sum_i + high_carry_i, low_i[11:8]});
+      estimate_q <= clamp_estimate({high_sum_q + high_carry_q, low_q[11:8]});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimate_i    <= '0;
-      estimate_q    <= '0;
       estimate_used <= 1'b0;
     end else begin
-      if (hand_on) begin
-        estimate_i <= clamp_estimate({high_sum_i + high_carry_i, low_i[11:8]});
-        estimate_q <= clamp_estimate({high_sum_q + high_carry_q, low_q[11:8]});
-      end
       estimate_used <= !hand_on && (estimate_used || rx_valid);
     end
   end

@@ -3,6 +3,7 @@
 module tlt_cordic (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               load,
   input  logic signed [23:0] x_in,
   input  logic signed [23:0] y_in,
@@ -15,6 +16,7 @@ module tlt_cordic (
   logic signed [23:0] y;
   logic        [5:0]  stage;
   logic               busy;
+  logic               iteration_clk;
 
   logic        [15:0] atan_even;
   logic        [15:0] atan_odd;
@@ -99,30 +101,41 @@ module tlt_cordic (
   assign angle_odd = down_odd ? angle_even - atan_odd : angle_even + atan_odd;
 
   // Load the start vector, then iterate for six cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_iteration_gate (
+    .clk         (clk),
+    .enable      (load | busy | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (iteration_clk)
+  );
+
+  always_ff @(posedge iteration_clk or negedge rst_n) begin
     if (!rst_n) begin
       x     <= '0;
       y     <= '0;
       angle <= '0;
       stage <= '0;
       busy  <= 1'b0;
-      done  <= 1'b0;
     end else if (load) begin
       x     <= x_in;
       y     <= y_in;
       angle <= angle_in;
       stage <= 6'd1;
       busy  <= 1'b1;
-      done  <= 1'b0;
-    end else if (busy) begin
+    end else begin
       x     <= x_odd;
       y     <= y_odd;
       angle <= angle_odd;
       stage <= stage << 1;
       busy  <= !stage[5];
-      done  <= stage[5];
+    end
+  end
+
+  // Flag the last iteration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
     end else begin
-      done  <= 1'b0;
+      done <= busy && stage[5] && !load;
     end
   end
 

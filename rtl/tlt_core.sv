@@ -102,6 +102,7 @@ module tlt_core #(
     .chip_rst_n      (rst_n),
     .adc_clk         (adc_clk_muxed),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .adc_i           (adc_i),
     .adc_q           (adc_q),
     .run             (run),
@@ -139,6 +140,7 @@ module tlt_core #(
   tlt_canceller u_canceller (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .enable         (canc_enable),
     .clear          (canc_clear),
     .step           (canc_step),
@@ -273,6 +275,7 @@ module tlt_core #(
   ) u_collector (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .dump_valid       (dump_valid[CHANNELS]),
     .dump_word        (dump_word[CHANNELS]),
     .epoch_end        (smp_valid & smp_epoch),
@@ -319,6 +322,7 @@ module tlt_core #(
   ) u_steering (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .prm_valid        (prm_valid),
     .prm_i            (prm_i),
     .prm_q            (prm_q),
@@ -358,6 +362,7 @@ module tlt_core #(
   tlt_tx_gen u_tx (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .enable            (tx_enable),
     .carr_fcw          (tx_carr_fcw),
     .code_fcw          (tx_code_fcw),
@@ -437,6 +442,7 @@ module tlt_core #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .frame_busy      (frame_busy),
     .req_toggle      (req_toggle),
     .req_write       (req_write),

@@ -5,6 +5,7 @@ module tlt_dump_collector #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Dump chain and epoch figures
   input  logic        dump_valid,
@@ -79,6 +80,7 @@ module tlt_dump_collector #(
   logic        read_busy;
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
+  logic [1:0]  bank_read_done;
   logic [7:0]  bank_address [2];
   logic [63:0] bank_data [2];
   logic [63:0] read_line;
@@ -88,6 +90,9 @@ module tlt_dump_collector #(
   logic        own_seen;
   logic        master_seen_next;
   logic        own_seen_next;
+  logic        write_port_clk;
+  logic        code_master_clk;
+  logic        code_own_clk;
 
   // Choose the bank for a new epoch
   // Without a claim the banks alternate. A claimed bank is never written, so the collector then
@@ -195,11 +200,25 @@ module tlt_dump_collector #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid_q   <= 1'b0;
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= write_now;
+    end
+  end
+
+  // Load the write address and data only for a write, since the banks use them only while write_valid_q is set
+  tlt_clock_gate u_write_port_gate (
+    .clk         (clk),
+    .enable      (write_now | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_port_clk)
+  );
+
+  always_ff @(posedge write_port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address_q <= 8'd0;
       write_data_q    <= 64'd0;
     end else begin
-      write_valid_q   <= write_now;
       write_address_q <= write_address;
       write_data_q    <= write_value;
     end
@@ -263,23 +282,34 @@ module tlt_dump_collector #(
     end
   end
 
+  // Clock each bank's read data register in the cycle after that bank's read
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_read_done[bank] = read_pipe[0] && (read_bank_pipe[0] == 1'(bank));
+    end
+  end
+
   tlt_result_bank u_bank0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
     .write_data (write_data_q),
+    .read_done  (bank_read_done[0]),
     .read_data  (bank_data[0])
   );
 
   tlt_result_bank u_bank1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
     .write_data (write_data_q),
+    .read_done  (bank_read_done[1]),
     .read_data  (bank_data[1])
   );
 
@@ -299,18 +329,40 @@ module tlt_dump_collector #(
       master_seen <= 1'b0;
       own_seen    <= 1'b0;
       code_valid  <= 1'b0;
-      code_master <= 40'd0;
-      code_own    <= 40'd0;
     end else begin
       master_seen <= master_seen_next;
       own_seen    <= own_seen_next;
       code_valid  <= (master_hit || own_hit) && master_seen_next && own_seen_next;
-      if (master_hit) begin
-        code_master <= dump_word[39:0];
-      end
-      if (own_hit) begin
-        code_own <= dump_word[39:0];
-      end
+    end
+  end
+
+  tlt_clock_gate u_code_master_gate (
+    .clk         (clk),
+    .enable      (master_hit | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (code_master_clk)
+  );
+
+  always_ff @(posedge code_master_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_master <= 40'd0;
+    end else begin
+      code_master <= dump_word[39:0];
+    end
+  end
+
+  tlt_clock_gate u_code_own_gate (
+    .clk         (clk),
+    .enable      (own_hit | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (code_own_clk)
+  );
+
+  always_ff @(posedge code_own_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_own <= 40'd0;
+    end else begin
+      code_own <= dump_word[39:0];
     end
   end
 

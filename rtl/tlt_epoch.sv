@@ -3,6 +3,7 @@
 module tlt_epoch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic [15:0] epoch_len,
   input  logic        read,
@@ -24,6 +25,9 @@ module tlt_epoch (
   logic        restarted;
   logic [19:0] cycles;
   logic [19:0] cycles_next;
+  logic        length_clk;
+  logic        count_clk;
+  logic        totals_clk;
 
   // Number the sample that the slot reads
   assign take   = read && run;
@@ -32,21 +36,35 @@ module tlt_epoch (
   assign middle = number == {1'b0, length[15:1]};
 
   // Take the length between epochs, at least 16
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (!run | (take & last) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= 16'd35000;
-    end else if (!run || (take && last)) begin
+    end else begin
       length <= epoch_len[15:4] == 12'd0 ? 16'd16 : epoch_len;
     end
   end
 
   // Count valid samples
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!run | take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (!run || (take && last)) begin
       count <= '0;
-    end else if (take) begin
+    end else begin
       count <= number;
     end
   end
@@ -82,16 +100,27 @@ module tlt_epoch (
   // Count epochs and their cycles
   assign cycles_next = &cycles ? cycles : cycles + 20'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_totals_gate (
+    .clk         (clk),
+    .enable      (rx_epoch | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (totals_clk)
+  );
+
+  always_ff @(posedge totals_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count  <= '0;
       epoch_cycles <= '0;
-      cycles       <= '0;
-    end else if (rx_epoch) begin
+    end else begin
       epoch_count  <= epoch_count + 32'd1;
       epoch_cycles <= cycles_next;
-      cycles       <= '0;
-    end else if (!run) begin
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles <= '0;
+    end else if (rx_epoch || !run) begin
       cycles <= '0;
     end else begin
       cycles <= cycles_next;

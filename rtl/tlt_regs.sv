@@ -6,6 +6,7 @@ module tlt_regs #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // SPI requests
   input  logic        frame_busy,
@@ -131,7 +132,6 @@ module tlt_regs #(
   localparam logic [8:0]  RESET_TX_AMPLITUDE  = 9'h100;
   localparam logic [9:0]  RESET_PPS_WIDTH     = 10'd100;
 
-  logic        in_reset;
   logic        frame_sync;
   logic        req_sync;
   logic        late_sync;
@@ -223,12 +223,21 @@ module tlt_regs #(
   end
 
   // Hold the request
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic request_hold_clk;
+
+  tlt_clock_gate u_request_hold_gate (
+    .clk         (clk),
+    .enable      (new_request | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_hold_clk)
+  );
+
+  always_ff @(posedge request_hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_write <= 1'b0;
       hold_addr  <= 15'd0;
       hold_wdata <= 32'd0;
-    end else if (new_request) begin
+    end else begin
       hold_write <= req_write;
       hold_addr  <= req_addr;
       hold_wdata <= req_wdata;
@@ -302,7 +311,17 @@ module tlt_regs #(
   endfunction
 
   // Write the control registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate opens for every core write, and the address decode chooses the register that loads.
+  logic configuration_clk;
+
+  tlt_clock_gate u_configuration_gate (
+    .clk         (clk),
+    .enable      (write_core | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk or negedge rst_n) begin
     if (!rst_n) begin
       run           <= 1'b0;
       tx_enable     <= 1'b0;
@@ -323,7 +342,7 @@ module tlt_regs #(
       tx_amplitude  <= RESET_TX_AMPLITUDE;
       pps_width     <= RESET_PPS_WIDTH;
       scratch       <= 32'd0;
-    end else if (write_core) begin
+    end else begin
       case (hold_addr[5:0])
         ADDR_CTRL: begin
           run          <= hold_wdata[0];
@@ -356,11 +375,11 @@ module tlt_regs #(
 
   // Decode the prompt selects as STEER_SELECT is written, so that the steering loop's prompt multiplexer
   // sees one register level and no decoder
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge configuration_clk or negedge rst_n) begin
     if (!rst_n) begin
       master_select <= decode_channel(RESET_STEER_SELECT[3:0]);
       own_select    <= decode_channel(RESET_STEER_SELECT[7:4]);
-    end else if (write_core && hold_addr[5:0] == ADDR_STEER_SELECT) begin
+    end else if (hold_addr[5:0] == ADDR_STEER_SELECT) begin
       master_select <= decode_channel(hold_wdata[3:0]);
       own_select    <= decode_channel(hold_wdata[7:4]);
     end
@@ -428,29 +447,84 @@ module tlt_regs #(
 
   assign rx_elapsed = cycle_count - rx_stamp;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rx_stamp_clk;
+  logic rx_latency_clk;
+  logic steer_latency_clk;
+  logic tx_stamp_clk;
+  logic tx_latency_clk;
+
+  tlt_clock_gate u_rx_stamp_gate (
+    .clk         (clk),
+    .enable      (rx_epoch | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rx_stamp_clk)
+  );
+
+  tlt_clock_gate u_rx_latency_gate (
+    .clk         (clk),
+    .enable      (prm_seen | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rx_latency_clk)
+  );
+
+  tlt_clock_gate u_steer_latency_gate (
+    .clk         (clk),
+    .enable      (fcw_loaded | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (steer_latency_clk)
+  );
+
+  tlt_clock_gate u_tx_stamp_gate (
+    .clk         (clk),
+    .enable      (code_period_start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tx_stamp_clk)
+  );
+
+  tlt_clock_gate u_tx_latency_gate (
+    .clk         (clk),
+    .enable      (dac_mark | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tx_latency_clk)
+  );
+
+  always_ff @(posedge rx_stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_stamp  <= 16'd0;
-      tx_stamp  <= 16'd0;
-      lat_rx    <= 16'd0;
-      lat_steer <= 16'd0;
-      lat_tx    <= 16'd0;
+      rx_stamp <= 16'd0;
     end else begin
-      if (rx_epoch) begin
-        rx_stamp <= cycle_count;
-      end
-      if (prm_seen) begin
-        lat_rx <= rx_elapsed - 16'd2;
-      end
-      if (fcw_loaded) begin
-        lat_steer <= rx_elapsed;
-      end
-      if (code_period_start) begin
-        tx_stamp <= cycle_count;
-      end
-      if (dac_mark) begin
-        lat_tx <= cycle_count - tx_stamp;
-      end
+      rx_stamp <= cycle_count;
+    end
+  end
+
+  always_ff @(posedge rx_latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lat_rx <= 16'd0;
+    end else begin
+      lat_rx <= rx_elapsed - 16'd2;
+    end
+  end
+
+  always_ff @(posedge steer_latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lat_steer <= 16'd0;
+    end else begin
+      lat_steer <= rx_elapsed;
+    end
+  end
+
+  always_ff @(posedge tx_stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_stamp <= 16'd0;
+    end else begin
+      tx_stamp <= cycle_count;
+    end
+  end
+
+  always_ff @(posedge tx_latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lat_tx <= 16'd0;
+    end else begin
+      lat_tx <= cycle_count - tx_stamp;
     end
   end
 
@@ -494,21 +568,29 @@ module tlt_regs #(
 
   // Return read data with an acknowledge toggle
   // The data reset value is the late word, so an acknowledge edge caused by a core reset in mid-frame
-  // still shows the host a late word.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // still shows the host a late word. The gate opens only during the reset, never for an edge after it.
+  logic read_data_clk;
+
+  tlt_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_now | (result_wait & result_rd_ack) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data    <= LATE_WORD;
       ack_toggle <= 1'b0;
-    end else if (read_now) begin
-      rd_data    <= read_value;
-      ack_toggle <= ~ack_toggle;
-    end else if (result_wait && result_rd_ack) begin
-      rd_data    <= result_rd_data;
+    end else begin
+      rd_data    <= read_now ? read_value : result_rd_data;
       ack_toggle <= ~ack_toggle;
     end
   end
 
   // Act on each request toggle exactly once
+  logic in_reset;
+
   assign in_reset = !rst_n;
 
   request_taken_once: assert property (@(posedge clk) disable iff (in_reset)

@@ -3,6 +3,7 @@
 module tlt_replica (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [11:0] delay,
   input  logic        rep_wr_valid,
   input  logic [11:0] rep_wr_index,
@@ -21,12 +22,22 @@ module tlt_replica (
   logic [7:2]  track_east;
   logic [7:2]  track_fresh;
   logic [7:0]  side_sample [2];
+  logic        written_clk;
+  logic        request_clk;
+  logic        read_station_clk;
 
   // Count writes since reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      ((rep_wr_valid & (written != 12'hFFF)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
-    end else if (rep_wr_valid && written != 12'hFFF) begin
+    end else begin
       written <= written + 12'd1;
     end
   end
@@ -35,19 +46,39 @@ module tlt_replica (
   assign fetch_index = rep_wr_index + 12'd4 - delay;
   assign fetch_fresh = {1'b0, written} + 13'd4 >= {1'b0, delay};
 
+  // Clock the request and both write stations with each replica write
+  tlt_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (rep_wr_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+    end else begin
+      request_valid <= rep_wr_valid;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_index <= '0;
       request_fresh <= 1'b0;
     end else begin
-      request_valid <= rep_wr_valid;
-      if (rep_wr_valid) begin
-        request_index <= fetch_index;
-        request_fresh <= fetch_fresh;
-      end
+      request_index <= fetch_index;
+      request_fresh <= fetch_fresh;
     end
   end
+
+  // Clock both read stations with each request
+  tlt_clock_gate u_read_station_gate (
+    .clk         (clk),
+    .enable      (request_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_station_clk)
+  );
 
   // Track each read until its sample returns
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,14 +112,18 @@ module tlt_replica (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_valid <= 1'b0;
+      end else begin
+        write_valid <= rep_wr_valid && rep_wr_index[11] == 1'(side);
+      end
+    end
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
         write_index <= '0;
         write_data  <= '0;
       end else begin
-        write_valid <= rep_wr_valid && rep_wr_index[11] == 1'(side);
-        if (rep_wr_valid) begin
-          write_index <= rep_wr_index[10:0];
-          write_data  <= rep_wr_data;
-        end
+        write_index <= rep_wr_index[10:0];
+        write_data  <= rep_wr_data;
       end
     end
 
@@ -96,12 +131,16 @@ module tlt_replica (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_valid <= 1'b0;
-        read_index <= '0;
       end else begin
         read_valid <= request_valid && request_index[11] == 1'(side);
-        if (request_valid) begin
-          read_index <= request_index[10:0];
-        end
+      end
+    end
+
+    always_ff @(posedge read_station_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_index <= '0;
+      end else begin
+        read_index <= request_index[10:0];
       end
     end
 
@@ -109,6 +148,7 @@ module tlt_replica (
       tlt_replica_bank u_bank (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .write_enable (write_valid && write_index[10] == 1'(bank)),
         .write_word   (write_index[9:2]),
         .write_lane   (write_index[1:0]),

@@ -3,6 +3,7 @@
 module tlt_replica_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_word,
   input  logic [1:0]  write_lane,
@@ -21,6 +22,8 @@ module tlt_replica_bank (
   logic        port_b_enable;
   logic [7:0]  port_b_word;
   logic [31:0] port_b_data;
+  logic        read_done;
+  logic        read_data_clk;
 
   // Register the write next to the macro
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,8 +91,25 @@ module tlt_replica_bank (
     .B_BIST_BM   (32'h0000_0000)
   );
 
-  // Capture the read word right at the macro, whose clock-to-output takes most of a cycle
+  // Mark the cycle after a read, the only one in which the macro's output can have changed
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= port_b_enable;
+    end
+  end
+
+  // Capture the read word right at the macro, whose clock-to-output takes most of a cycle
+  // A gate clocks the register only after a read, which keeps a hold multiplexer off the macro's path.
+  tlt_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

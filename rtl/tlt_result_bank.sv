@@ -3,14 +3,17 @@
 module tlt_result_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
+  input  logic        read_done,
   output logic [63:0] read_data
 );
 
   logic [63:0] macro_data;
+  logic        read_data_clk;
 
   // Tie off the BIST port
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
@@ -34,8 +37,16 @@ module tlt_result_bank (
   );
 
   // Register the read data beside the macro
-  // The macro's clock-to-output delay takes most of the cycle, so this register has no load enable.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The macro's clock-to-output delay takes most of the cycle, so a gate clocks the register only after a
+  // read, and no hold multiplexer stands in the macro's path.
+  tlt_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 64'd0;
     end else begin

@@ -6,6 +6,7 @@ module tlt_rx (
   input  logic        chip_rst_n,
   input  logic        adc_clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [7:0]  adc_i,
   input  logic [7:0]  adc_q,
   input  logic        run,
@@ -39,6 +40,7 @@ module tlt_rx (
   logic [3:0]  level;
   logic        write_pointer_zero;
   logic [15:0] read_data;
+  logic        output_clk;
 
   // ADC-domain reset, from the pad or from the reset sequence
   // Test mode keeps the sequence's register off every reset pin, so a shifting chain can't reset the domain.
@@ -97,11 +99,18 @@ module tlt_rx (
   );
 
   // FIFO output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_i <= '0;
       rx_q <= '0;
-    end else if (read) begin
+    end else begin
       rx_i <= read_data[7:0];
       rx_q <= read_data[15:8];
     end
@@ -111,6 +120,7 @@ module tlt_rx (
   tlt_epoch u_epoch (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .run           (run),
     .epoch_len     (epoch_len),
     .read          (read),
@@ -126,6 +136,7 @@ module tlt_rx (
   tlt_gain_stats u_gain (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .run          (run),
     .sample_valid (rx_valid),
     .epoch_end    (rx_epoch),

@@ -5,6 +5,7 @@ module tlt_steering #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [CHANNELS-1:0]      prm_valid,
   input  logic [CHANNELS*16-1:0]   prm_i,
   input  logic [CHANNELS*16-1:0]   prm_q,
@@ -32,6 +33,13 @@ module tlt_steering #(
 );
 
   logic               in_reset;
+  logic               input_clk;
+  logic               product_clk;
+  logic               phase_clk;
+  logic               integrator_clk;
+  logic               carrier_frequency_clk;
+  logic               code_difference_clk;
+  logic               code_frequency_clk;
 
   logic signed [15:0] master_i_sel;
   logic signed [15:0] master_q_sel;
@@ -148,24 +156,38 @@ module tlt_steering #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prm_seen      <= 1'b0;
-      master_i      <= '0;
-      master_q      <= '0;
-      own_i         <= '0;
-      own_q         <= '0;
-      master_phase  <= '0;
-      own_phase     <= '0;
       enable_in     <= 1'b0;
       incomplete_in <= 1'b0;
     end else begin
       prm_seen      <= |prm_valid;
-      master_i      <= master_i_sel;
-      master_q      <= master_q_sel;
-      own_i         <= own_i_sel;
-      own_q         <= own_q_sel;
-      master_phase  <= master_phase_sel;
-      own_phase     <= own_phase_sel;
       enable_in     <= enable;
       incomplete_in <= epoch_incomplete;
+    end
+  end
+
+  // Load the prompts only with a valid prompt, since the product register reads them only in the cycle after one
+  tlt_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      ((|prm_valid) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      master_i     <= '0;
+      master_q     <= '0;
+      own_i        <= '0;
+      own_q        <= '0;
+      master_phase <= '0;
+      own_phase    <= '0;
+    end else begin
+      master_i     <= master_i_sel;
+      master_q     <= master_q_sel;
+      own_i        <= own_i_sel;
+      own_q        <= own_q_sel;
+      master_phase <= master_phase_sel;
+      own_phase    <= own_phase_sel;
     end
   end
 
@@ -203,25 +225,39 @@ module tlt_steering #(
   // Product register in carry-save form, cycle 8
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      k1_sum        <= '0;
-      k1_carry      <= '0;
-      k2_sum        <= '0;
-      k2_carry      <= '0;
-      k3_sum        <= '0;
-      k3_carry      <= '0;
-      faint         <= 1'b0;
-      start_phase   <= '0;
       product_valid <= 1'b0;
     end else begin
-      k1_sum        <= k1_sum_next;
-      k1_carry      <= k1_carry_next;
-      k2_sum        <= k2_sum_next;
-      k2_carry      <= k2_carry_next;
-      k3_sum        <= k3_sum_next;
-      k3_carry      <= k3_carry_next;
-      faint         <= (master_mag < 17'(min_mag)) || (own_mag < 17'(min_mag));
-      start_phase   <= master_phase - own_phase;
       product_valid <= prm_seen;
+    end
+  end
+
+  // Load the product only after a valid prompt, since the CORDIC and the hold flag read it only with product_valid
+  tlt_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (prm_seen | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k1_sum      <= '0;
+      k1_carry    <= '0;
+      k2_sum      <= '0;
+      k2_carry    <= '0;
+      k3_sum      <= '0;
+      k3_carry    <= '0;
+      faint       <= 1'b0;
+      start_phase <= '0;
+    end else begin
+      k1_sum      <= k1_sum_next;
+      k1_carry    <= k1_carry_next;
+      k2_sum      <= k2_sum_next;
+      k2_carry    <= k2_carry_next;
+      k3_sum      <= k3_sum_next;
+      k3_carry    <= k3_carry_next;
+      faint       <= (master_mag < 17'(min_mag)) || (own_mag < 17'(min_mag));
+      start_phase <= master_phase - own_phase;
     end
   end
 
@@ -302,6 +338,7 @@ module tlt_steering #(
   tlt_cordic u_cordic (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .load     (product_valid),
     .x_in     (start_x),
     .y_in     (start_y),
@@ -321,22 +358,56 @@ module tlt_steering #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_second <= 1'b0;
-      integ         <= '0;
-      phase         <= '0;
-      carr_freq     <= '0;
       freq_valid    <= 1'b0;
     end else begin
       filter_second <= cordic_done && !held;
       freq_valid    <= filter_second;
-      if (cordic_done) begin
-        phase <= {held, theta_e};
-      end
-      if (cordic_done && !held) begin
-        integ <= filter_result;
-      end
-      if (filter_second) begin
-        carr_freq <= filter_result;
-      end
+    end
+  end
+
+  tlt_clock_gate u_integrator_gate (
+    .clk         (clk),
+    .enable      ((cordic_done & !held) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (integrator_clk)
+  );
+
+  always_ff @(posedge integrator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integ <= '0;
+    end else begin
+      integ <= filter_result;
+    end
+  end
+
+  tlt_clock_gate u_carrier_frequency_gate (
+    .clk         (clk),
+    .enable      (filter_second | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_frequency_clk)
+  );
+
+  always_ff @(posedge carrier_frequency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carr_freq <= '0;
+    end else begin
+      carr_freq <= filter_result;
+    end
+  end
+
+  // Take the phase and the lock state at the end of each CORDIC run
+  tlt_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (cordic_done | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= {held, theta_e};
     end
   end
 
@@ -348,15 +419,19 @@ module tlt_steering #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lock_count  <= '0;
-      lock        <= 1'b0;
       lock_change <= 1'b0;
     end else begin
       lock_change <= cordic_done && (lock_next != lock);
-      if (cordic_done) begin
-        lock_count <= (!held && in_window) ? lock_count_next : 4'd0;
-        lock       <= lock_next;
-      end
+    end
+  end
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_count <= '0;
+      lock       <= 1'b0;
+    end else begin
+      lock_count <= (!held && in_window) ? lock_count_next : 4'd0;
+      lock       <= lock_next;
     end
   end
 
@@ -366,13 +441,24 @@ module tlt_steering #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_diff <= '0;
       code_step <= 1'b0;
     end else begin
       code_step <= code_valid;
-      if (code_valid) begin
-        code_diff <= code_diff_next;
-      end
+    end
+  end
+
+  tlt_clock_gate u_code_difference_gate (
+    .clk         (clk),
+    .enable      (code_valid | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (code_difference_clk)
+  );
+
+  always_ff @(posedge code_difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_diff <= '0;
+    end else begin
+      code_diff <= code_diff_next;
     end
   end
 
@@ -384,10 +470,17 @@ module tlt_steering #(
   assign code_wrapped       = {code_whole_wrapped, code_diff[16:0]};
   assign code_scaled        = code_wrapped >>> kc;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_code_frequency_gate (
+    .clk         (clk),
+    .enable      ((code_step & !held) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (code_frequency_clk)
+  );
+
+  always_ff @(posedge code_frequency_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_freq <= '0;
-    end else if (code_step && !held) begin
+    end else begin
       code_freq <= 32'(code_scaled);
     end
   end

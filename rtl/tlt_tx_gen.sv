@@ -3,6 +3,7 @@
 module tlt_tx_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [31:0] carr_fcw,
   input  logic [31:0] code_fcw,
@@ -26,6 +27,11 @@ module tlt_tx_gen (
 );
 
   logic               in_reset;
+  logic               nco_clk;
+  logic               gold_clk;
+  logic               period_count_clk;
+  logic               output_clk;
+  logic               replica_write_clk;
 
   logic [31:0]        carrier_word_next;
   logic [31:0]        code_word_next;
@@ -94,29 +100,47 @@ module tlt_tx_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_enable     <= 1'b0;
-      carrier_phase     <= '0;
-      code_fraction     <= '0;
-      half_chip         <= 1'b0;
       code_period_start <= 1'b0;
     end else begin
       code_period_start <= period_end;
       if (sample_end) begin
         sample_enable <= enable;
       end
-      if (sample_end && sample_enable) begin
-        carrier_phase <= carrier_phase_next;
-        code_fraction <= code_sum[31:0];
-        half_chip     <= half_chip ^ code_sum[32];
-      end
     end
   end
 
-  // Transmit Gold code
+  tlt_clock_gate u_nco_gate (
+    .clk         (clk),
+    .enable      ((sample_end & sample_enable) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (nco_clk)
+  );
+
+  always_ff @(posedge nco_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_phase <= '0;
+      code_fraction <= '0;
+      half_chip     <= 1'b0;
+    end else begin
+      carrier_phase <= carrier_phase_next;
+      code_fraction <= code_sum[31:0];
+      half_chip     <= half_chip ^ code_sum[32];
+    end
+  end
+
+  // Transmit Gold code, stepped at every edge of its gated clock, which runs only at a chip step
+  tlt_clock_gate u_gold_gate (
+    .clk         (clk),
+    .enable      (chip_step | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (gold_clk)
+  );
+
   tlt_gold_code u_gold_code (
-    .clk     (clk),
+    .clk     (gold_clk),
     .rst_n   (rst_n),
     .clear   (1'b0),
-    .advance (chip_step),
+    .advance (1'b1),
     .tap_a   (prn_a),
     .tap_b   (prn_b),
     .chip    (chip),
@@ -124,10 +148,17 @@ module tlt_tx_gen (
   );
 
   // Count code periods, 1,000 to a second
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_period_count_gate (
+    .clk         (clk),
+    .enable      (period_end | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (period_count_clk)
+  );
+
+  always_ff @(posedge period_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= '0;
-    end else if (period_end) begin
+    end else begin
       period_count <= (period_count == 10'd999) ? 10'd0 : period_count + 10'd1;
     end
   end
@@ -158,12 +189,19 @@ module tlt_tx_gen (
   assign rotated_i        = 18'(amplitude_signed) * 18'(spread_cos) + 18'sd64;
   assign rotated_q        = 18'(amplitude_signed) * 18'(spread_sin) + 18'sd64;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tlt_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      ((tx_phase == 2'd2) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_i    <= '0;
       tx_q    <= '0;
       tx_mark <= 1'b0;
-    end else if (tx_phase == 2'd2) begin
+    end else begin
       tx_i    <= 10'(rotated_i >>> 7);
       tx_q    <= 10'(rotated_q >>> 7);
       tx_mark <= table_mark;
@@ -174,14 +212,25 @@ module tlt_tx_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rep_wr_valid <= 1'b0;
+    end else begin
+      rep_wr_valid <= (tx_phase == 2'd3);
+    end
+  end
+
+  tlt_clock_gate u_replica_write_gate (
+    .clk         (clk),
+    .enable      ((tx_phase == 2'd3) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (replica_write_clk)
+  );
+
+  always_ff @(posedge replica_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rep_wr_index <= '1;
       rep_wr_data  <= '0;
     end else begin
-      rep_wr_valid <= (tx_phase == 2'd3);
-      if (tx_phase == 2'd3) begin
-        rep_wr_index <= rep_wr_index + 12'd1;
-        rep_wr_data  <= {tx_q[9:6], tx_i[9:6]};
-      end
+      rep_wr_index <= rep_wr_index + 12'd1;
+      rep_wr_data  <= {tx_q[9:6], tx_i[9:6]};
     end
   end
 

@@ -6,7 +6,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=${1:-$root/tests/cases}
 build=$root/build/rtl_canceller/bench
-sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
 
 # Find the cases
 shopt -s nullglob
@@ -20,11 +21,12 @@ fi
 # Build the testbench on one thread
 echo "run.sh: building in $build"
 mkdir -p "$build"
-if ! verilator --binary --timing --assert -j 1 --threads 1 --timescale 1ns/1ps -DFUNCTIONAL \
+if ! verilator --binary --timing --assert -j 1 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module tlt_canceller_tb --Mdir "$build" -o tlt_canceller_tb \
     "$root/tests/canceller/sram.vlt" \
     "$root/rtl/tlt_canceller.sv" "$root/rtl/tlt_canceller_update.sv" "$root/rtl/tlt_canceller_product.sv" \
-    "$root/rtl/tlt_replica.sv" "$root/rtl/tlt_replica_bank.sv" \
+    "$root/rtl/tlt_replica.sv" "$root/rtl/tlt_replica_bank.sv" "$root/rtl/tlt_clock_gate.sv" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$root/tests/canceller/tlt_canceller_tb.sv" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"

@@ -8,6 +8,7 @@ module tlt_canceller_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        scan_en = 1'b0;
   logic        enable;
   logic        clear;
   logic [2:0]  step;

@@ -51,6 +51,7 @@ module collector_miter (
 
   `define COLLECTOR_PORTS(side) \
     .clk              (clk), \
+    .scan_en          (1'b0), \
     .rst_n            (rst_n), \
     .dump_valid       (dump_valid), \
     .dump_word        (dump_word), \

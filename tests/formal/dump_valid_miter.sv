@@ -80,6 +80,7 @@ module dump_valid_miter (
 
   `define COLLECTOR_PORTS(side) \
     .clk              (clk), \
+    .scan_en          (1'b0), \
     .rst_n            (rst_n), \
     .dump_valid       (valid[side]), \
     .dump_word        (dump_word), \

@@ -50,6 +50,7 @@ module epoch_spacing (
 
   tlt_rx u_rx (
     .clk             (clk),
+    .scan_en         (1'b0),
     .rst_n           (core_rst_n),
     .chip_rst_n      (rst_n),
     .adc_clk         (adc_clk),

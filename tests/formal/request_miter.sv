@@ -107,6 +107,7 @@ module request_side #(
     .clk               (clk), \
     .rst_n             (rst_n), \
     .test_mode         (1'b1), \
+    .scan_en           (1'b0), \
     .frame_busy        (frame_busy), \
     .req_toggle        (req_toggle), \
     .req_write         (req_write), \
@@ -197,6 +198,7 @@ module request_side #(
   ) u_collector (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .dump_valid       (dump_valid),
     .dump_word        (dump_word),
     .epoch_end        (epoch_end),
