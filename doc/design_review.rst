@@ -311,12 +311,12 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - The top's clock gating plan kept each gate open for the first edge after the core reset's release, as the tile does, with the hold multiplexers removed. At that edge the Gold code would step one chip ahead, the PPS period counter would count one code period, the replica's written count would take a phantom write, LAT_RX would read 0xFFFE, and the register file's read data and acknowledge toggle would load, so a core reset in the middle of a read frame would show the host a valid word in place of the late word.
      - high
      - Each top gate is open only while the core reset is asserted, with the enable ``load | !core_rst_n``. The reset's release comes from the synchronizer's flip-flop just after an edge, so the gate's latch sees the load enable before the first edge after it, and a closed gate then holds as the multiplexer did.
-     - planned: the output comparison of the gated RTL against release 1.2's RTL over every chip run, and the locked bench.
+     - ``tests/power/run_bank_duty.sh``: every gated bank holds across each core reset release on release 1.2's RTL in ``test=workload``, ``resets``, ``spi``, ``steer`` and ``claim``; ``tests/power/compare_outputs.sh``: the gated RTL's outputs equal release 1.2's RTL's in every cycle of all ten chip runs; the locked bench passes; the four-state reset simulation passes.
    * - G2
      - The banks that load in every cycle and get a new enable hold valid bits (``prm_seen``, ``product_valid``, ``write_valid_q``, ``fcw_loaded``) whose own input is the enable. Behind a gate each would stick at 1 after its first pulse, the CORDIC would reload in every cycle and the result bank would write in every cycle.
      - high
      - Only the data bits of those banks are gated. Their valid bits stay on the ungated tree.
-     - planned: the bank monitor's hold check of each new enable on release 1.2's RTL, and the output comparison.
+     - ``tests/power/run_bank_duty.sh`` on release 1.2's RTL: in every cycle in which a bank's data is used, it equals the value that the new enable would have loaded, in five chip runs (the enables skip loads that nothing reads, which the runner lists); ``tests/power/compare_outputs.sh`` as for G1.
    * - G3
      - The transmit frequency words load ``carr_fcw + carr_freq`` and ``code_fcw + code_freq`` in every cycle. An enable on the loop's new frequency misses the code loop's own update, a register write lands a cycle after ``write_core``, and the code word would stay 0 after reset until the first write.
      - high
@@ -326,7 +326,7 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - The plan's first test ran the bank monitor's hold check on the gated RTL, where a register without a clock edge cannot change, so the check could not fail.
      - medium
      - The hold check of each planned enable runs on release 1.2's RTL, and the gated RTL is compared with release 1.2's RTL at the chip's outputs in every cycle of every chip run. Each check is seen to fail once on a wrong enable.
-     - planned: ``tests/power`` runs with their seeded faults.
+     - ``tests/power/run_bank_duty.sh`` fails with ``-DBANK_DUTY_WRONG_NEW_ENABLE`` (a replica read enable one cycle early: 347 uses differ); ``tests/power/compare_outputs.sh`` fails on a copy of the RTL whose replica read data loads one cycle early (``spi_miso`` differs in ``test=workload`` and ``test=delay``).
    * - G5
      - The plan's table of banks that hold gave 1,188 bits, where its rows add up to 1,335.
      - low
@@ -336,4 +336,4 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - The Scan page and the interface table say that ``test_mode`` drives every clock gate's test enable, while the top's gates take ``scan_en``, which they need so that the register file works in the test mode with ``scan_en`` low, as the bench's test-mode run expects.
      - low
      - The pages give both: the tile's gates open on ``test_mode`` and the top's on ``scan_en``.
-     - planned: the Scan and Interface pages.
+     - The Scan page, Chains; the interface table's row is the tile's and stays.

@@ -66,7 +66,10 @@ In test mode ``tlt_port_regs`` drives ``dac_data[3:0]`` from the chain outputs, 
 ``scan_en`` drives the scan enable of every scan register at both levels.
 
 Each synchronizer's second stage follows its first stage directly on the chain, so no chain ends on a synchronizer's first stage.
-Clock gates use the kit's gate with a test enable (``tlt_clock_gate``), and ``test_mode`` drives that enable, so every gated clock runs throughout test mode.
+Clock gates use the kit's gate with a test enable (``tlt_clock_gate``).
+In the tile ``test_mode`` drives that enable, so every gated clock of the tile runs throughout test mode.
+At the top ``scan_en`` drives it, so every top gate is open while the chains shift, and with ``scan_en`` at 0 the top's gates follow their load enables in test mode too.
+The register file must hold its values there, as the test-mode host writes and reads it between resets.
 
 Shift mode
 ----------
@@ -304,7 +307,7 @@ Its shift-mode figures equal its functional ones (insertion 1.301 ns and skew 0.
 Test mode with scan_en low
 --------------------------
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 every register takes its functional input on each ``clk`` edge, and the chip can be driven from its pins as a tester would.
+With ``test_mode`` at 1 and ``scan_en`` at 0 every register takes its functional input on each ``clk`` edge that its clock gate passes, and the chip can be driven from its pins as a tester would.
 
 * The core leaves reset with ``rst_n`` itself, so the ``dac_clk`` register first rises at the first ``clk`` edge after ``rst_n`` rises.
 * The ADC inputs are captured on every ``clk`` edge. The slot still reads one sample in four, so the FIFO overflows and restarts over and over, and ``STATUS.fifo_overflow`` is set a few cycles after the reset.

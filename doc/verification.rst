@@ -595,11 +595,21 @@ After the mutant proofs below were added, the chip's checks were run again with 
 It drew the same mutants with the same verdicts, 27 of 30 and 18 of 20, and took 30.4 s of RTL simulation.
 Sign-off's own proof of each survivor runs out of its time on the whole chip, so the survivors still count against the chip in sign-off's figures.
 
+On the RTL with the top's clock gates (commit cf80b5c), ``signoff run signoff/tlt_chip.toml --only lock,design,bench,coverage,mutants -j 4`` draws another set and FAILS its mutant check: 25 of 30 over all modules (26 needed) and 17 of 20 in control logic (14 needed), with 45 s of RTL simulation, against sign-off's 40 s.
+The bench, coverage and lock checks pass in that run.
+Its survivors are 8, 14, 16, 23 and 24 of the draw over all modules and 92, 100 and 106 of the control draw.
+Mutants 16, 23, 92 and 100 are the earlier draw's 15, 23, 92 and 98 at their new numbers, and the proofs below already answer them.
+No legal use of the chip reaches 8, 14, 24 or 106 either, so each has a proof and no new test: a test that caught one would show a difference that the proofs exclude.
+All eight are therefore proved and not tested, and sign-off counts them as survivors, because its own proofs run out of time on the whole chip.
+The chip's mutant check stays failed until a draw leaves at most four survivors over all modules.
+
 Mutant proofs
 ~~~~~~~~~~~~~
 
-Five of the chip's drawn mutants survive every bench run: 15, 23 and 28 of the draw over all modules, and 92 and 98 of the control draw.
-No legal use of the chip reaches any of them, so each is proved equivalent instead of tested.
+Eight of the chip's drawn mutants survive every bench run of the current draw: 8, 14, 16, 23 and 24 of the draw over all modules, and 92, 100 and 106 of the control draw.
+No legal use of the chip reaches any of them, so each is proved equivalent instead of tested, and none of them is caught by a test.
+The table gives each proof with the number that its mutant had when the proof was written: 15 of the earlier draw is 16 now, 98 is 100, and 23 and 92 keep their numbers.
+Mutant 28 of the earlier draw, a tile's NCO clock gate, is not drawn now, and its proof stays.
 Two of the tile's drawn mutants survive every tile run for the same reason, 0 of the draw over all modules and 99 of the control draw.
 A proof holds the original RTL and a mutated copy side by side in a harness (``tests/formal/*_miter.sv``), feeds both the same free inputs, and raises ``bad`` on any difference in what leaves the harness.
 ``tests/formal/mutate.py`` writes the copy from the line that sign-off names, and stops if that line no longer holds the text it expects.
@@ -612,10 +622,12 @@ Yosys elaborates the harness, and ``tests/formal/proof_model.py`` then builds a 
 * A register behind a kit clock gate becomes a register on the gate's clock whose enable is the gate's ``GATE`` or ``SCE``, which is what the latch of the gate passes at the edge.
 * Every register starts at its reset value, so each proof starts from the state that a reset leaves, and the resets stay free inputs unless stated below.
 * Each SRAM of the mutant side reads the data of its twin on the original side, which may be any value. The model compares the two SRAMs' enables in every cycle, and their addresses and write data while enabled, and a difference raises ``bad``.
+* Port B of a two-port SRAM (the replica banks) may read where its side chooses. Its writes are compared like port A's, so both sides hold the same words. The mutant's read data equals its twin's only in the cycle after both read the same word at the same edge, and is any value otherwise, which covers every value that the real macro can hold.
 
 ABC then proves that ``bad`` never rises (``&scorr`` and ``dprove``).
 Both targets were run into ``build/verif/formal/make`` for the first eight proofs, and again with all thirteen, in a work folder of their own, after the proofs of mutant 98 were added (``make formal`` and ``make formal-fault``, both PASS, every proof proved and every fault disproved), with these results.
-After the two tile proofs were added, both targets were run with all fifteen, ``make formal FORMAL_WORK=build/verif/formal/make`` and ``make formal-fault FORMAL_WORK=build/verif/formal/make_fault`` (both PASS, every proof proved and every fault disproved), which gave the last two rows.
+After the two tile proofs were added, both targets were run with all fifteen, ``make formal FORMAL_WORK=build/verif/formal/make`` and ``make formal-fault FORMAL_WORK=build/verif/formal/make_fault`` (both PASS, every proof proved and every fault disproved), which gave the two tile rows.
+After the four proofs of the current draw were added, both targets were run with all nineteen, each in a work folder of its own (both PASS, every proof proved and every fault disproved), which gave the last four rows.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +658,7 @@ After the two tile proofs were added, both targets were run with all fifteen, ``
      - ``tlt_channel``, every input free, any channel number
      - proved, 10 s. Fault (the same at the accumulator gate) disproved
    * - ``own_seen``
-     - 92: ``own_seen`` of the collector never reset (``tlt_dump_collector.sv:297``)
+     - 92: ``own_seen`` of the collector never reset (``tlt_dump_collector.sv:327``)
      - the collector, on a free dump chain whose first word after a reset has bits 47:41 of zero
      - proved, 1 s. Fault (``own_seen`` stuck at 1 in ``own_seen && !stream_start``) disproved
    * - ``first_word``
@@ -681,6 +693,22 @@ After the two tile proofs were added, both targets were run with all fifteen, ``
      - 99 of the tile's draw: ``enable`` never reset (``tlt_channel.sv:264``)
      - the same
      - proved, 21 s. Fault (the same mutant with the control clock gate open only while ``rst_n`` is low) disproved
+   * - ``cordic_load``
+     - 8: ``load`` stuck at 0 in ``!load`` of the CORDIC's ``done`` (``tlt_cordic.sv:138``)
+     - two ``tlt_cordic``, every input free, loads at least 7 cycles apart
+     - proved, 2 s. Fault (loads 6 cycles apart allowed) disproved in frame 7
+   * - ``replica_read``
+     - 14: ``read_valid`` of the replica's side 0 stuck at 1 (``tlt_replica.sv:131``)
+     - two ``tlt_replica``, every input free, ``ref_sample`` compared while ``ref_valid`` is high
+     - proved, 1 s. Fault (the same ``read_valid`` stuck at 0) disproved in frame 8
+   * - ``result_read``
+     - 24: ``read_data`` of result bank 0 never reset (``tlt_result_bank.sv:49``)
+     - two collectors on a free chain and free reads, ``rd_data`` compared while ``rd_ack`` is high
+     - proved, 2 s. Fault (the same mutant with ``read_done`` stuck at 0 at the read data gate) disproved
+   * - ``table_mark``
+     - 106 of the control draw: ``table_mark`` never reset (``tlt_tx_gen.sv:175``)
+     - two ``tlt_tx_gen``, every input free, from the state that a reset pulse between two ``clk`` edges leaves
+     - proved, 3 s. Fault (the same register without a reset on the output clock) disproved in frame 3
 
 Note these conditions when you read the table.
 
@@ -702,6 +730,31 @@ Before it they reach only the product registers, and those are loaded again befo
 ``tap_a`` cannot be seen while ``enable`` is 0 in any case, because a disabled channel adds zeros.
 ``control_tap`` and ``control_enable`` prove both mutants equivalent to the RTL.
 Sign-off's own proofs do not show this (the one of mutant 0 gives no verdict and the one of mutant 99 reports a difference in sign-off's model), so both still count against the tile in sign-off's figures, 29 of 30 and 19 of 20.
+
+The four proofs of the current draw rest on these steps.
+
+* ``cordic_load``: the mutant differs only when a load comes in the CORDIC's last iteration, six cycles after the previous load. The steering loop loads on ``product_valid``, two registers after any tile's ``prm_valid``, and each tile's ``prm_valid`` is ``smp_valid`` and ``smp_epoch`` four plain registers later, the same in all six tiles (the tile's ``a_prompt_strobe`` assertion checks it in every bench run). Loads are therefore as far apart as epoch ends, 64 cycles or more by ``epoch_spacing``. These register steps are read from the RTL and not proved.
+* ``replica_read``: the mutant reads its bank in every cycle, but the read that reaches ``ref_sample`` with ``ref_valid`` is the original's read at the same edge and word. The canceller takes ``ref_sample`` only into its window, whose clock gate opens on ``ref_valid``, which is read from the RTL.
+* ``result_read``: ``rd_ack`` follows the bank's ``read_done`` by one cycle, so the read data register has been loaded before every acknowledged word. The register file takes ``result_rd_data`` only with ``result_rd_ack`` (its read data gate), which is read from the RTL.
+* ``table_mark``: ``tx_mark`` takes ``table_mark`` only when ``tx_phase`` is 2, and ``tx_phase`` restarts at 0 with every reset, so the register has been loaded again by then. The proof starts from a free ``table_mark``, which covers a reset pulse between two edges as in ``control_tap``.
+* All four harnesses hold ``scan_en`` at 0, as sign-off's ``[[inserted]]`` does. ``cordic_load`` proves the CORDIC alone: a harness of the whole steering loop with prompts at least 7 cycles apart stayed undecided with ``dprove`` after 159 s and with ``pdr`` after 10 minutes.
+
+Clock gating checks
+~~~~~~~~~~~~~~~~~~~
+
+Two scripts under ``tests/power`` check the top's clock gates against the RTL that had none, since a check on the gated RTL alone cannot fail: a register without a clock edge cannot change.
+
+``tests/power/run_bank_duty.sh BUILD [RUN ...]`` builds the chip bench with a monitor (``tests/power/bank_duty.sv``) bound into it and runs the named chip runs, ``test=workload`` by default.
+For each of the top's 123 register banks it counts the cycles in which the bank's load enable is true, and it fails when a bank changes in a cycle after which its enable was false, or at the first edge after a core reset's release when its enable was false.
+For each of the nine data banks that the gating gives a new enable, it keeps a copy loaded only under that enable and fails when the copy differs from the bank in a cycle that uses the bank's value.
+It lists the loads that a new enable skips while nothing reads them.
+The table that it writes gives the duty that chose the gated banks.
+
+``tests/power/compare_outputs.sh REFERENCE BUILD [RUN ...]`` builds the locked chip bench twice, on the RTL of the commit ``REFERENCE`` and on the working tree's, with a trace (``tests/power/output_trace.sv``) of every output of ``tlt_chip`` before each ``clk`` edge.
+It runs all ten chip runs on both and fails on the first cycle in which any output differs, or on a run that does not pass.
+
+Both were seen to fail on a wrong enable: the monitor with ``BANK_DUTY_OPTIONS=-DBANK_DUTY_WRONG_NEW_ENABLE``, and the comparison on a copy of the RTL whose replica read data loads a cycle early.
+On release 1.2's RTL the monitor passes in ``test=workload``, ``resets``, ``spi``, ``steer`` and ``claim``, and on the gated RTL the comparison against release 1.2's RTL (commit 7bd5560) passes in all ten runs.
 
 What the testbenches leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

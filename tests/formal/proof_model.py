@@ -108,7 +108,7 @@ def share_memories(netlist):
         ports = mutant["connections"]
         twin_ports = twin["connections"]
         if any(port.startswith("B_") for port in ports):
-            sys.exit(f"proof_model: {name} is a two-port memory, which is not modelled")
+            checks += read_port(netlist, name, ports, twin_name, twin["connections"])
 
         # Replace the mutant's read data by the twin's
         renamed = dict(zip(ports["A_DOUT"], twin_ports["A_DOUT"]))
@@ -149,6 +149,62 @@ def share_memories(netlist):
         names["bad"] = {"hide_name": 0, "bits": after, "attributes": {}}
         port["bits"] = after
     print(f"proof_model: {len(memories)} memories shared with their twins")
+
+
+def read_port(netlist, name, ports, twin_name, twin_ports):
+    """Port B of a two-port memory reads where its side chooses. The mutant's read data is the twin's only in
+    the cycle after both read the same word at the same edge, since both memories hold the same words while
+    their writes agree, and any value otherwise; its writes on port B must agree like those on port A."""
+    def differ(port):
+        return netlist.add(f"{name}.differ_{port}", "$ne", {"A": ports[port], "B": twin_ports[port]})
+
+    def reading(side, label):
+        enabled = netlist.add(f"{label}.b_enabled", "$and", {"A": side["B_MEN"], "B": side["B_REN"]})
+        not_writing = netlist.add(f"{label}.b_not_writing", "$not", {"A": side["B_WEN"]})
+        return netlist.add(f"{label}.b_reading", "$and", {"A": enabled, "B": not_writing})
+
+    def writing(side, label):
+        return netlist.add(f"{label}.b_writing", "$and", {"A": side["B_MEN"], "B": side["B_WEN"]})
+
+    checks = []
+    for port in ("B_CLK", "B_BIST_EN", "B_BIST_MEN"):
+        checks += differ(port)
+    mutant_writing, twin_writing = writing(ports, name), writing(twin_ports, twin_name)
+    checks += netlist.add(f"{name}.b_write_enable", "$ne", {"A": mutant_writing, "B": twin_writing})
+    address = [differ(port) for port in ("B_ADDR", "B_DLY")]
+    write = address + [differ(port) for port in ("B_DIN", "B_BM")]
+    write_differs = netlist.add(f"{name}.b_write", "$reduce_or", {"A": [bit for bits in write for bit in bits]})
+    checks += netlist.add(f"{name}.b_write_enabled", "$and", {"A": twin_writing, "B": write_differs})
+
+    # Share the read data after a common read of the same word
+    both = netlist.add(f"{name}.b_both", "$and", {"A": reading(ports, name), "B": reading(twin_ports, twin_name)})
+    address_differs = netlist.add(f"{name}.b_address", "$reduce_or", {"A": [bit for bits in address for bit in bits]})
+    same = netlist.add(f"{name}.b_same", "$not", {"A": address_differs})
+    matched = netlist.add(f"{name}.b_matched", "$and", {"A": both, "B": same})
+    matched_q = netlist.new_bits(1)
+    netlist.cells[f"{name}.b_matched_q"] = {
+        "hide_name": 0, "type": "$dff", "attributes": {},
+        "parameters": {"WIDTH": 1, "CLK_POLARITY": 1},
+        "port_directions": {"CLK": "input", "D": "input", "Q": "output"},
+        "connections": {"CLK": twin_ports["B_CLK"], "D": matched, "Q": matched_q},
+    }
+    netlist.module["netnames"][f"{name}.b_matched_state"] = {"hide_name": 0, "bits": matched_q, "attributes": {"init": "0"}}
+    width = len(twin_ports["B_DOUT"])
+    free = netlist.new_bits(width)
+    netlist.cells[f"{name}.b_free"] = {
+        "hide_name": 0, "type": "$anyseq", "attributes": {}, "parameters": {"WIDTH": width},
+        "port_directions": {"Y": "output"}, "connections": {"Y": free},
+    }
+    netlist.cells[f"{name}.b_read"] = {
+        "hide_name": 0, "type": "$mux", "attributes": {}, "parameters": {"WIDTH": width},
+        "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+        "connections": {"A": free, "B": twin_ports["B_DOUT"], "S": matched_q, "Y": ports["B_DOUT"]},
+    }
+    netlist.cells[f"{twin_name}.b_data"] = {
+        "hide_name": 0, "type": "$anyseq", "attributes": {}, "parameters": {"WIDTH": width},
+        "port_directions": {"Y": "output"}, "connections": {"Y": twin_ports["B_DOUT"]},
+    }
+    return checks
 
 
 def reset_once(netlist, port):
