@@ -146,11 +146,13 @@ $(ABSTRACT_VIEWS): $(ABSTRACT)/views.done ;
 # Chip clock tree, by its own script: trunk, H-tree and tile feeds placed by script, the tree builder below the taps
 CHIP_ENV := LEVEL_CFG=flow/$(CHIP).cfg.tcl BUILD_DIR=$(BUILD)/$(CHIP) TILE_LEF=$(ABSTRACT)/$(TILE).lef \
   TILE_LIB=$(ABSTRACT)/$(TILE)_slow.lib TILE_LIB_PATTERN=$(ABSTRACT)/$(TILE)_CORNER.lib TILE_SCAN=$(ABSTRACT)/$(TILE).scan
-$(BUILD)/$(CHIP)/7_cts.key: $(BUILD)/$(CHIP)/6_place.odb flow/chip_clock.tcl flow/chip_skew.tcl flow/chip_shift_clock.tcl \
+$(BUILD)/$(CHIP)/7_cts.key: $(BUILD)/$(CHIP)/6_place.odb flow/chip_clock.tcl flow/chip_clock_balance.tcl flow/chip_gates.tcl \
+    flow/chip_skew.tcl flow/chip_shift_clock.tcl \
     $(ABSTRACT)/$(TILE)_slow.lib $(ABSTRACT)/$(TILE)_fast.lib $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/7_cts.odb: $(BUILD)/$(CHIP)/7_cts.key
-	$(call run,7_cts,$(CHIP_ENV) $(OPENROAD) flow/chip_clock.tcl)
+	$(call run,7_tree,$(CHIP_ENV) $(OPENROAD) flow/chip_clock.tcl)
+	$(call run,7_cts,$(CHIP_ENV) $(OPENROAD) flow/chip_clock_balance.tcl)
 	@cat $(@D)/reports/cts_arrivals_repaired.txt $(@D)/reports/cts_summary.txt
 chip-cts: $(BUILD)/$(CHIP)/7_cts.odb
 

@@ -40,11 +40,18 @@ Core clock tree
 ---------------
 
 The ``clk`` pad stands first from the southwest corner on the south side, where the package fixes it.
-A trunk runs from the pad to a tap at the centre of the tile array, and an H-tree spreads from that tap to the four quadrants of the core.
-The tree builder balances each branch below the H-tree's taps.
-A register that the builder hangs straight on a branch net more than 600 um from the net's driver gets a buffer of its own beside it, which keeps its clock pin within the 150 ps slew limit and its arrival in step with its neighbours.
+A trunk runs from the pad to two taps at the centre of the tile array.
+From the register tap an H-tree spreads to the four quadrants of the core and reaches every top register that has no clock gate, the SRAMs' clock pins among them.
+The other tap feeds the top's 44 clock gates through two levels of buffers placed by the flow, in groups of at most four by place, and the tree builder builds a tree of its own below each gate.
 Each tile has its own tree, which the top counts in its balance through the tile's timing view.
 The trunk ends at the tile array because the tiles hold about half of the chip's cells.
+
+The gates' feed is shallow, so a gated register would otherwise be clocked before the ungated ones, by an amount that follows its bank's spread.
+The flow therefore delays each gate at its clock pin, a buffer at a time, until its latest register is clocked within one buffer's delay of the latest ungated register, first on the placement's estimate and again on the global routes.
+The gates' clock pins are clocked about 0.6 ns before their registers, and each gate's enable must meet setup against that earlier edge.
+A register that the builder hangs straight on a branch net more than 600 um from the net's driver gets a buffer of its own beside it, and so does one on a branch net whose clock pin sees more than 100 ps of slew at the slow corner on the placement's estimate.
+A leaf net over that slew takes the largest buffer as its driver instead, which keeps its registers' level.
+The tree is built without the tree builder's dummy loads, since the balance above evens the branches.
 
 .. list-table:: Insertion delay budget at the slow corner
    :header-rows: 1
@@ -73,6 +80,157 @@ Every ``clk`` register that drives an output port is in ``tlt_port_regs``: the D
 They are placed on one leaf group at the east edge, next to the DAC pads.
 Sign-off holds the clock arrival of every port register to within 300 ps of the group's mean at every corner, and the skew script reports the same spread.
 The slow outputs' pads stand at the east end of the north side, so their registers can share the group.
+
+Clock gates
+~~~~~~~~~~~
+
+Every top register bank that mostly holds takes its clock from a ``tlt_clock_gate`` whose enable is the bank's load enable, in place of the hold multiplexer that it had.
+Five banks that used to load in every cycle take a load enable on their data bits alone, and their valid bits stay ungated.
+Each gate is open while the core reset is asserted and while ``scan_en`` is 1, so that the chains shift through every gated register.
+The reset term lets a simulation that starts with ``rst_n`` low clock every register into its reset value: without it, the banks behind closed gates see no edge and no falling reset, and the locked bench and the canceller's bench fail.
+Unlike the tile's, the top's gates are not held open for the first edge after the reset's release, because several top banks would load there.
+The table gives each gate under ``u_core``, its load enable in the RTL's names, and the registers behind it in the synthesized netlist.
+The port registers, the ADC and SPI domains, synchronizers, counters, pipelines and banks of a few bits have no gate.
+The run record ``runs/power_1.2.rst`` gives the measurement that chose the banks.
+
+.. list-table:: Clock gates of the top level
+   :header-rows: 1
+
+   * - Gate
+     - Load enable
+     - Registers
+   * - ``u_canceller.u_deltas_gate``
+     - ``rx_valid | slot_stage[3]``
+     - 27
+   * - ``u_canceller.u_estimate_gate``
+     - ``hand_on``
+     - 18
+   * - ``u_canceller.u_reference_gate``
+     - ``slot_stage[0]``
+     - 64
+   * - ``u_canceller.u_replica.g_side[0].g_bank[0].u_bank.u_read_data_gate``
+     - ``read_done``
+     - 32
+   * - ``u_canceller.u_replica.g_side[0].g_bank[1].u_bank.u_read_data_gate``
+     - ``read_done``
+     - 32
+   * - ``u_canceller.u_replica.g_side[1].g_bank[0].u_bank.u_read_data_gate``
+     - ``read_done``
+     - 32
+   * - ``u_canceller.u_replica.g_side[1].g_bank[1].u_bank.u_read_data_gate``
+     - ``read_done``
+     - 32
+   * - ``u_canceller.u_replica.u_read_station_gate``
+     - ``request_valid``
+     - 22
+   * - ``u_canceller.u_replica.u_request_gate``
+     - ``rep_wr_valid``
+     - 51
+   * - ``u_canceller.u_replica.u_written_gate``
+     - ``(rep_wr_valid & (written != 12'hFFF))``
+     - 12
+   * - ``u_canceller.u_sample_gate``
+     - ``rx_valid``
+     - 65
+   * - ``u_canceller.u_window_gate``
+     - ``ref_valid``
+     - 68
+   * - ``u_collector.u_bank0.u_read_data_gate``
+     - ``read_done``
+     - 64
+   * - ``u_collector.u_bank1.u_read_data_gate``
+     - ``read_done``
+     - 64
+   * - ``u_collector.u_code_master_gate``
+     - ``master_hit``
+     - 40
+   * - ``u_collector.u_code_own_gate``
+     - ``own_hit``
+     - 40
+   * - ``u_collector.u_write_port_gate``
+     - ``write_now``
+     - 72
+   * - ``u_regs.u_configuration_gate``
+     - ``write_core``
+     - 227
+   * - ``u_regs.u_read_data_gate``
+     - ``read_now | (result_wait & result_rd_ack)``
+     - 33
+   * - ``u_regs.u_request_hold_gate``
+     - ``new_request``
+     - 48
+   * - ``u_regs.u_rx_latency_gate``
+     - ``prm_seen``
+     - 16
+   * - ``u_regs.u_rx_stamp_gate``
+     - ``rx_epoch``
+     - 16
+   * - ``u_regs.u_steer_latency_gate``
+     - ``fcw_loaded``
+     - 16
+   * - ``u_regs.u_tx_latency_gate``
+     - ``dac_mark``
+     - 16
+   * - ``u_regs.u_tx_stamp_gate``
+     - ``code_period_start``
+     - 16
+   * - ``u_rx.u_epoch.u_count_gate``
+     - ``!run | take``
+     - 16
+   * - ``u_rx.u_epoch.u_length_gate``
+     - ``!run | (take & last)``
+     - 16
+   * - ``u_rx.u_epoch.u_totals_gate``
+     - ``rx_epoch``
+     - 52
+   * - ``u_rx.u_gain.u_accumulators_gate``
+     - ``sample_valid | !run``
+     - 40
+   * - ``u_rx.u_gain.u_latched_gate``
+     - ``(sample_valid & epoch_end)``
+     - 40
+   * - ``u_rx.u_output_gate``
+     - ``read``
+     - 16
+   * - ``u_steering.u_carrier_frequency_gate``
+     - ``filter_second``
+     - 32
+   * - ``u_steering.u_code_difference_gate``
+     - ``code_valid``
+     - 29
+   * - ``u_steering.u_code_frequency_gate``
+     - ``(code_step & !held)``
+     - 28
+   * - ``u_steering.u_cordic.u_iteration_gate``
+     - ``load | busy``
+     - 71
+   * - ``u_steering.u_input_gate``
+     - ``(|prm_valid)``
+     - 96
+   * - ``u_steering.u_integrator_gate``
+     - ``(cordic_done & !held)``
+     - 32
+   * - ``u_steering.u_phase_gate``
+     - ``cordic_done``
+     - 22
+   * - ``u_steering.u_product_gate``
+     - ``prm_seen``
+     - 200
+   * - ``u_tx.u_gold_gate``
+     - ``chip_step``
+     - 30
+   * - ``u_tx.u_nco_gate``
+     - ``(sample_end & sample_enable)``
+     - 65
+   * - ``u_tx.u_output_gate``
+     - ``(tx_phase == 2'd2)``
+     - 21
+   * - ``u_tx.u_period_count_gate``
+     - ``period_end``
+     - 10
+   * - ``u_tx.u_replica_write_gate``
+     - ``(tx_phase == 2'd3)``
+     - 20
 
 Other trees
 ~~~~~~~~~~~

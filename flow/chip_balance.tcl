@@ -19,7 +19,7 @@ proc group_arrivals {} {
     if {[regexp {^(clk_tiles_[0-9]+)$} $net -> root]} {
       set low [expr {$arrival + $tile_min}]
       set high [expr {$arrival + $tile_max}]
-    } elseif {[regexp {clk_centre} $net]} {
+    } elseif {[clock_group_of [[sta::sta_to_db_pin $pin] getNet]] ne ""} {
       set root clk_centre
       set low $arrival
       set high $arrival
@@ -56,6 +56,49 @@ proc delay_group {root} {
   $input disconnect
   $input connect $output
 }
+
+# Balance the gates against the ungated registers again on the global routes, where the gates' feed and their own
+# trees read later than on the placement's estimate. A gate whose registers come more than a buffer before the
+# ungated registers' latest takes delay buffers at its clock pin, and one whose registers come more than half a
+# buffer after it gives back the delay buffers that the clock stage put there.
+for {set round 0} {$round < 3} {incr round} {
+  set groups [gate_group_arrivals]
+  set target [latest_of $groups ungated]
+  set edits {}
+  dict for {group span} $groups {
+    if {![string match u_* $group]} continue
+    set gap [expr {$target - [lindex $span 1]}]
+    if {$gap >= $gate_delay_step} {
+      lappend edits [list $group [expr {int(floor($gap / $gate_delay_step))}]]
+    } elseif {$gap < -$gate_delay_step / 2} {
+      lappend edits [list $group [expr {-int(round(-$gap / $gate_delay_step))}]]
+    }
+  }
+  utl::info FLW 133 [format "Round %d: %d gates move toward the ungated registers' latest, %.3f ns." $round \
+    [llength $edits] $target]
+  if {![llength $edits]} break
+  global_route -start_incremental
+  foreach item $edits {
+    lassign $item group count
+    set pin [group_root_pin $group]
+    set prefix [string map {. _ \\ {} [ _ ] _} [[$pin getInst] getName]]_clock
+    for {set index 0} {$index < $count} {incr index} {
+      delay_ahead $pin $prefix
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      if {![delay_remove $pin]} break
+    }
+  }
+  global_connect
+  detailed_placement
+  $tile_master setType CORE
+  global_route -end_incremental
+  $tile_master setType BLOCK
+  estimate_parasitics -global_routing
+}
+set spans [dict values [gate_group_arrivals]]
+utl::info FLW 134 [format "Balanced: the top's groups clock their registers from %.3f to %.3f ns." \
+  [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]] [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]]
 
 # Delay each tile row by one buffer a round while its earliest register is clocked more than half a buffer ahead
 # of the top's earliest, each round routed and timed again. The top's tree is never delayed, since its latest

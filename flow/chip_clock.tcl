@@ -4,6 +4,7 @@ open_stage 6_place
 set_thread_count $place_threads
 set_dont_use $dont_use
 set reports $build/reports
+source flow/chip_skew.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -32,14 +33,6 @@ proc tree_buffer {name x y input} {
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   return $output
-}
-
-# Centre of an instance in microns
-proc centre_of {inst} {
-  global micron
-  set box [$inst getBBox]
-  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}] \
-    [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]]
 }
 
 # Sort the clk loads: tiles, SRAM clock pins and the top's registers
@@ -131,17 +124,25 @@ foreach row $heights {
   }
 }
 
-# Hang the top's registers on one tap at the centre, below which the tree builder balances them all. With an H-tree
-# to four quadrant taps it built each quadrant apart, one level deeper in the west, and the quadrants spread over
-# 1.0 ns at the slow corner, where one tree spread 0.36 ns.
+# Hang the clock gates on one tap at the centre and the ungated registers on a second, below which the tree builder
+# balances each set. With an H-tree to four quadrant taps it built each quadrant apart, one level deeper in the west,
+# and the quadrants spread over 1.0 ns at the slow corner, where one tree spread 0.36 ns. The ungated registers
+# don't wait behind a gate, so their tap is delayed later to meet the gated registers.
 set last [lindex $trunk_nets end]
 set centre [tree_buffer clk_centre $centre_x $centre_y $last]
-set tap_nets [list [$centre getName]]
+set centre_regs [tree_buffer clk_centre_regs $centre_x [expr {$centre_y + 3.78}] $last]
+set tap_nets [list [$centre getName] [$centre_regs getName]]
+set gate_pins 0
 foreach iterm $top_pins {
   $iterm disconnect
-  $iterm connect $centre
+  if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $centre
+    incr gate_pins
+  } else {
+    $iterm connect $centre_regs
+  }
 }
-utl::info FLW 92 "The centre tap drives [llength $top_pins] clk pins."
+utl::info FLW 92 "The centre taps drive $gate_pins clock gates and [expr {[llength $top_pins] - $gate_pins}] clk pins."
 
 # Free the SRAM clock pins, which go on the register tree's leaves once it is built, because the tree builder would
 # clock them apart from the registers on a macro tree of their own
@@ -159,11 +160,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Gated clocks and the ADC and SPI clocks behind their test multiplexers need nets of their own in the list
+# Gated clocks and the ADC and SPI clocks behind their test multiplexers need nets of their own in the list. A gated
+# net's hierarchical name holds escaped brackets, which the tree builder's net list loses, so each takes a plain name.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+    set net [[$inst findITerm GCLK] getNet]
+    $net rename [string map {\\ {} [ _ ] _ . _} [$net getName]]
+    lappend gated_nets $net
   }
 }
 foreach port {adc_clk spi_sclk} {
@@ -175,10 +179,11 @@ foreach port {adc_clk spi_sclk} {
 set gated_nets [lmap net $gated_nets {$net getName}]
 utl::info FLW 93 "Building below [llength $tap_nets] taps and [llength $gated_nets] gated or multiplexed clocks."
 
-# Build the tree below the taps and behind the test multiplexers
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] -buf_list $cts_buffers -sink_clustering_enable \
+# Build the tree below the register tap, behind the gates and behind the test multiplexers. The gates' tap is fed by
+# hand below.
+clock_tree_synthesis -clk_nets [concat [lrange $tap_nets 1 end] $gated_nets] -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
 
 # Give the tree's widest nets the largest buffer. Branch points that fall on a tile are moved to its edge, and one
 # such net spread 1,258 um of wire with 204 ps of slew at the typical corner, against sign-off's 150 ps. Sizing
@@ -197,23 +202,21 @@ foreach net [$block getNets] {
 }
 utl::info FLW 88 "Gave $widened tree nets of $clock_wire_length um or more the $clock_buffer."
 
-# Hang a group of loads, each {x y iterm}, on a new clock net behind a buffer at their centre
-proc hang_loads {net master name group} {
-  global block micron
-  set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-  set inst [odb::dbInst_create $block $master ${name}_buffer]
-  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  foreach load $group {
-    set iterm [lindex $load 2]
-    $iterm disconnect
-    $iterm connect $output
+# Groups by place of at most size loads, each {x y iterm}: stripes across the x axis, each cut along y
+proc place_groups {loads size} {
+  set groups [expr {int(ceil(double([llength $loads]) / $size))}]
+  set stripes [expr {int(ceil(sqrt($groups)))}]
+  set stripe_size [expr {int(ceil(double([llength $loads]) / $stripes))}]
+  set loads [lsort -real -index 0 $loads]
+  set result {}
+  for {set first 0} {$first < [llength $loads]} {incr first $stripe_size} {
+    set stripe [lsort -real -index 1 [lrange $loads $first [expr {$first + $stripe_size - 1}]]]
+    set part [expr {int(ceil(double([llength $stripe]) / ceil(double([llength $stripe]) / $size)))}]
+    for {set start 0} {$start < [llength $stripe]} {incr start $part} {
+      lappend result [lrange $stripe $start [expr {$start + $part - 1}]]
+    }
   }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
+  return $result
 }
 
 # Split any tree net over the fanout limit into groups by place, each behind a buffer of the driver's kind, because
@@ -233,19 +236,10 @@ proc split_fanout {net} {
   if {[llength $loads] <= $clock_fanout} {
     return 0
   }
-  set groups [expr {int(ceil(double([llength $loads]) / $clock_fanout))}]
-  set stripes [expr {int(ceil(sqrt($groups)))}]
-  set stripe_size [expr {int(ceil(double([llength $loads]) / $stripes))}]
-  set loads [lsort -real -index 0 $loads]
   set index 0
-  for {set first 0} {$first < [llength $loads]} {incr first $stripe_size} {
-    set stripe [lsort -real -index 1 [lrange $loads $first [expr {$first + $stripe_size - 1}]]]
-    set size [expr {int(ceil(double([llength $stripe]) / ceil(double([llength $stripe]) / $clock_fanout)))}]
-    for {set start 0} {$start < [llength $stripe]} {incr start $size} {
-      set group [lrange $stripe $start [expr {$start + $size - 1}]]
-      hang_loads $net [[$driver getInst] getMaster] [$net getName]_split_$index $group
-      incr index
-    }
+  foreach group [place_groups $loads $clock_fanout] {
+    hang_loads $net [[$driver getInst] getMaster] [$net getName]_split_$index $group
+    incr index
   }
   utl::info FLW 99 "Split [$net getName] over $index buffers."
   split_fanout $net
@@ -255,6 +249,26 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [string match clknet_* [$net getName]]} {
     split_fanout $net
   }
+}
+
+# Feed the clock gates from their tap by hand, a level at a time, in groups by place behind buffers of the tap's
+# kind. The tree builder's H-tree to the gates, few and spread over the whole core, took six levels of buffers spaced
+# for wire length, and the registers behind the gates then came about 0.5 ns after the ungated ones.
+set gate_tap [$block findNet clk_centre]
+set gate_master [[ord::get_db] findMaster $clock_buffer]
+for {set level 0} {[llength [$gate_tap getITerms]] - 1 > $gate_feed_fanout} {incr level} {
+  set loads {}
+  foreach iterm [$gate_tap getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [centre_of [$iterm getInst]] x y
+    lappend loads [list $x $y $iterm]
+  }
+  set index 0
+  foreach group [place_groups $loads $gate_feed_fanout] {
+    hang_loads $gate_tap $gate_master clk_gates_${level}_$index $group
+    incr index
+  }
+  utl::info FLW 124 "Fed the clock gates at level $level through $index buffers."
 }
 
 # Put the registers that a tree net reaches over the long-net length from its driver behind a buffer beside them. The
@@ -335,8 +349,8 @@ proc parent_net {net} {
   return NULL
 }
 
-# Give each SRAM a clock buffer of its own beside its clock pins, fed from the net one level above the leaf of its
-# address registers, so that the SRAM is clocked with its registers. A bank across the centre line had its SRAM on
+# Give each SRAM a clock buffer of its own beside its clock pins, fed from the ungated net one level above the leaf
+# of its address registers, so that the SRAM is clocked with its registers and never behind a gate. A bank across the centre line had its SRAM on
 # one tap and its address registers on the other, and missed hold by 0.46 ns at the slow corner. An SRAM whose
 # registers aren't found, or whose nets are full or far, takes the nearest leaf with room.
 set sram_feed_reach 400.0
@@ -357,6 +371,7 @@ foreach name [concat {*}[lmap master $sram_macros {instances_of $master}]] {
     set leaf [$register getNet]
     foreach net [list [parent_net $leaf] $leaf] {
       if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > $clock_fanout} continue
+      if {[clock_group_of $net] ne "ungated"} continue
       set driver [lindex [lmap other [$net getITerms] {if {![$other isOutputSignal]} continue; set other}] 0]
       lassign [centre_of [$driver getInst]] driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) > $sram_feed_reach} continue
@@ -380,10 +395,10 @@ foreach name [concat {*}[lmap master $sram_macros {instances_of $master}]] {
   utl::info FLW 97 "$name clocked by its own buffer from [$feed getName]."
 }
 
-# Hang each other SRAM clock pin on the nearest leaf with room under the fanout limit
+# Hang each other SRAM clock pin on the nearest net of the ungated tree with room under the fanout limit
 set leaves {}
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} continue
+  if {![string match clknet_* [$net getName]] || [clock_group_of $net] ne "ungated"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend leaves [list $net {*}[centre_of [$iterm getInst]]]
@@ -424,85 +439,6 @@ if {[string match *VIOLATED* $fanout]} {
   utl::error FLW 50 "The clock tree breaks the fanout limit."
 }
 
-# Read the constraints again, so that the clocks propagate, dac_clk is generated at its pad, and the port budgets
-# follow the built tree
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Balance the shift mode's clock, then report the arrivals at every register and tile before repair
-source flow/chip_skew.tcl
-source flow/chip_shift_clock.tcl
-report_chip_clock $reports/cts_arrivals.txt
-tee -quiet -file $reports/cts_latency.txt {report_clock_latency -include_internal_latency -scenes slow}
-tee -quiet -append -file $reports/cts_latency.txt {report_clock_latency -include_internal_latency -scenes fast}
-tee -quiet -file $reports/cts_before_repair.txt {report_worst_slack -max}
-tee -quiet -append -file $reports/cts_before_repair.txt {report_tns -max}
-tee -quiet -append -file $reports/cts_before_repair.txt {report_worst_slack -min}
-tee -quiet -append -file $reports/cts_before_repair.txt {report_tns -min}
-
-# Repair setup, then hold with a margin at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-shift_case 1
-repair_timing -hold -hold_margin $hold_margin
-shift_case 0
-
-# Put a diode beside each tile input and each gate that a tile drives, ahead of global routing, because the
-# tile's abstract carries no antenna figures
-set diode [[ord::get_db] findMaster $antenna_diode]
-set count 0
-foreach name [instances_of tlt_channel] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} continue
-    set places {}
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    } else {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lappend places [[$load getInst] getLocation]
-      }
-    }
-    foreach place $places {
-      set inst [odb::dbInst_create $block $diode "tile_diode_$count"]
-      [$inst findITerm A] connect $net
-      $inst setLocation {*}$place
-      $inst setPlacementStatus PLACED
-      incr count
-    }
-  }
-}
-utl::info FLW 98 "Placed $count diodes at the tiles' pins and the gates they drive."
-global_connect
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-# Report timing, setup at the slow corner and hold at the fast one
-report_chip_clock $reports/cts_arrivals_repaired.txt
-tee -quiet -file $reports/cts_setup.txt {report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
-tee -quiet -file $reports/cts_hold.txt {report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded}
-tee -quiet -file $reports/cts_groups.txt {report_checks -path_delay max -scenes slow -group_path_count 1 -format end}
-tee -file $reports/cts_summary.txt {report_clock_latency -include_internal_latency -scenes slow}
-tee -append -file $reports/cts_summary.txt {report_worst_slack -max}
-tee -append -file $reports/cts_summary.txt {report_tns -max}
-tee -append -file $reports/cts_summary.txt {report_worst_slack -min}
-tee -append -file $reports/cts_summary.txt {report_tns -min}
-tee -append -file $reports/cts_summary.txt {report_design_area}
-tee -append -file $reports/cts_summary.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
-# Stop on a cell without supply, such as one held by dont_touch before global_connect reached it
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      utl::error FLW 132 "[$inst getName]/[[$iterm getMTerm] getName] has no supply."
-    }
-  }
-}
-
-save_stage 7_cts
+# Time the tree in a session of its own. After the tree builder, this session read the clock nets 0.3 to 0.9 ns
+# slower than a fresh session of the same database did, and than the global routes later did.
+save_stage 7_tree

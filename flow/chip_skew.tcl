@@ -84,3 +84,142 @@ proc report_chip_clock {file} {
   close $handle
   puts [join $lines "\n"]
 }
+
+# The clock group of a net: the clock gate above it, the ungated tap, or nothing
+proc clock_group_of {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] eq "clk_centre_regs"} {
+      return ungated
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# Earliest and latest late arrival at the slow corner of each group's registers
+proc gate_group_arrivals {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "tlt_channel" || [$master isBlock]} continue
+    set group [clock_group_of [$iterm getNet]]
+    if {$group eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      utl::error FLW 150 "No clock arrival at [get_full_name $pin]."
+    }
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list $arrival $arrival]
+    }
+    lassign [dict get $groups $group] early late
+    dict set groups $group [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+  }
+  return $groups
+}
+
+# The latest arrival over the groups whose name starts with a prefix
+proc latest_of {groups prefix} {
+  set latest 0.0
+  dict for {group span} $groups {
+    if {[string match $prefix* $group]} {
+      set latest [expr {max($latest, [lindex $span 1])}]
+    }
+  }
+  return $latest
+}
+
+# The clock input of a group's root: the gate's clock pin, or the ungated tap buffer's input
+proc group_root_pin {group} {
+  global block
+  if {$group eq "ungated"} {
+    return [[$block findInst clk_centre_regs_buffer] findITerm A]
+  }
+  return [[$block findInst $group] findITerm CLK]
+}
+
+# Put one buffer ahead of a pin, beside its instance, so that the long wire stays with the stronger driver upstream
+proc delay_ahead {iterm prefix} {
+  global block gate_delay_buffer
+  set index 0
+  while {[$block findNet ${prefix}_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] ${prefix}_delay_${index}_buffer]
+  $inst setLocation {*}[[$iterm getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${prefix}_delay_$index]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect [$iterm getNet]
+  [$inst findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+}
+
+# Centre of an instance in microns
+proc centre_of {inst} {
+  global micron
+  set box [$inst getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}] \
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]]
+}
+
+# Hang a group of loads, each {x y iterm}, on a new clock net behind a buffer at their centre
+proc hang_loads {net master name group} {
+  global block micron
+  set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $group {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+}
+
+# Take out the delay buffer nearest a pin, if the pin's net is driven by one, and hang the pin on the buffer's input
+proc delay_remove {iterm} {
+  global block
+  set net [$iterm getNet]
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match *_clock_delay_*_buffer [$driver getName]]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} {
+      $other disconnect
+      $other connect $input
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return 1
+}

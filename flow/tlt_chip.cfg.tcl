@@ -93,7 +93,14 @@ set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set clock_wire_length 600
+# Slew at a register's clock pin, on the placement's estimate at the slow corner, above which it takes a buffer
+set clock_pin_slew 0.100
 set hold_margin 0.05
+# Clock gates: the most that one buffer of their feed drives, and a delay buffer, its step and the rounds of delay
+set gate_feed_fanout 4
+set gate_delay_buffer sg13g2_buf_4
+set gate_delay_step 0.16
+set gate_delay_rounds 3
 # Buffer that delays each test multiplexer's clk input in the shift mode, and the most that one input may take
 set shift_delay_buffer sg13g2_buf_4
 set shift_delay_limit 30

@@ -25,26 +25,6 @@ KIT_MODELS=(
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 )
 
-# Write pad models with directed pad pins, because Verilator can't drive the kit model's inout pad from an input
-write_pad_models() {
-  mkdir -p "$BUILD"
-  {
-    echo "// Pad cell models for Verilator, written by tests/run_bench.sh"
-    echo "\`timescale 1ns/10ps"
-    echo "module sg13g2_IOPadIn (inout iovdd, inout iovss, inout vdd, inout vss, input pad, output p2c);"
-    echo "  assign p2c = pad;"
-    echo "endmodule"
-    for drive in 4mA 16mA; do
-      echo "module sg13g2_IOPadOut$drive (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);"
-      echo "  assign pad = c2p;"
-      echo "endmodule"
-    done
-    for supply in Vdd Vss IOVdd IOVss; do
-      echo "module sg13g2_IOPad$supply (inout iovdd, inout iovss, inout vdd, inout vss);"
-      echo "endmodule"
-    done
-  } >"$BUILD/kit_pads.v"
-}
 
 # List a design's RTL and bench files from its design.json
 design_files() {
@@ -92,7 +72,7 @@ run_all() {
   return $failed
 }
 
-write_pad_models
+tests/kit_pads.sh "$BUILD/kit_pads.v" || { echo "run_bench: can't write the pad models"; exit 1; }
 status=0
 if [ "$WHICH" = chip ] || [ "$WHICH" = all ]; then
   runs=("${CHIP_RUNS[@]}")

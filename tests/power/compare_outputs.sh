@@ -66,23 +66,8 @@ EOF
   fi
 done
 
-# Write pad models with directed pad pins, as tests/run_bench.sh does
-{
-  echo "// Pad cell models for Verilator, written by tests/power/compare_outputs.sh"
-  echo "\`timescale 1ns/10ps"
-  echo "module sg13g2_IOPadIn (inout iovdd, inout iovss, inout vdd, inout vss, input pad, output p2c);"
-  echo "  assign p2c = pad;"
-  echo "endmodule"
-  for drive in 4mA 16mA; do
-    echo "module sg13g2_IOPadOut$drive (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);"
-    echo "  assign pad = c2p;"
-    echo "endmodule"
-  done
-  for supply in Vdd Vss IOVdd IOVss; do
-    echo "module sg13g2_IOPad$supply (inout iovdd, inout iovss, inout vdd, inout vss);"
-    echo "endmodule"
-  done
-} >"$BUILD/kit_pads.v"
+# Write pad models with directed pad pins
+tests/kit_pads.sh "$BUILD/kit_pads.v" || { echo "compare_outputs: can't write the pad models"; exit 1; }
 
 # Build the chip bench with the trace bound into it, the RTL from one side and the locked bench from the repository
 build() {

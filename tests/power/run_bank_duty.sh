@@ -25,24 +25,8 @@ KIT_MODELS=(
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 )
 
-# Write pad models with directed pad pins, as tests/run_bench.sh does
-mkdir -p "$BUILD"
-{
-  echo "// Pad cell models for Verilator, written by tests/power/run_bank_duty.sh"
-  echo "\`timescale 1ns/10ps"
-  echo "module sg13g2_IOPadIn (inout iovdd, inout iovss, inout vdd, inout vss, input pad, output p2c);"
-  echo "  assign p2c = pad;"
-  echo "endmodule"
-  for drive in 4mA 16mA; do
-    echo "module sg13g2_IOPadOut$drive (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);"
-    echo "  assign pad = c2p;"
-    echo "endmodule"
-  done
-  for supply in Vdd Vss IOVdd IOVss; do
-    echo "module sg13g2_IOPad$supply (inout iovdd, inout iovss, inout vdd, inout vss);"
-    echo "endmodule"
-  done
-} >"$BUILD/kit_pads.v"
+# Write pad models with directed pad pins
+tests/kit_pads.sh "$BUILD/kit_pads.v" || { echo "run_bank_duty: can't write the pad models"; exit 1; }
 
 # List the chip's RTL and bench files
 files=$(python3 - designs/tlt_chip.json <<'EOF'
