@@ -19,7 +19,8 @@ proc group_arrivals {} {
     if {[regexp {^(clk_tiles_[0-9]+)$} $net -> root]} {
       set low [expr {$arrival + $tile_min}]
       set high [expr {$arrival + $tile_max}]
-    } elseif {[clock_group_of [[sta::sta_to_db_pin $pin] getNet]] ne ""} {
+    } elseif {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+        && [clock_group_of [[sta::sta_to_db_pin $pin] getNet]] ne ""} {
       set root clk_centre
       set low $arrival
       set high $arrival

@@ -395,10 +395,10 @@ foreach name [concat {*}[lmap master $sram_macros {instances_of $master}]] {
   utl::info FLW 97 "$name clocked by its own buffer from [$feed getName]."
 }
 
-# Hang each other SRAM clock pin on the nearest net of the ungated tree with room under the fanout limit
+# Hang each other SRAM clock pin on the nearest leaf of the ungated tree with room under the fanout limit
 set leaves {}
 foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]] || [clock_group_of $net] ne "ungated"} continue
+  if {![string match clknet_leaf_* [$net getName]] || [clock_group_of $net] ne "ungated"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend leaves [list $net {*}[centre_of [$iterm getInst]]]
