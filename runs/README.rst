@@ -552,6 +552,25 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - clean, density included
      - 2,044,640
 
+   * - ``power_1.2.rst``
+     - chip, release 1.2's sign-off database
+     - power split by unit, group and register bank; the clock gating plan
+     - +0.1017
+     - 0
+     - +0.0324
+     - 0
+     - clean, density included
+     - 2,044,640
+   * - ``chip_gating.rst``
+     - chip, the top's clock gates (RTL of ``cf80b5c``), gates fed by the flow
+     - global route, stopped
+     - -1.11
+     - -7.17
+     - +0.05
+     - 0
+     - n/a
+     - 2,020,756
+
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.
 

@@ -1,0 +1,137 @@
+Clock gating at the top: development runs
+==========================================
+
+The top's RTL of commit cf80b5c clocks 1,959 of its 3,098 flip-flops through 44 clock gates, as ``runs/power_1.2.rst`` planned, and these runs build it with ``make build/tlt_chip/8_global_route.odb`` on the tile of the same commit, with the flow's thread counts.
+They were judged after the clock tree and at global routing, and none went further, so there is no power figure yet: sign-off's power check needs the routed and extracted chip.
+The figures below are from the last build, of the flow of commit 7625573.
+
+RTL checks
+----------
+
+Before the flow, the gated RTL passed the locked chip bench in all ten runs, with the workload's figures unchanged (4.000 cycles per sample, latencies of 5, 18 and 5 cycles).
+``tests/power/compare_outputs.sh 7bd5560`` found every output of the chip equal to release 1.2's RTL in every cycle of all ten runs.
+``make formal`` proved its 15 proofs and ``make formal-fault`` disproved the 15 faults, the canceller's bit-exact bench passed its 24 cases, and the four-state reset simulation found no unknown output.
+With the four proofs of the new surviving mutants below, ``make formal`` proves 19 and ``make formal-fault`` disproves 19.
+Synthesis counts 27,108 cells at the top against release 1.2's 28,894, since the hold multiplexers went, and 3,098 flip-flops, four more for the replica banks' read flags.
+
+Sign-off's checks of the RTL (``--only lock,design,bench,coverage,mutants``) passed the lock, design, bench and coverage, and failed the mutants: the RTL's new text drew a new set of mutants, and 25 of the 30 over all modules were caught, one short of 85%.
+Of the five survivors, two are the ones that ``make formal`` already proves (``write_edge`` and ``request_read``), and three are new: the CORDIC's ``done`` with ``load`` stuck at 0, a replica side's ``read_valid`` stuck at 1, and a result bank's read data without its reset.
+The control draw passed (17 of 20), with a new survivor, the transmit generator's ``table_mark`` without its reset.
+
+Clock tree
+----------
+
+The first build hung the 44 gates on the same centre tap as the ungated registers and let the tree builder build one H-tree to the gates.
+That tree took six levels of buffers spaced for wire length, and each gate's own tree then added 0.5 to 1.9 ns, so the gated registers came up to 0.5 ns after the ungated ones.
+Moving late gates up the tree and delaying early ones balanced them on the placement's estimate (2.91 to 3.39 ns), but on the global routes the top's registers spread from 3.31 to 3.99 ns, and setup missed by 0.93 ns between a configuration register and the steering loop's input register.
+
+Three findings changed the flow:
+
+- The clock stage's session read every clock net 0.3 to 0.9 ns slower after the tree builder than a fresh session of the same database did, and than the global routes later did (a leaf buffer at 1.00 ns against 0.39 ns). Balancing on those figures put hundreds of delay buffers where none were needed. The stage now saves the tree (``7_tree.odb``) and times it in a session of its own (``flow/chip_clock_balance.tcl``).
+- The gates now take their clock from a tap of their own through two levels of ``sg13g2_buf_16`` placed by the flow, 16 buffers in groups of at most four gates by place, and the tree builder builds only the ungated registers' H-tree and the gates' own trees. The gates' clock pins are then clocked at 1.75 to 1.94 ns, and their registers at 2.20 to 2.93 ns, against 2.73 to 3.00 ns for the ungated registers.
+- Balancing each ungated leaf net on its own added 400 to 1,200 delay buffers and widened the spread. The ungated registers now form one group, and only the gates are delayed at their clock pins, toward the latest group.
+
+The tree is built without the tree builder's dummy loads (316 in release 1.2).
+A register on a branch net whose clock pin reads more than 100 ps of slew at the slow corner on the placement's estimate takes a buffer of its own, and a leaf net over that slew takes ``sg13g2_buf_16`` as its driver (review row T6).
+
+After the clock tree
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, placement estimate
+     - Release 1.2
+     - Gated
+   * - Top registers' clock arrival
+     - 2.751 to 3.071 ns
+     - 2.627 to 2.999 ns
+   * - Port registers from their mean
+     - 0.013 ns
+     - 0.027 ns
+   * - Clock buffers (trunk, taps, trees)
+     - 861
+     - 892, and 16 in the gates' feed
+   * - Delay buffers ahead of the gates
+     - none
+     - 163
+   * - Dummy loads
+     - 316
+     - 0
+   * - Hold buffers
+     - 261
+     - 321
+   * - Worst setup after repair
+     - +0.03 ns
+     - +0.06 ns
+   * - Worst hold after repair
+     - +0.05 ns
+     - +0.05 ns
+
+Before the repair, the worst setup path ran from the core reset's synchronizer through its buffer tree to a gate's ``GATE`` pin, since every gate's enable is open while the reset is asserted and the gate's clock comes about 0.6 ns before its registers'.
+The repair mended it, and the latest register is now an ungated one, a canceller weight.
+A first try put each delay buffer beside the driver of the gate's clock net instead of beside the gate, which left a ``sg13g2_buf_4`` driving the long wire: on the global routes one gate's clock pin saw 0.46 ns of slew and its registers came 0.7 ns late.
+
+At global routing
+-----------------
+
+On the global routes the gates' feed and their own trees read about 0.3 ns later than on the placement's estimate, while the ungated registers moved by less.
+The stage therefore balances the gates again against the ungated registers' latest arrival: a gate whose registers come a buffer early takes delay buffers, and one whose registers come more than half a buffer late gives back delay buffers that the clock stage put there.
+A first version that only added buffers raised every gate to the latest one at 3.46 ns.
+
+Two more faults showed on the global routes and were mended before the figures below.
+An SRAM clock pin that finds no room on a net beside its address registers takes the nearest leaf of the ungated tree; the first builds let it take any net of that tree, and a collector bank's pin went on a net two levels from the top, 0.5 ns before every register.
+The tile rows are delayed until their earliest register meets the top's earliest, and that SRAM pin, counted with the top's registers, held the rows 0.19 ns early.
+Together they left 443 endpoints short by up to 1.97 ns, most of them on paths between the tiles and the top and on the core reset's tree (recovery at ``RESET_B``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, global routes
+     - Release 1.2
+     - Gated
+   * - Top registers' clock arrival
+     - 2.909 to 3.367 ns
+     - 2.752 to 3.257 ns
+   * - Ungated registers
+     - (all of them)
+     - 2.752 to 3.164 ns, 924 clock pins
+   * - Tile rows, with the view's internal latency
+     - 2.915 to 3.053 ns
+     - 2.777 to 2.901 ns
+   * - Worst clock pin slew, slow corner
+     - 183 ps, ``u_cordic.stage[4]`` (review row T6)
+     - 128 ps, a collector SRAM's ``A_CLK``; no pin over 135 ps
+   * - Delay buffers ahead of the gates
+     - none
+     - 140
+   * - Hold buffers
+     - 301
+     - 469
+   * - Overflow
+     - 0
+     - 0
+   * - Worst setup after repair
+     - -0.11 ns
+     - -1.11 ns
+   * - Total negative setup slack
+     - -0.98 ns
+     - -7.17 ns, 24 endpoints
+   * - Worst hold after repair
+     - +0.05 ns
+     - +0.05 ns
+
+Of the 24 failing endpoints, 22 are the steering loop's input registers (``master_q``, ``own_q``, ``master_phase``), reached from the configuration registers' ``master_select`` through the prompt multiplexer; release 1.2's worst path at this stage was in the CORDIC (``u_y_even.a[14]``).
+The configuration registers come last of all the top's registers (3.257 ns) and the input registers' gate about 0.3 ns earlier.
+The other two are enables of replica read-data gates (worst -0.55 ns): every gate's enable is open while the core reset is asserted, so the core reset's tree reaches each ``GATE`` pin, whose clock comes about 0.6 ns before its registers'.
+
+Taking the reset term out of the enables would remove those paths, but a simulation that starts with ``rst_n`` low then never clocks the gated banks into their reset values: the locked bench failed ``test=delay`` and ``test=claim`` and the canceller's bench failed all 24 cases, so the change was reverted.
+The tile keeps its gates open in reset for the same reason.
+
+Not run, and open
+-----------------
+
+- Detailed routing, the ECO and sign-off were started on this build after this record and are not in it, so the power target (65 mW) is not yet shown. The measurement's estimate is 60 to 62 mW.
+- Setup at global routing misses by 1.11 ns on 24 endpoints. The release 1.2 flow met from -0.11 ns at this stage through its ECO rounds; whether they close 1.11 ns is not known. The configuration registers' gate could come earlier, and the gates' reset term could come from the reset synchronizer's first stage under a two-cycle path, with its proof.
+- Sign-off's mutant check on the RTL is open at 25 of 30 (``signoff/pending``); the surviving mutants are proved equivalent under legal use by ``make formal``.
+- The clock pin slew (review row T6), insertion, skew and the shift-mode spread are read on the global routes only, not by sign-off or the skew script on a routed chip.

@@ -19,6 +19,26 @@ The run took 3 h 34 min in all and 3 h 6 min to the chip's sign-off verdict; its
 
 Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst)) and release 1.1 (commit ec6b563, [runs/release_1.1.rst](runs/release_1.1.rst)) signed off both levels with the design before this work; release 1.0 (commit 4ae0d2e, [runs/release_1.0.rst](runs/release_1.0.rst)) signed off the tile but not the chip.
 
+## Work toward release 1.3
+
+Release 1.3 is to cut the chip's power from 79.3 mW to at most 65 mW by gating the top's clocks, and it is not released: nothing below comes from a sign-off run of the gated chip, and the targets table is still release 1.2's.
+The measurement that chose the banks is [runs/power_1.2.rst](runs/power_1.2.rst): the top's clock network and registers take 34.2 of its 37.0 mW, and gating 2,029 bits was expected to save up to 20.9 mW.
+Its plan was reviewed against the requirements (rows G1 to G6 of the Design review page).
+The development runs are recorded in [runs/chip_gating.rst](runs/chip_gating.rst).
+
+Closed, on the RTL of commit cf80b5c:
+
+- 44 clock gates (`tlt_clock_gate`, test enable `scan_en`) clock 1,959 of the top's 3,098 flip-flops, each on its bank's load enable, five banks on a new enable of their data bits; the gates are listed in the Clocking page.
+- The locked bench passes all ten chip runs with the workload's figures unchanged, and `tests/power/compare_outputs.sh` finds every chip output equal to release 1.2's RTL in every cycle of all ten runs.
+- `tests/power/run_bank_duty.sh` passes on release 1.2's RTL in five runs: every gated bank holds over each reset release, and every new enable loads each value that is used.
+- `make formal` proves 19 proofs and `make formal-fault` disproves 19 faults; the four-state reset simulation and the canceller's bench pass.
+
+Open:
+
+- Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them.
+- Timing: at global routing the gated chip of commit 7625573 misses setup by 1.11 ns on 24 endpoints (release 1.2: 0.11 ns), 22 of them from the configuration registers to the steering loop's input registers and two at gates' enables, which the core reset's tree reaches; hold is met. Its clock arrivals spread 0.505 ns over the top's registers and the tile rows, and no clock pin reads over 135 ps on the global routes. Detailed routing, sign-off, the power figure and the clock pin slew at sign-off (review row T6) are not yet shown.
+- The flow's clock stage now builds the gates' feed by hand, balances the gates in a session of its own and again on the global routes, mends clock pins over 100 ps of slew on the placement's estimate, and builds no dummy loads; these stand until the gated chip is signed off.
+
 ## Targets
 
 | Target | Limit | Tile | Chip | Run |
@@ -58,10 +78,13 @@ The plan estimated 31,000 standard cells; the chip has about 57,600 with `CHANNE
 Synthesis counts 4,782 cells in a tile, six times over, and 28,894 at the top: the steering loop 12,832, the canceller 6,753, the transmit generator 3,393, the registers 2,258, the receive interface 2,069, the dump collector 1,123, the SPI port 345 and 122 in the rest.
 The steering loop is four times the plan's 3,500, for its CORDIC, its three loop filters and the prompt multiplexers of six channels, and the tile's synthesis counts 889 flip-flops: six 28-bit accumulators with their epoch copies for the dump chain, two 32-bit NCOs, the code generators and the configuration.
 Placement, the clock trees and repair add buffers on top of these counts.
+Sign-off's `synth_cells` (28,938 in release 1.2) counts every instance of the synthesized netlist except the six SRAMs, the six tiles and the 22 supply pads: the 28,894 cells above, the 42 signal pads and the two tie cells, which the synthesis report leaves out.
+Its `logic_cells` (28,890) equals that count less the ties, the signal pads and the four delay cells of the `dac_clk` delay line, which it sets aside with the buffers.
+The gated RTL of commit cf80b5c synthesizes to 27,108 cells at the top, since the hold multiplexers went.
 
 ## Status
 
-RTL freeze is declared at commit 28e5b0e, the last change to `rtl/`; the core (1,995.84 um) and die (2,721.60 um) are constants of the flow since then.
+RTL freeze was declared at commit 28e5b0e; the top's clock gating (commit cf80b5c) is the first RTL change since, taken from the power measurement, and the tile's RTL is unchanged. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
 
 Closed, in the release 1.2 run:
 
