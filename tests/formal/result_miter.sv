@@ -23,54 +23,19 @@ module result_miter (
   localparam int CHANNELS = 6;
 
   // Both collectors on the same free chain and read requests
-  logic        code_valid [2];
-  logic [39:0] code_master [2];
-  logic [39:0] code_own [2];
-  logic        rd_ack [2];
-  logic [31:0] rd_data [2];
-  logic        claimed [2];
-  logic        newest_bank [2];
-  logic        result_ready [2];
-  logic        claim_overrun [2];
+  `include "collector_pair.svh"
 
-  `define COLLECTOR_PORTS(side) \
-    .clk              (clk), \
-    .scan_en          (1'b0), \
-    .rst_n            (rst_n), \
-    .dump_valid       (dump_valid), \
-    .dump_word        (dump_word), \
-    .epoch_end        (epoch_end), \
-    .epoch_incomplete (epoch_incomplete), \
-    .epoch_count      (epoch_count), \
-    .gain_clip        (gain_clip), \
-    .gain_mag         (gain_mag), \
-    .steer_phase      (steer_phase), \
-    .steer_freq       (steer_freq), \
-    .master_chan      (master_chan), \
-    .own_chan         (own_chan), \
-    .code_valid       (code_valid[side]), \
-    .code_master      (code_master[side]), \
-    .code_own         (code_own[side]), \
-    .frame_active     (frame_active), \
-    .rd_req           (rd_req), \
-    .rd_addr          (rd_addr), \
-    .rd_ack           (rd_ack[side]), \
-    .rd_data          (rd_data[side]), \
-    .claimed          (claimed[side]), \
-    .newest_bank      (newest_bank[side]), \
-    .result_ready     (result_ready[side]), \
-    .claim_overrun    (claim_overrun[side])
 
   tlt_dump_collector #(
     .CHANNELS (CHANNELS)
   ) u_original (
-    `COLLECTOR_PORTS(0)
+    `COLLECTOR_PORTS(0, dump_valid)
   );
 
   tlt_dump_collector_mutant #(
     .CHANNELS (CHANNELS)
   ) u_mutant (
-    `COLLECTOR_PORTS(1)
+    `COLLECTOR_PORTS(1, dump_valid)
   );
 
   // Flag any difference, in rd_data only with rd_ack, as the register file takes it only then
