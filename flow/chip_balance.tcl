@@ -61,7 +61,8 @@ proc delay_group {root} {
 # Balance the gates against the ungated registers again on the global routes, where the gates' feed and their own
 # trees read later than on the placement's estimate. A gate whose registers come more than a buffer before the
 # ungated registers' latest takes delay buffers at its clock pin, and one whose registers come more than half a
-# buffer after it gives back the delay buffers that the clock stage put there.
+# buffer after it gives back the delay buffers that the clock stage put there, or with none left, takes its clock
+# from one level nearer the gates' tap.
 for {set round 0} {$round < 3} {incr round} {
   set groups [gate_group_arrivals]
   set target [latest_of $groups ungated]
@@ -87,7 +88,10 @@ for {set round 0} {$round < 3} {incr round} {
       delay_ahead $pin $prefix
     }
     for {set index 0} {$index < -$count} {incr index} {
-      if {![delay_remove $pin]} break
+      if {![delay_remove $pin]} {
+        lift_gate $pin
+        break
+      }
     }
   }
   global_connect

@@ -223,3 +223,20 @@ proc delay_remove {iterm} {
   odb::dbNet_destroy $net
   return 1
 }
+
+# Move a gate's clock pin from its feed buffer's net to the net that feeds that buffer, one level nearer the tap
+proc lift_gate {iterm} {
+  set driver {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clk_gates_* [$driver getName]]} {
+    return 0
+  }
+  set upper [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  return 1
+}

@@ -125,6 +125,28 @@ Of the 24 failing endpoints, 22 are the steering loop's input registers (``maste
 The configuration registers come last of all the top's registers (3.257 ns) and the input registers' gate about 0.3 ns earlier.
 The other two are enables of replica read-data gates (worst -0.55 ns): every gate's enable is open while the core reset is asserted, so the core reset's tree reaches each ``GATE`` pin, whose clock comes about 0.6 ns before its registers'.
 
+A gate whose registers still come late on the global routes, with no delay buffer left to give back, now takes its clock from one level nearer the gates' tap.
+On the same clock tree database (commit 3d71c28's flow with that step, run apart from the build), the configuration registers' gate moved up and the global routes gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, global routes
+     - Without the step
+     - With it
+   * - Top registers and tile rows
+     - 2.752 to 3.257 ns
+     - 2.752 to 3.238 ns
+   * - Worst setup after repair
+     - -1.11 ns, 24 endpoints, -7.17 ns in all
+     - -0.58 ns, 10 endpoints, -1.65 ns in all
+   * - Worst hold after repair
+     - +0.05 ns
+     - +0.02 ns
+
+The worst endpoint is then a replica read-data gate's enable through the core reset's tree, and the steering loop's input registers miss by 0.26 ns at most.
+Hold at +0.02 ns lies under the flow's 0.05 ns margin on the estimate, which the ECO rounds repair on the extracted routes.
+
 Taking the reset term out of the enables would remove those paths, but a simulation that starts with ``rst_n`` low then never clocks the gated banks into their reset values: the locked bench failed ``test=delay`` and ``test=claim`` and the canceller's bench failed all 24 cases, so the change was reverted.
 The tile keeps its gates open in reset for the same reason.
 
@@ -132,6 +154,6 @@ Not run, and open
 -----------------
 
 - Detailed routing, the ECO and sign-off were started on this build after this record and are not in it, so the power target (65 mW) is not yet shown. The measurement's estimate is 60 to 62 mW.
-- Setup at global routing misses by 1.11 ns on 24 endpoints. The release 1.2 flow met from -0.11 ns at this stage through its ECO rounds; whether they close 1.11 ns is not known. The configuration registers' gate could come earlier, and the gates' reset term could come from the reset synchronizer's first stage under a two-cycle path, with its proof.
+- Setup at global routing misses by 0.58 ns on 10 endpoints with the lifting step, and by 1.11 ns on 24 in the build that went on to detailed routing. The release 1.2 flow met from -0.11 ns at this stage through its ECO rounds; whether they close the rest is not known. The gates' reset term could come from the reset synchronizer's first stage under a two-cycle path, with its proof.
 - Sign-off's mutant check on the RTL is open at 25 of 30 (``signoff/pending``); the surviving mutants are proved equivalent under legal use by ``make formal``.
 - The clock pin slew (review row T6), insertion, skew and the shift-mode spread are read on the global routes only, not by sign-off or the skew script on a routed chip.
