@@ -126,7 +126,7 @@ The configuration registers come last of all the top's registers (3.257 ns) and 
 The other two are enables of replica read-data gates (worst -0.55 ns): every gate's enable is open while the core reset is asserted, so the core reset's tree reaches each ``GATE`` pin, whose clock comes about 0.6 ns before its registers'.
 
 A gate whose registers still come late on the global routes, with no delay buffer left to give back, now takes its clock from one level nearer the gates' tap.
-On the same clock tree database (commit 3d71c28's flow with that step, run apart from the build), the configuration registers' gate moved up and the global routes gave:
+On the same clock tree database, the global route stage of commit d455c78, run apart from the build, moved the configuration registers' gate up and gave:
 
 .. list-table::
    :header-rows: 1
