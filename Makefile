@@ -157,7 +157,8 @@ $(BUILD)/$(CHIP)/7_cts.odb: $(BUILD)/$(CHIP)/7_cts.key
 chip-cts: $(BUILD)/$(CHIP)/7_cts.odb
 
 # Chip global route, by its own script, which lets the router see the tiles' obstructions shape by shape
-$(BUILD)/$(CHIP)/8_global_route.key: $(BUILD)/$(CHIP)/7_cts.odb flow/chip_global_route.tcl flow/chip_access.tcl \
+$(BUILD)/$(CHIP)/8_global_route.key: $(BUILD)/$(CHIP)/7_cts.odb flow/chip_global_route.tcl flow/chip_gate_reset.tcl \
+    flow/chip_access.tcl \
     flow/chip_balance.tcl flow/chip_skew.tcl $(ABSTRACT)/$(TILE)_slow.lib $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/8_global_route.odb: $(BUILD)/$(CHIP)/8_global_route.key

@@ -19,6 +19,8 @@ if {[llength $chains]} {
   detailed_placement
 }
 
+source flow/chip_gate_reset.tcl
+
 # Route on Metal2 to Metal5, with less capacity on the crowded lower layers
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {

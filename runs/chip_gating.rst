@@ -147,6 +147,32 @@ On the same clock tree database, the global route stage of commit d455c78, run a
 The worst endpoint is then a replica read-data gate's enable through the core reset's tree, and the steering loop's input registers miss by 0.26 ns at most.
 Hold at +0.02 ns lies under the flow's 0.05 ns margin on the estimate, which the ECO rounds repair on the extracted routes.
 
+The global route stage then also gives the gates' reset term a net of its own: the enable logic's reset inputs (40 of them) leave the reset's 483-net buffer tree for a buffer beside the reset multiplexer, which the repair buffers apart from the registers' reset pins.
+On the same clock tree database that step gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, global routes
+     - With the lifting step
+     - With the gates' reset net too
+   * - Top registers and tile rows
+     - 2.752 to 3.238 ns
+     - 2.724 to 3.216 ns
+   * - Worst setup after repair
+     - -0.58 ns, a gate's enable
+     - -0.90 ns, ``u_steering.own_q[6]``
+   * - Failing endpoints, total negative slack
+     - 10, -1.65 ns
+     - 9, -2.03 ns, all in the steering loop
+   * - Worst hold after repair
+     - +0.02 ns
+     - +0.05 ns
+
+No gate's enable fails any more.
+The steering loop's input registers, reached from ``master_select`` and ``own_select`` through the prompt multiplexer, and the CORDIC's angle register ``theta_e`` remain, and the worst of them moves between builds by up to 0.6 ns with the repair's choices.
+That step ran with a version of the script that did not yet follow the enable logic through buffers, so four gates' reset inputs stayed on the tree in it.
+
 Taking the reset term out of the enables would remove those paths, but a simulation that starts with ``rst_n`` low then never clocks the gated banks into their reset values: the locked bench failed ``test=delay`` and ``test=claim`` and the canceller's bench failed all 24 cases, so the change was reverted.
 The tile keeps its gates open in reset for the same reason.
 
@@ -154,6 +180,6 @@ Not run, and open
 -----------------
 
 - Detailed routing, the ECO and sign-off were started on this build after this record and are not in it, so the power target (65 mW) is not yet shown. The measurement's estimate is 60 to 62 mW.
-- Setup at global routing misses by 0.58 ns on 10 endpoints with the lifting step, and by 1.11 ns on 24 in the build that went on to detailed routing. The release 1.2 flow met from -0.11 ns at this stage through its ECO rounds; whether they close the rest is not known. The gates' reset term could come from the reset synchronizer's first stage under a two-cycle path, with its proof.
+- Setup at global routing misses by 0.90 ns on 9 endpoints of the steering loop with the flow as committed, and by 1.11 ns on 24 in the build that went on to detailed routing. The release 1.2 flow met from -0.11 ns at this stage through its ECO rounds; whether they close the rest is not known.
 - Sign-off's mutant check on the RTL is open at 25 of 30 (``signoff/pending``); the surviving mutants are proved equivalent under legal use by ``make formal``.
 - The clock pin slew (review row T6), insertion, skew and the shift-mode spread are read on the global routes only, not by sign-off or the skew script on a routed chip.

@@ -36,7 +36,7 @@ Closed, on the RTL of commit cf80b5c:
 Open:
 
 - Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them.
-- Timing: at global routing the gated chip of commit 7625573 misses setup by 1.11 ns on 24 endpoints (release 1.2: 0.11 ns), 22 of them from the configuration registers to the steering loop's input registers and two at gates' enables, which the core reset's tree reaches; hold is met. The global route stage of commit d455c78 lifts a late gate nearer the tap and gives -0.58 ns on 10 endpoints on the same clock tree. Its clock arrivals spread 0.505 ns over the top's registers and the tile rows, and no clock pin reads over 135 ps on the global routes. Detailed routing, sign-off, the power figure and the clock pin slew at sign-off (review row T6) are not yet shown.
+- Timing: at global routing the gated chip of commit 7625573 misses setup by 1.11 ns on 24 endpoints (release 1.2: 0.11 ns), 22 of them from the configuration registers to the steering loop's input registers and two at gates' enables, which the core reset's tree reaches; hold is met. On the same clock tree the global route stage as committed, which lifts a late gate nearer the tap and gives the gates' reset term a net of its own, gives -0.90 ns on 9 endpoints, all in the steering loop, with no gate's enable failing. Its clock arrivals spread 0.505 ns over the top's registers and the tile rows, and no clock pin reads over 135 ps on the global routes. Detailed routing, sign-off, the power figure and the clock pin slew at sign-off (review row T6) are not yet shown.
 - The flow's clock stage now builds the gates' feed by hand, balances the gates in a session of its own and again on the global routes, mends clock pins over 100 ps of slew on the placement's estimate, and builds no dummy loads; these stand until the gated chip is signed off.
 
 ## Targets
