@@ -2,8 +2,7 @@ Clock gating at the top: development runs
 ==========================================
 
 The top's RTL of commit cf80b5c clocks 1,959 of its 3,098 flip-flops through 44 clock gates, as ``runs/power_1.2.rst`` planned, and these runs build it with ``make build/tlt_chip/8_global_route.odb`` on the tile of the same commit, with the flow's thread counts.
-They were judged after the clock tree and at global routing, and none went further, so there is no power figure yet: sign-off's power check needs the routed and extracted chip.
-The figures below are from the last build, of the flow of commit 7625573.
+They were judged after the clock tree and at global routing, and the build of commit 7625573 then went on through detailed routing, the ECO rounds and the final stage, where sign-off's power, timing, clock and electrical checks were run on it.
 
 RTL checks
 ----------
@@ -176,10 +175,122 @@ That step ran with a version of the script that did not yet follow the enable lo
 Taking the reset term out of the enables would remove those paths, but a simulation that starts with ``rst_n`` low then never clocks the gated banks into their reset values: the locked bench failed ``test=delay`` and ``test=claim`` and the canceller's bench failed all 24 cases, so the change was reverted.
 The tile keeps its gates open in reset for the same reason.
 
+Routed chip and power
+---------------------
+
+The build of commit 7625573 (global route at -1.11 ns) went on with ``make chip-final``.
+Detailed routing took 18 minutes (release 1.2: 105), with no router violation and one antenna pin.
+The ECO rounds took it from -1.748 ns of setup (-23.9 ns in all) and -0.004 ns of hold on the extracted routes to both met in two rounds (38.7 minutes), with 15 slew, capacitance or fanout misses left in the flow's own count.
+
+``signoff run signoff/tlt_chip.toml --only power,slack,clocks,electrical`` on that database gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        5 of 5 items passed
+           note: each tlt_channel counts with the 3.601 mW of its own run
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_core.u_canceller.u_replica.g_side[0].g_bank[0].u_bank.write_data[3]$_DFF_PN0_/Q 324.3 fF (at most 300)
+   figures: power_mw=61.158 period_ns=7.14 setup_slack_ns=0.04724 hold_slack_ns=0.046063
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.2
+     - Gated, development
+   * - ``power_mw``
+     - 79.279
+     - 61.158
+   * - ``clock_power_mw``
+     - 17.152
+     - 8.773
+   * - ``sequential_power_mw``
+     - 17.024
+     - 7.601
+   * - ``combinational_power_mw``
+     - 2.835
+     - 2.521
+   * - ``macro_power_mw`` (tiles at their own run's 3.601 mW, SRAMs)
+     - 22.148
+     - 22.148
+   * - ``pad_power_mw``
+     - 20.120
+     - 20.116
+   * - Setup, hold (ns)
+     - +0.1017, +0.0324
+     - +0.0472, +0.0461
+   * - ``clock_latency_ns``, ``clock_skew_ns`` (sign-off's, not flat)
+     - 2.850, 0.740
+     - 2.739, 0.797
+   * - ``port_skew_ns``
+     - 0.233
+     - 0.189
+   * - ``clock_slew_ps``
+     - 149.2
+     - 83.5
+
+The chip's power falls by 18.1 mW to 61.2 mW, under the 65 mW target, and the core rails from 59.2 to 41.0 mW.
+The top's clock network and registers fall from 34.2 to 16.4 mW, close to the measurement's estimate of up to 20.2 mW saved and 1.2 mW from the dummy loads.
+The worst clock pin slew falls from 149 ps to 84 ps (review row T6).
+The tile's figure is its own run's on the tile that this session rebuilt from release 1.2's RTL and flow, which gave release 1.2's 3.601 mW.
+
+By unit, from ``scripts/power_split.py`` on the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2 (mW)
+     - Gated (mW)
+     - Gates
+   * - Canceller
+     - 9.985
+     - 8.461
+     - 5
+   * - Replica bank logic
+     - 4.891
+     - 2.966
+     - 7
+   * - Steering and loop filters, CORDIC
+     - 5.765
+     - 0.542
+     - 8
+   * - Registers (SPI register file)
+     - 4.865
+     - 0.951
+     - 8
+   * - Dump collector
+     - 3.486
+     - 0.739
+     - 5
+   * - Receive interface
+     - 3.198
+     - 1.734
+     - 6
+   * - Transmit generator
+     - 2.816
+     - 1.719
+     - 5
+   * - Sample station, port registers, SPI, tile spine, rest
+     - 2.005
+     - 1.784
+     - 0
+   * - Top, without pads and SRAMs
+     - 37.011
+     - 18.894
+     - 44
+
+The canceller keeps most of its power in its weight ring and pair sums, which load in every cycle by design.
+
+Three register outputs exceed the 300 fF capacitance limit at the slow corner (324.3 fF at worst), which the ECO rounds did not buffer, so sign-off's electrical check fails on this build.
+The lock, RTL, layout and deck checks were not run on it, nor the project's own checks or the shift simulations.
+
 Not run, and open
 -----------------
 
-- Detailed routing, the ECO and sign-off were started on this build after this record and are not in it, so the power target (65 mW) is not yet shown. The measurement's estimate is 60 to 62 mW.
-- Setup at global routing misses by 0.90 ns on 9 endpoints of the steering loop with the flow as committed, and by 1.11 ns on 24 in the build that went on to detailed routing. The release 1.2 flow met from -0.11 ns at this stage through its ECO rounds; whether they close the rest is not known.
+- The routed build's electrical check fails on three register outputs over 300 fF. The rest of sign-off (layout, decks, equivalence, crossings, gate-level simulation), the project's own checks, the shift simulations with the layout's delays and the latency checks on the netlist were not run on it.
+- Insertion, skew and the shift-mode spread over both levels are measured by the project's skew script, which ran on the routed build after this record (see the README).
+- That build's global route stage predates the lifting step and the gates' reset net; the flow as committed was judged at global routing only (-0.90 ns on 9 endpoints).
 - Sign-off's mutant check on the RTL is open at 25 of 30 (``signoff/pending``); the surviving mutants are proved equivalent under legal use by ``make formal``.
-- The clock pin slew (review row T6), insertion, skew and the shift-mode spread are read on the global routes only, not by sign-off or the skew script on a routed chip.
