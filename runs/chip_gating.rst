@@ -284,6 +284,35 @@ By unit, from ``scripts/power_split.py`` on the same run:
 
 The canceller keeps most of its power in its weight ring and pair sums, which load in every cycle by design.
 
+The project's skew script (``scripts/clock_skew.py``, run directly on the same final netlists and parasitics of both levels) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew script, over both levels
+     - Release 1.2
+     - Gated, development
+   * - Insertion, slow corner
+     - 3.222 ns
+     - 3.160 ns, a replica SRAM's ``B_CLK``
+   * - Skew, functional mode, slow, typical, fast
+     - 0.436 ns slow
+     - 0.583, 0.400, 0.295 ns
+   * - Skew, shift mode, slow, typical, fast
+     - 0.461, 0.294, 0.202 ns
+     - 0.583, 0.400, 0.295 ns
+   * - Port registers from their mean, slow
+     - 34 ps
+     - 28 ps
+   * - Links between trees
+     - 2 latched, 2 unlatched at +0.281 ns or more
+     - 2 latched, 2 unlatched at +0.274 ns or more
+   * - Worst chain link hold, fast; with a 10% derate
+     - +0.085 ns; +0.028 ns
+     - +0.046 ns; -0.034 ns
+
+The skew of 0.583 ns lies 17 ps under its 0.6 ns limit, and a 10% derate of the worst chain link's clock paths (``u_product.weight_q[12]`` to ``reference[44]``) leaves it 34 ps short at the fast corner, so both have less margin than in release 1.2.
+
 Three register outputs exceed the 300 fF capacitance limit at the slow corner (324.3 fF at worst), which the ECO rounds did not buffer, so sign-off's electrical check fails on this build.
 The lock, RTL, layout and deck checks were not run on it, nor the project's own checks or the shift simulations.
 
@@ -291,6 +320,6 @@ Not run, and open
 -----------------
 
 - The routed build's electrical check fails on three register outputs over 300 fF. The rest of sign-off (layout, decks, equivalence, crossings, gate-level simulation), the project's own checks, the shift simulations with the layout's delays and the latency checks on the netlist were not run on it.
-- Insertion, skew and the shift-mode spread over both levels are measured by the project's skew script, which ran on the routed build after this record (see the README).
+- The skew is 17 ps under its limit and the worst chain link's derated hold is 34 ps short; the gated groups' balance needs more margin before a release.
 - That build's global route stage predates the lifting step and the gates' reset net; the flow as committed was judged at global routing only (-0.90 ns on 9 endpoints).
 - Sign-off's mutant check on the RTL is open at 25 of 30 (``signoff/pending``); the surviving mutants are proved equivalent under legal use by ``make formal``.

@@ -36,7 +36,7 @@ Closed, on the RTL of commit cf80b5c:
 Open:
 
 - Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them.
-- Power: the gated chip of commit 7625573, routed and put through the flow's ECO rounds, gives `power_mw=61.158` in sign-off's power check (release 1.2: 79.279), under the 65 mW target: the top's clock network falls from 17.15 to 8.77 mW and its registers from 17.02 to 7.60 mW. Sign-off's timing (setup +0.047 ns, hold +0.046 ns) and clock checks pass on it, and its worst clock pin slew is 83.5 ps (review row T6: 145.7 ps in release 1.2), but its electrical check fails on three register outputs over 300 fF. These are a development run's figures (`runs/chip_gating.rst`), not a sign-off.
+- Power: the gated chip of commit 7625573, routed and put through the flow's ECO rounds, gives `power_mw=61.158` in sign-off's power check (release 1.2: 79.279), under the 65 mW target: the top's clock network falls from 17.15 to 8.77 mW and its registers from 17.02 to 7.60 mW. Sign-off's timing (setup +0.047 ns, hold +0.046 ns) and clock checks pass on it, and its worst clock pin slew is 83.5 ps (review row T6: 145.7 ps in release 1.2), but its electrical check fails on three register outputs over 300 fF. The skew script passes on it with 3.160 ns of insertion and 0.583 ns of skew in both modes at the slow corner (17 ps under the limit), and the worst chain link's hold is +0.046 ns at the fast corner, -0.034 ns with a 10% derate. These are a development run's figures (`runs/chip_gating.rst`), not a sign-off.
 - Timing: at global routing the gated chip of commit 7625573 misses setup by 1.11 ns on 24 endpoints (release 1.2: 0.11 ns), 22 of them from the configuration registers to the steering loop's input registers and two at gates' enables, which the core reset's tree reaches; hold is met. On the same clock tree the global route stage as committed, which lifts a late gate nearer the tap and gives the gates' reset term a net of its own, gives -0.90 ns on 9 endpoints, all in the steering loop, with no gate's enable failing. Its clock arrivals spread 0.505 ns over the top's registers and the tile rows, and no clock pin reads over 135 ps on the global routes. The flow's ECO rounds met setup and hold on the extracted routes; the full sign-off of the gated chip has not been run.
 - The flow's clock stage now builds the gates' feed by hand, balances the gates in a session of its own and again on the global routes, mends clock pins over 100 ps of slew on the placement's estimate, and builds no dummy loads; these stand until the gated chip is signed off.
 
