@@ -42,6 +42,22 @@ foreach line [split $limits "\n"] {
     }
   }
 }
+# Note the output pins over their capacitance limit: a register's output gets a buffer beside it, like a slow driver,
+# and an SRAM output gets one outside the bank's halo, since a replica bank's write data register reached 324 fF and
+# a collector bank's data output 67.5 fF against their 300 and 64 fF limits on the routed wires
+tee -quiet -variable limits {report_check_types -max_capacitance -violators}
+set sram_outputs {}
+foreach line [split $limits "\n"] {
+  if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin] || [string match u_pad_* $pin]} continue
+  if {[get_pins -quiet $pin] eq ""} {
+    utl::error FLW 163 "The pin $pin over its capacitance limit is not found."
+  }
+  if {[string match *.u_macro/* $pin]} {
+    lappend sram_outputs $pin
+  } else {
+    lappend slew_drivers $pin
+  }
+}
 set hold_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
   if {[get_property $pin slack_min] < 0} {
@@ -80,6 +96,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 # sg13g2_a221oi_1, sg13g2_o21ai_1 and sg13g2_nand3_1 have no larger size. Its new net is routed, not estimated.
 # Buffer the drivers of pins over their slew limit too: a steering gate's routed wire, with an antenna diode on it,
 # reached 2.59 ns against 2.507 ns at the slow corner, which no repair after detailed routing had looked at.
+# An output over its capacitance limit, noted above, is buffered in the same way.
 set micron [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $eco_driver_buffer]
 set drivers 0
@@ -109,7 +126,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
 }
 utl::info FLW 118 "Buffered $drivers gates that drive a failing path with a slow edge or a pin over its slew limit."
 
-# Drive an SRAM input from a cell beside its pin, outside the bank's halo
+# Put a buffer on an SRAM pin's net beside the pin, outside the bank's halo: ahead of an input, or behind an output
 proc buffer_sram_pin {pin master name} {
   global block macro_halo
   set micron [$block getDbUnitsPerMicron]
@@ -126,11 +143,17 @@ proc buffer_sram_pin {pin master name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_cell]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
+  set new_net [odb::dbNet_create $block ${name}_net]
   $iterm disconnect
-  $iterm connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
+  $iterm connect $new_net
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    # An output drives the buffer alone, and the buffer drives the pin's former loads
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+  }
 }
 
 # Buffer the SRAM inputs over their slew limit. A slew repair judges these wires on global-route estimates, which
@@ -141,6 +164,14 @@ foreach pin [lsort -unique $sram_pins] {
   incr index
 }
 utl::info FLW 116 "Buffered $index SRAM inputs over their slew limit."
+
+# Buffer the SRAM outputs over their capacitance limit
+set index 0
+foreach pin [lsort -unique $sram_outputs] {
+  buffer_sram_pin $pin $sram_pin_buffer sram_output_$::env(ECO_OUTPUT)_$index
+  incr index
+}
+utl::info FLW 164 "Buffered $index SRAM outputs over their capacitance limit."
 
 # Put a buffer before each SRAM input short of hold, which the hold repair left at -3 ps on a replica bank's address
 set index 0
