@@ -169,7 +169,8 @@ chip-global-route: $(BUILD)/$(CHIP)/8_global_route.odb
 # Chip detailed route, then ECO rounds in the same stage: each extracts the routed chip, times it at each corner as
 # sign-off does, and repairs and routes again, while the figures improve. The routed database stays as 9_routed.odb.
 $(BUILD)/$(CHIP)/9_detail_route.key: $(BUILD)/$(CHIP)/8_global_route.odb flow/detail_route.tcl flow/chip_extract.tcl \
-    flow/chip_eco.tcl flow/chip_eco_rounds.py flow/chip_sta.tcl flow/chip_access.tcl $(call SESSION,$(CHIP)) FORCE
+    flow/chip_eco.tcl flow/chip_eco_clock.tcl flow/chip_skew.tcl flow/chip_eco_rounds.py flow/chip_sta.tcl \
+    flow/chip_access.tcl $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/9_detail_route.odb: $(BUILD)/$(CHIP)/9_detail_route.key
 	$(call run,9_detail_route,$(CHIP_ENV) $(OPENROAD) flow/detail_route.tcl)

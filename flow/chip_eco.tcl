@@ -89,6 +89,10 @@ proc note_hold {name} {
   return $worst
 }
 set hold_misses [expr {[note_hold before] < $hold_margin}]
+source flow/chip_eco_clock.tcl
+if {$clock_edits} {
+  set hold_misses 1
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -skip_size_down
 
@@ -214,6 +218,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -119,6 +119,10 @@ set eco_driver_buffer sg13g2_buf_4
 set eco_driver_slew 0.8
 # and puts this one before an SRAM input short of hold, since a delay cell there broke the SRAM's slew limit
 set sram_hold_cell sg13g2_buf_4
+# It trims the clock's extremes on the extracted wires: an SRAM later than the latest register by more than the
+# step moves one level nearer the tap, and registers earlier than the latest by more than the skew take a buffer
+set eco_clock_skew 0.55
+set eco_clock_step 0.02
 
 # Scan
 set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
