@@ -52,6 +52,9 @@ The gates' clock pins are clocked about 0.6 ns before their registers, and each 
 A register that the builder hangs straight on a branch net more than 600 um from the net's driver gets a buffer of its own beside it, and so does one on a branch net whose clock pin sees more than 100 ps of slew at the slow corner on the placement's estimate.
 A leaf net over that slew takes the largest buffer as its driver instead, which keeps its registers' level.
 The tree is built without the tree builder's dummy loads, since the balance above evens the branches.
+The balance on global routes reads estimates, and a few pins at either end of the spread come out of it late or early once the wires are extracted.
+The ECO therefore trims the extremes on the extracted wires at the slow corner: an SRAM clocked later than the latest register takes its own clock buffer's input from one level nearer the tap, and registers clocked more than 0.55 ns before the latest register take one buffer ahead of their clock pins.
+It leaves out the ADC and SPI trees, which the core clock reaches only through their test multiplexers.
 
 .. list-table:: Insertion delay budget at the slow corner
    :header-rows: 1

@@ -58,6 +58,15 @@ foreach line [split $limits "\n"] {
     lappend slew_drivers $pin
   }
 }
+# Note too the SRAM inputs within eco_sram_slew of their limit at the slow corner. A collector bank's data pins
+# hang on wires of 1.4 to 1.8 mm, and each round's reroute beside the new buffers pushed other pins of the same bank
+# over the limit (0.47 to 1.17 ns at A_DIN[53]), so that two rounds left two pins over it.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {![string match *_CLK [get_name $pin]] && $slew ne "" && $slew > $eco_sram_slew} {
+    lappend sram_pins [get_full_name $pin]
+  }
+}
 set hold_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
   if {[get_property $pin slack_min] < 0} {
@@ -167,7 +176,7 @@ foreach pin [lsort -unique $sram_pins] {
   buffer_sram_pin $pin $sram_pin_buffer sram_pin_$::env(ECO_OUTPUT)_$index
   incr index
 }
-utl::info FLW 116 "Buffered $index SRAM inputs over their slew limit."
+utl::info FLW 116 "Buffered $index SRAM inputs over their slew limit or near it."
 
 # Buffer the SRAM outputs over their capacitance limit
 set index 0

@@ -11,7 +11,7 @@ BUILD = os.environ["BUILD_DIR"]
 REPORTS = os.path.join(BUILD, "reports")
 LOGS = os.path.join(BUILD, "logs")
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
-ROUNDS = int(os.environ.get("ECO_ROUNDS", "2"))
+ROUNDS = int(os.environ.get("ECO_ROUNDS", "3"))
 GAIN_NS = 0.005
 started = time.time()
 

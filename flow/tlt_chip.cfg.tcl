@@ -114,6 +114,8 @@ set antenna_iterations 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The ECO buffers an SRAM input over its slew limit beside the pin with this cell
 set sram_pin_buffer sg13g2_buf_4
+# and each SRAM input over this slew at the slow corner, 84% of the SRAMs' 0.595 ns limit there
+set eco_sram_slew 0.50
 # It buffers a gate that drives a failing path with an edge slower than this, in ns
 set eco_driver_buffer sg13g2_buf_4
 set eco_driver_slew 0.8
