@@ -563,13 +563,40 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 2,044,640
    * - ``chip_gating.rst``
      - chip, the top's clock gates (RTL of ``cf80b5c``), gates fed by the flow
-     - global route, stopped
+     - global route
      - -1.11
      - -7.17
      - +0.05
      - 0
      - n/a
      - 2,020,756
+   * - ``chip_gating.rst``
+     - chip, the same build of ``7625573``, routed with the ECO rounds
+     - sign-off's power, slack, clocks and electrical checks; electrical FAIL
+     - +0.0472
+     - 0
+     - +0.0461
+     - 0
+     - n/a
+     - n/a
+   * - ``release_1.3_candidate.rst``
+     - chip, clean checkout of ``14c1eaa``
+     - whole sign-off run, SIGNOFF OPEN (mutants); skew script FAIL, 0.690 ns
+     - +0.113
+     - 0
+     - +0.051
+     - 0
+     - clean, density included
+     - 2,023,557
+   * - ``release_1.3_candidate.rst``
+     - chip, clean checkout of ``48ae249``, the ECO's clock trim
+     - whole sign-off run, SIGNOFF FAIL (electrical: two SRAM inputs over their slew limit)
+     - +0.0446
+     - 0
+     - +0.0078
+     - 0
+     - clean, density included
+     - 2,023,272
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

@@ -21,10 +21,10 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Work toward release 1.3
 
-Release 1.3 is to cut the chip's power from 79.3 mW to at most 65 mW by gating the top's clocks, and it is not released: no whole sign-off run of the gated chip has been made, and the targets table is still release 1.2's.
+Release 1.3 is to cut the chip's power from 79.3 mW to at most 65 mW by gating the top's clocks, and it is not released: no whole sign-off run of the gated chip has passed yet, and the targets table is still release 1.2's.
 The measurement that chose the banks is [runs/power_1.2.rst](runs/power_1.2.rst): the top's clock network and registers take 34.2 of its 37.0 mW, and gating 2,029 bits was expected to save up to 20.9 mW.
 Its plan was reviewed against the requirements (rows G1 to G6 of the Design review page).
-The development runs are recorded in [runs/chip_gating.rst](runs/chip_gating.rst).
+The development runs are recorded in [runs/chip_gating.rst](runs/chip_gating.rst), and two release candidates that failed in [runs/release_1.3_candidate.rst](runs/release_1.3_candidate.rst).
 
 Closed, on the RTL of commit cf80b5c:
 
@@ -33,12 +33,18 @@ Closed, on the RTL of commit cf80b5c:
 - `tests/power/run_bank_duty.sh` passes on release 1.2's RTL in five runs: every gated bank holds over each reset release, and every new enable loads each value that is used.
 - `make formal` proves 19 proofs and `make formal-fault` disproves 19 faults; the four-state reset simulation and the canceller's bench pass.
 
+Closed in the whole sign-off run of the candidate of commit 14c1eaa (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout):
+
+- The tile: SIGNOFF PASS, 27 checks, with release 1.2's figures.
+- The chip: every sign-off check but the mutant check passes (`SIGNOFF OPEN tlt_chip: 29 passed; open: mutants`), with `power_mw=61.281` under the 65 mW target (release 1.2: 79.279), setup +0.113 ns and hold +0.051 ns; the gated chip's equivalence with the RTL and with its synthesized netlist, its gate-level simulations, crossings, LVS and DRC pass.
+- The chains of the gated chip shift in zero delay and with the fast and slow corners' SDF.
+
 Open:
 
-- Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them.
-- Power: the gated chip of commit 7625573, routed and put through the flow's ECO rounds, gives `power_mw=61.158` in sign-off's power check (release 1.2: 79.279), under the 65 mW target: the top's clock network falls from 17.15 to 8.77 mW and its registers from 17.02 to 7.60 mW. Sign-off's timing (setup +0.047 ns, hold +0.046 ns) and clock checks pass on it, and its worst clock pin slew is 83.5 ps (review row T6: 145.7 ps in release 1.2), but its electrical check fails on three register outputs over 300 fF. The skew script passes on it with 3.160 ns of insertion and 0.583 ns of skew in both modes at the slow corner (17 ps under the limit), and the worst chain link's hold is +0.046 ns at the fast corner, -0.034 ns with a 10% derate. These are a development run's figures (`runs/chip_gating.rst`), not a sign-off.
-- Timing: at global routing the gated chip of commit 7625573 misses setup by 1.11 ns on 24 endpoints (release 1.2: 0.11 ns), 22 of them from the configuration registers to the steering loop's input registers and two at gates' enables, which the core reset's tree reaches; hold is met. On the same clock tree the global route stage as committed, which lifts a late gate nearer the tap and gives the gates' reset term a net of its own, gives -0.90 ns on 9 endpoints, all in the steering loop, with no gate's enable failing. Its clock arrivals spread 0.505 ns over the top's registers and the tile rows, and no clock pin reads over 135 ps on the global routes. The flow's ECO rounds met setup and hold on the extracted routes; the full sign-off of the gated chip has not been run.
-- The flow's clock stage now builds the gates' feed by hand, balances the gates in a session of its own and again on the global routes, mends clock pins over 100 ps of slew on the placement's estimate, and builds no dummy loads; these stand until the gated chip is signed off.
+- Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them, so the chip's verdict can be SIGNOFF OPEN at best.
+- The skew script failed on the candidate of 14c1eaa at 0.690 ns: one replica SRAM clocked 89 ps after the latest register and three registers 71 ps before the next. The ECO now trims both ends on the extracted wires (commit 48ae249); one ECO with it on that candidate's routed database gave 0.527 ns.
+- The candidate of 48ae249 failed sign-off's electrical check on two inputs of a collector SRAM over their slew limit (0.698 ns against 0.595 ns), on wires of 1.4 to 1.8 mm that each ECO round's reroute pushed over. The ECO now buffers every SRAM input over 0.50 ns (commit 3fe8c4e).
+- Neither candidate is a release: their own checks, latency checks, `--release` runs and hand-off were not all run.
 
 ## Targets
 
