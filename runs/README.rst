@@ -597,6 +597,15 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - 2,023,272
+   * - ``release_1.3_candidate.rst``
+     - tile and chip, clean checkout of ``3fe8c4e``, SRAM inputs buffered near their slew limit
+     - whole sign-off runs and ``--release`` runs: tile SIGNOFF PASS, chip SIGNOFF OPEN (mutants); own checks pass but the bus plan (one DAC way); latency checks, flow against sign-off and hand-off pass
+     - +0.1066
+     - 0
+     - +0.0465
+     - 0
+     - clean, density included
+     - 2,023,922
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

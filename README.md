@@ -21,10 +21,10 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Work toward release 1.3
 
-Release 1.3 is to cut the chip's power from 79.3 mW to at most 65 mW by gating the top's clocks, and it is not released: no whole sign-off run of the gated chip has passed yet, and the targets table is still release 1.2's.
+Release 1.3 is to cut the chip's power from 79.3 mW to at most 65 mW by gating the top's clocks, and it is not released: the best candidate's run leaves the chip's mutant check open and fails the bus plan check on one DAC way, so the targets table below is still release 1.2's.
 The measurement that chose the banks is [runs/power_1.2.rst](runs/power_1.2.rst): the top's clock network and registers take 34.2 of its 37.0 mW, and gating 2,029 bits was expected to save up to 20.9 mW.
 Its plan was reviewed against the requirements (rows G1 to G6 of the Design review page).
-The development runs are recorded in [runs/chip_gating.rst](runs/chip_gating.rst), and two release candidates that failed in [runs/release_1.3_candidate.rst](runs/release_1.3_candidate.rst).
+The development runs are recorded in [runs/chip_gating.rst](runs/chip_gating.rst), and three release candidates in [runs/release_1.3_candidate.rst](runs/release_1.3_candidate.rst).
 
 Closed, on the RTL of commit cf80b5c:
 
@@ -33,18 +33,22 @@ Closed, on the RTL of commit cf80b5c:
 - `tests/power/run_bank_duty.sh` passes on release 1.2's RTL in five runs: every gated bank holds over each reset release, and every new enable loads each value that is used.
 - `make formal` proves 19 proofs and `make formal-fault` disproves 19 faults; the four-state reset simulation and the canceller's bench pass.
 
-Closed in the whole sign-off run of the candidate of commit 14c1eaa (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout):
+Closed in the whole sign-off run of the candidate of commit 3fe8c4e (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout, 13:30 to 15:34 UTC on 2026-12-23; [runs/release_1.3_candidate.rst](runs/release_1.3_candidate.rst)):
 
-- The tile: SIGNOFF PASS, 27 checks, with release 1.2's figures.
-- The chip: every sign-off check but the mutant check passes (`SIGNOFF OPEN tlt_chip: 29 passed; open: mutants`), with `power_mw=61.281` under the 65 mW target (release 1.2: 79.279), setup +0.113 ns and hold +0.051 ns; the gated chip's equivalence with the RTL and with its synthesized netlist, its gate-level simulations, crossings, LVS and DRC pass.
-- The chains of the gated chip shift in zero delay and with the fast and slow corners' SDF.
+- The tile: SIGNOFF PASS, 27 checks, and 28 in its `--release` run, with release 1.2's figures.
+- The chip: every sign-off check but the mutant check passes (`SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`), among them equivalence with the RTL and with the synthesized netlist, gate-level simulation, crossings, electrical, LVS and DRC.
+- Power: `power_mw=61.295`, under the 65 mW target (release 1.2: 79.279): the top's clock network falls from 17.15 to 8.89 mW, its registers from 17.02 to 7.60 mW, and the top without pads and SRAMs from 37.0 to 19.0 mW. The top's tree has no dummy load (release 1.2: 316, 1.18 mW).
+- Timing: setup +0.107 ns at the slow corner, hold +0.046 ns at the fast corner in both modes, in sign-off and in the flat timing check over both levels; the flow's slacks equal sign-off's (`make flow-against-signoff`).
+- Clocks: insertion 3.168 ns and skew 0.528 ns at the slow corner in both modes (0.426 ns typical, 0.351 ns fast), port-register spread 30 ps, both lockup latches and both unlatched links holding (+0.256 ns at worst); sign-off's worst clock pin slew 87.8 ps (release 1.2: 145.7 ps). At the slow corner three registers behind the ECO's clock trim buffer read 139.6 to 140.0 ps, over the 135 ps aim of review row T6 and under the 150 ps limit.
+- The chains shift in zero delay and with the fast and slow corners' SDF; the four-state reset simulation, current density (worst ratio 0.703), utilization (50.81%) and the latency checks on the RTL and both final netlists (5, 18 and 5 cycles, 4 cycles per sample) pass; `make handoff` builds and reads back every view.
+- Cells: synthesis gives 27,108 at the top and sign-off's `synth_cells` 27,159, the difference being 42 signal pads, 2 tie cells and 7 buffers that synthesis keeps in the receive interface.
 
 Open:
 
-- Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them, so the chip's verdict can be SIGNOFF OPEN at best.
-- The skew script failed on the candidate of 14c1eaa at 0.690 ns: one replica SRAM clocked 89 ps after the latest register and three registers 71 ps before the next. The ECO now trims both ends on the extracted wires (commit 48ae249); one ECO with it on that candidate's routed database gave 0.527 ns.
-- The candidate of 48ae249 failed sign-off's electrical check on two inputs of a collector SRAM over their slew limit (0.698 ns against 0.595 ns), on wires of 1.4 to 1.8 mm that each ECO round's reroute pushed over. The ECO now buffers every SRAM input over 0.50 ns (commit 3fe8c4e).
-- Neither candidate is a release: their own checks, latency checks, `--release` runs and hand-off were not all run.
+- Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them, so the chip's verdict is SIGNOFF OPEN and its `--release` run fails on this check alone.
+- The bus plan check fails on one DAC way: `dac_register[2]` reaches its pad over 1,778 um, against the plan's 1,570 um, because its output multiplexer stands 330 um from it beside another load. Sign-off's capacitance, slew and DAC port timing pass on it. `make signoff` stopped there with exit status 2, and release 1.3 is not released.
+- The worst chain link holds by +0.051 ns at the fast corner, and is 40 ps short with a 10% derate.
+- The two earlier candidates (14c1eaa, 48ae249) failed on the clock skew and on two SRAM input slews; the flow's fixes for both are in this candidate.
 
 ## Targets
 
@@ -114,7 +118,15 @@ Open, and known weaknesses:
 - The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
 
-## Changes since release 1.1.1
+## Changes since release 1.2
+
+- The top's RTL gates 44 register banks with `tlt_clock_gate` (commit cf80b5c), with the proofs and tests of the Verification page; the tile is unchanged.
+- The clock stage feeds the gates by hand from a tap of their own, balances them in a session of its own and again on the global routes, mends clock pins over 100 ps of slew on the placement's estimate, hangs the SRAMs on ungated leaves and builds no dummy loads (Clocking page).
+- The global route stage gives the gates' reset term a net of its own.
+- The ECO buffers each output over its capacitance limit, buffers every SRAM input over 0.50 ns of slew at the slow corner, trims the clock's extremes on the extracted wires, and runs up to three rounds.
+- `scripts/power_split.py` splits sign-off's power by unit and group, with the clock tree charged to the units below it.
+
+## Changes between release 1.1.1 and release 1.2
 
 - The scan stitch keeps each test-multiplexed tree's registers as one run and closes it with an `sg13g2_dllrq_1` lockup latch on the launching tree's clock; the floorplan and scan check follows the latches and fails a split run or a crossing without one (`make check-floorplan-chip-fault`, in CI).
 - The clock tree stage delays each test multiplexer's `clk` input by buffers until its tree meets the core tree's middle arrival, connects their supply pins, and stops on any cell without supply. `scripts/clock_skew.py` checks both modes and lists the links between trees, with `make check-skew-shift-fault`.
@@ -172,7 +184,7 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, and 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit.
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, and 13 min 39 s on a clean checkout of 272a5db.
 
 - `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (3 h 34 min on a clean checkout of the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off that does not pass; `make -k own-checks own-checks-chip check-bus-plan-chip` then runs every own check
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
