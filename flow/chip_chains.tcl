@@ -49,7 +49,14 @@ foreach bterm [$block getBTerms] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    if {$driver eq "NULL"} break
+    # The test multiplexer of a DAC bit that carries scan data joins the box too, and ends the walk. Left out, one
+    # stood 330 um from its register beside another load, and its pad way ran 1,778 um against the plan's 1,570 um.
+    if {[string match u_core.u_port_regs.cell_* [$driver getName]]} {
+      lappend port_cells $driver
+      break
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
     lappend port_cells $driver
     set net [[$driver findITerm A] getNet]
   }
