@@ -577,6 +577,7 @@ The prompt bus fails because its multiplexer's gates stand along the spine, whic
 On the released chip (run record ``release_1.0.rst``) ``make check-bus-plan-chip`` finds one mismatch: ``core_dac_data[9]`` runs 1,631 um from its port register to its pad, 61 um over the DAC bound, while sign-off meets every DAC budget with 0.85 ns of setup margin at worst.
 Timing-driven global placement had buffered the pad branch of bits 6 to 9 and left the buffers where the registers first stood, beside the registers' own load logic 350 um south of the port box, so the pad wire ran back past the register.
 The flow now holds those buffers in the port box with the registers (``flow/chip_chains.tcl``).
+On the gated chip's candidate of commit 3fe8c4e (run record ``release_1.3_candidate.rst``) the check failed again on ``dac_register[2]``, whose test multiplexer, outside the box, stood 330 um from its register beside the register's other load, so its way ran 1,778 um. The flow now holds the four test multiplexers of the DAC bits in the box as well; at placement they stand within 20 um of their registers, and no routed chip has been checked with it.
 On the release candidate's chip after its ECO (run record ``release_1.1_candidate.rst``), and on release 1.1's signed-off chip (run record ``release_1.1.rst``), the check passes on every bus, with the longest DAC way at 1,280 um.
 The replica read and prompt buses keep their bounds there: the replica read bus's longest stage is 1,464 um with at most one repeater, and the prompt bus's 3,464 um with at most five.
 On release 1.1's chip they are 1,475 um with at most one repeater, and 3,372 um with at most six.

@@ -223,7 +223,7 @@ Found after the release
      - Global placement left the buffers of ``dac_data[6]`` to ``dac_data[9]`` beside the port registers' load logic, 350 um south of the port box, so bit 9's pad wire ran 1,631 um against the plan's 1,570 um.
      - low
      - The buffers are held in the port box with the registers (``flow/chip_chains.tcl``).
-     - ``release_1.1_candidate.rst`` and ``release_1.1.rst``: the bus plan check passes on the chip after the new ECO, with the longest DAC way at 1,280 um.
+     - ``release_1.1_candidate.rst`` and ``release_1.1.rst``: the bus plan check passes on the chip after the new ECO, with the longest DAC way at 1,280 um. ``release_1.3_candidate.rst``: fails again on the gated chip, at 1,778 um through a DAC bit's test multiplexer outside the box; the multiplexers are now held in the box too (judged at placement, not routed).
    * - R6
      - The ECO's new cells and nets were named after the round (``9_eco_1_sram_pin_0``), a name that a Verilog netlist cannot hold, so sign-off's netlist checks (gatesim, equivalence, structure, crossings, power, IR drop) stopped on the development chip.
      - high
