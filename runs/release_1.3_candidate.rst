@@ -136,7 +136,7 @@ The bus plan check failed on one way:
 
 The register ``dac_register[2]`` stands at (2172, 1414) um; its output multiplexer ``cell_9`` stands 330 um north of it, at (1985, 1744) um, beside its other load; the multiplexer's output runs back south to a repair buffer at (1985, 1438) um and on to the pad ``u_pad_e05`` at (2401, 915) um.
 The plan bounds a DAC way at 1,570 um from its driver's 300 fF capacitance limit on the largest wire capacitance of Metal4 and Metal5 (Bus plan page).
-Sign-off's capacitance and slew checks and the DAC port budgets pass on this chip, so the way meets its limits as extracted; it breaks the plan's length. Commit 884a516 holds the DAC bits' four test multiplexers in the port box with their registers; at placement they stand within 20 um of them, and no routed chip has been built with it.
+Sign-off's capacitance and slew checks and the DAC port budgets pass on this chip, so the way meets its limits as extracted; it breaks the plan's length. Commit 884a516 holds the DAC bits' four test multiplexers in the port box with their registers; at placement they stand within 20 um of them. A development build of that commit in the work tree, routed with the ECO rounds (three, the second kept, from -2.720 ns extracted to met), passed ``make check-bus-plan-chip`` (longest DAC way 1,053 um), the skew script (0.524 ns at the slow corner) and ``signoff run --only electrical,slack,clocks,power`` (setup +0.0978 ns, hold +0.0510 ns, ``power_mw=61.155``); the rest of sign-off and the own checks were not run on it.
 
 Power
 ~~~~~

@@ -46,7 +46,7 @@ Closed in the whole sign-off run of the candidate of commit 3fe8c4e (`make signo
 Open:
 
 - Sign-off's mutant check on the chip's RTL: 25 of 30 caught, one short of 85%, listed in `signoff/pending`. The five survivors are proved equivalent under legal use by `make formal`, and no legal input reaches them, so the chip's verdict is SIGNOFF OPEN and its `--release` run fails on this check alone.
-- The bus plan check fails on one DAC way: `dac_register[2]` reaches its pad over 1,778 um, against the plan's 1,570 um, because its output multiplexer stands 330 um from it beside another load. Sign-off's capacitance, slew and DAC port timing pass on it. `make signoff` stopped there with exit status 2, and release 1.3 is not released. Commit 884a516 holds the DAC bits' test multiplexers in the port box with their registers; judged at placement only (the four stand within 20 um of their registers), where the worst setup moved to -0.36 ns in the steering loop against the candidate's -0.02 ns, with another placement.
+- The bus plan check fails on one DAC way: `dac_register[2]` reaches its pad over 1,778 um, against the plan's 1,570 um, because its output multiplexer stands 330 um from it beside another load. Sign-off's capacitance, slew and DAC port timing pass on it. `make signoff` stopped there with exit status 2, and release 1.3 is not released. Commit 884a516 holds the DAC bits' test multiplexers in the port box with their registers. A development build of it in the work tree, routed with the ECO rounds, passes the bus plan check (longest DAC way 1,053 um), the skew script (0.524 ns slow) and sign-off's electrical, slack, clocks and power checks (setup +0.098 ns, hold +0.051 ns, `power_mw=61.155`); no clean-checkout `make signoff` of it has been run.
 - The worst chain link holds by +0.051 ns at the fast corner, and is 40 ps short with a 10% derate.
 - The two earlier candidates (14c1eaa, 48ae249) failed on the clock skew and on two SRAM input slews; the flow's fixes for both are in this candidate.
 
