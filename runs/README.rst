@@ -606,6 +606,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - 2,023,922
+   * - ``release_1.3.rst``
+     - tile, release 1.3, clean checkout of ``1e57f9d``, the netlist of release 1.2
+     - whole sign-off run and ``--release`` run, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.097
+     - 0
+     - clean
+     - 103,321
+   * - ``release_1.3.rst``
+     - chip, release 1.3, the same run: the top's clock gates, the DAC test multiplexers in the port box
+     - whole sign-off run and ``--release`` run, SIGNOFF OPEN (mutants), not signed off; own checks with the shift simulations, latency checks, the flow against sign-off and hand-off pass
+     - +0.0978
+     - 0
+     - +0.0510
+     - 0
+     - clean, density included
+     - 2,025,517
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.
@@ -613,4 +631,4 @@ From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registe
 The project's own check scripts are recorded in ``own_checks.rst`` rather than in the table, because they check a finished database and do not build one.
 On the routed tile every one of them passed, and each failed on its bad input.
 On the first routed chip they ran on its final database and netlist, and their results are in ``chip_route.rst``.
-The scan shift with the layout's delays passed on the tile at both corners (``scan_sdf.rst``) on the development chip of ``shift_mode.rst`` at both corners, and on the release 1.2 chip at both corners inside ``make signoff`` (``release_1.2.rst``).
+The scan shift with the layout's delays passed on the tile at both corners (``scan_sdf.rst``) on the development chip of ``shift_mode.rst`` at both corners, and on the release 1.2 and release 1.3 chips at both corners inside ``make signoff`` (``release_1.2.rst``, ``release_1.3.rst``).

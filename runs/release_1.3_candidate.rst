@@ -257,3 +257,5 @@ Not run, and open
 * The bus plan check fails on one DAC way, as above.
 * The fault variants of the project's checks were not run in this run.
 * This run's ``runs/signoff.csv`` was not committed, since the run is not a release.
+
+Release 1.3 is the clean-checkout build of commit ``1e57f9d``, which carries the port box change of ``884a516``; it is recorded in ``release_1.3.rst``.

@@ -16,17 +16,17 @@ tlt_chip,bench_cycles_per_sample,4
 tlt_chip,bench_rx_latency_cycles,5
 tlt_chip,bench_steer_latency_cycles,18
 tlt_chip,bench_tx_latency_cycles,5
-tlt_chip,cell_area_um2,526749
+tlt_chip,cell_area_um2,507626
 tlt_chip,core_area_um2,3.98338e+06
 tlt_chip,die_area_um2,7.40711e+06
-tlt_chip,excepted_endpoints,270
+tlt_chip,excepted_endpoints,252
 tlt_chip,exceptions,18
-tlt_chip,hold_slack_ns,0.032359
+tlt_chip,hold_slack_ns,0.050968
 tlt_chip,max_delays_ns,7
 tlt_chip,multicycles,1
 tlt_chip,period_ns,7.14
-tlt_chip,power_mw,79.2788
-tlt_chip,setup_slack_ns,0.101703
-tlt_chip,synth_cells,28938
-tlt_chip,timed_endpoints,17894
-tlt_chip,wire_length_um,3.18656e+06
+tlt_chip,power_mw,61.1548
+tlt_chip,setup_slack_ns,0.097775
+tlt_chip,synth_cells,27159
+tlt_chip,timed_endpoints,17991
+tlt_chip,wire_length_um,3.14813e+06
