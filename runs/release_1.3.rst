@@ -201,7 +201,7 @@ The skew script, flat over both levels on the final netlists and parasitics::
 
 Clock pin slew (review row T6): sign-off's clock check gives 90.3 ps at worst at the typical corner, on ``u_canceller.u_replica.g_side[1].pick_3[1]`` (0 of 3,100 pins over 150 ps; release 1.2: 145.7 ps).
 Read at the slow and fast corners on the same database and extracted wires, one OpenSTA session a corner over all 3,116 register, latch, SRAM and tile clock pins of the top, no pin exceeds 135 ps: the worst is 132.5 ps at the slow corner on ``u_steering.code_freq[26]``, behind the steering code frequency gate, and 66.6 ps at the fast corner. The three registers behind the ECO's trim buffer that read 139.6 to 140.0 ps in the candidate of 3fe8c4e are not trimmed in this build; the trim buffers of this build drive their pins at 90.7 ps at worst.
-The tile's own clock pins read 44.0 ps at worst in its sign-off at the typical corner; they were not read at the slow corner in this run.
+The same reading at the typical corner gives 90.3 ps on the same pin as sign-off's check. The tile's 869 clock pins, read the same way on the tile's final database after this run, give 70.9 ps at the slow corner, 44.0 ps at the typical corner (sign-off's figure) and 28.3 ps at the fast corner. So no clock pin of either level is over 135 ps at any corner.
 
 Power
 -----
@@ -343,6 +343,5 @@ Failed, open and not run
 
 * The chip's mutant check is open (``signoff/pending``), so the chip is ``SIGNOFF OPEN`` and its ``--release`` run fails; the release is not signed off.
 * The worst chain link holds by +0.051 ns at the fast corner and is 40 ps short with a 10% derate.
-* The tile's clock pins were read at the typical corner only (sign-off's clock check).
 * The fault variants of the project's checks were not run in this run.
 * The final stage's summary report mixes the corners on the ``dac_clk`` path, as above.

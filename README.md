@@ -23,7 +23,7 @@ Closed in this release:
 
 - Power: `power_mw=61.155` (release 1.2: 79.279); the top's clock network falls from 17.15 to 8.77 mW, its registers from 17.02 to 7.60 mW, and the top without pads and SRAMs from 37.0 to 18.9 mW. The split by unit and group before and after is in the record, and the measurement that chose the gated banks in [runs/power_1.2.rst](runs/power_1.2.rst). The top's dummy loads went from 316 (1.18 mW) to 0.
 - The gating plan was reviewed against the requirements (rows G1 to G6 of the Design review page); the locked bench passes all ten chip runs unchanged, `tests/power/compare_outputs.sh` finds every chip output equal to release 1.2's RTL in every cycle of all ten runs, and `make formal` proves 19 proofs and disproves 19 faults.
-- Clock pin slew (review row T6): no clock pin of the top over 135 ps at any corner; 132.5 ps at worst at the slow corner, 90.3 ps in sign-off's check at the typical corner.
+- Clock pin slew (review row T6): no clock pin of either level over 135 ps at any corner (the tile's worst 70.9 ps, slow); at the top 132.5 ps at worst at the slow corner, 90.3 ps in sign-off's check at the typical corner.
 - The DAC bits' test multiplexers stand in the port box with their registers, and the longest DAC way is 1,053 um against the plan's 1,570 um.
 
 Open, and known weaknesses:
@@ -53,7 +53,7 @@ Release 1.3's figures, from its run (`release_1.3.rst`); the chip is not signed 
 | Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns | +0.0510 ns, `u_spi.req_addr[6]` to `u_regs.cfg_addr[6]`, fast corner, shift mode; +0.0512 ns in the functional mode |
 | ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.917 ns at worst (typical corner) |
 | Slew and capacitance | Liberty and SDC limits | met | met in every mode and corner; the 18 pad pins facing the board are held to their delay tables' range |
-| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.0 ps, typical | 90.3 ps, typical (sign-off); 132.5 ps slow and 66.6 ps fast (one session a corner over the top's 3,116 clock pins) |
+| Clock pin slew | 150 ps (135 ps aim, review row T6) | 70.9 ps slow, 44.0 ps typical, 28.3 ps fast | 90.3 ps, typical (sign-off); 132.5 ps slow and 66.6 ps fast (one session a corner over the top's 3,116 clock pins) |
 | Clock insertion delay from the pad | 3.5 ns | 1.301 ns (tile alone) | 3.198 ns, slow |
 | Clock skew over both levels, functional mode | 0.6 ns | 0.113 ns (tile alone) | 0.524 ns slow, 0.452 ns typical, 0.374 ns fast, over 8,107 register and macro clock pins of both levels, the gated leaves included |
 | Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.113 ns, slow | 0.524 ns slow, 0.452 ns typical, 0.374 ns fast, over 8,322 clock pins |
