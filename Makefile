@@ -76,7 +76,7 @@ $(BUILD)/%/3_scan.key: $(BUILD)/%/2_floorplan.odb flow/scan_insert.tcl $$(call S
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/%/4_pdn.key: $(BUILD)/%/3_scan.odb flow/pdn.tcl $$($$*_PDN) $$(call SESSION,$$*) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
-$(BUILD)/%/5_global_place.key: $(BUILD)/%/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl \
+$(BUILD)/%/5_global_place.key: $(BUILD)/%/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_lib.tcl \
     $$($$*_GLOBAL_PLACE) $$(call SESSION,$$*) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/%/6_place.key: $(BUILD)/%/5_global_place.odb flow/place.tcl $$(call SESSION,$$*) FORCE
@@ -87,7 +87,8 @@ $(BUILD)/%/8_global_route.key: $(BUILD)/%/7_cts.odb flow/global_route.tcl $$(cal
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/%/9_detail_route.key: $(BUILD)/%/8_global_route.odb flow/detail_route.tcl $$(call SESSION,$$*) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
-$(BUILD)/%/final.key: $(BUILD)/%/9_detail_route.odb flow/final.tcl $$(call SESSION,$$*) FORCE
+$(BUILD)/%/final.key: $(BUILD)/%/9_detail_route.odb flow/final.tcl flow/final_reports.py flow/chip_sta.tcl \
+    $$(call SESSION,$$*) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/%/gds.key: $(BUILD)/%/final.def flow/stream_gds.py $$($$*_STREAM) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
@@ -121,6 +122,8 @@ $(BUILD)/%/9_detail_route.odb: $(BUILD)/%/9_detail_route.key
 	@cat $(@D)/reports/detail_route_summary.txt
 $(BUILD)/%/final.odb: $(BUILD)/%/final.key
 	$(call run,10_final,$(STAGE_ENV) $(OPENROAD) flow/final.tcl)
+	$(call run,10_final_reports,python3 flow/final_reports.py $* --build $(@D) \
+	  --tile-lib-pattern $(ABSTRACT)/$(TILE)_CORNER.lib)
 	@cat $(@D)/reports/final_summary.txt
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final_slow.spef $(BUILD)/%/final_typ.spef $(BUILD)/%/final_fast.spef: \
     $(BUILD)/%/final.odb ;
@@ -243,6 +246,8 @@ check-floorplan-fault: $(BUILD)/$(TILE)/5_global_place.odb
 	! scripts/check_floorplan $(TILE) $(BUILD)/$(TILE)/check_floorplan_bad.odb | tee $(BUILD)/$(TILE)/reports/check_floorplan_bad.txt
 	grep -q "FAIL 1 pins are off the west edge" $(BUILD)/$(TILE)/reports/check_floorplan_bad.txt
 	grep -q "scan registers are on no chain" $(BUILD)/$(TILE)/reports/check_floorplan_bad.txt
+	grep -q "FAIL a row site lies too far from the nearest spare cluster" $(BUILD)/$(TILE)/reports/check_floorplan_bad.txt
+	grep -q "FAIL spare: spare_1_inv_0/A is not on its cluster's tielo_0" $(BUILD)/$(TILE)/reports/check_floorplan_bad.txt
 	@echo "check_floorplan: the damaged tile failed as it should"
 
 # The chip without one lockup latch, which the run check must name
@@ -297,9 +302,26 @@ TILE_TIMING_INPUTS := --tile-netlist $(BUILD)/$(TILE)/final.v --tile-spef '$(BUI
 CHIP_TIMING_INPUTS := $(TILE_TIMING_INPUTS) --chip-netlist $(BUILD)/$(CHIP)/final.v \
   --chip-spef '$(BUILD)/$(CHIP)/final_{corner}.spef'
 
-own-checks: check-scan check-scan-sdf check-four-state check-skew check-flat-timing check-current check-utilization
+own-checks: check-scan check-scan-sdf check-four-state check-skew check-flat-timing check-current check-utilization \
+  check-spares
 own-checks-chip: check-scan-chip check-scan-sdf-chip check-skew-chip check-flat-timing-chip check-current-chip \
-  check-utilization-chip
+  check-utilization-chip check-spares-chip
+
+# Spare cells on the final databases: whole, held, tied, and near every row site
+.PHONY: check-spares check-spares-chip spare-map
+check-spares: $(BUILD)/$(TILE)/final.odb
+	@mkdir -p $(OWN)
+	scripts/check_spares $(TILE) $< | tee $(OWN)/check_spares_tile.txt
+check-spares-chip: $(BUILD)/$(CHIP)/final.odb
+	@mkdir -p $(OWN)
+	scripts/check_spares $(CHIP) $< | tee $(OWN)/check_spares_chip.txt
+
+# Spare maps of both final databases for the Floorplan page
+spare-map: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(CHIP)/final.odb
+	for level in $(TILE) $(CHIP); do \
+	  LEVEL_CFG=flow/$$level.cfg.tcl BUILD_DIR=$(BUILD)/$$level DATABASE=$(BUILD)/$$level/final.odb \
+	    MAP=doc/spare_map_$$level.rst THREADS=1 $(OPENROAD) scripts/spare_map.tcl; \
+	done
 
 # Scan shift through every chain of the final netlists
 check-scan: $(BUILD)/$(TILE)/final.v

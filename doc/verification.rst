@@ -603,6 +603,17 @@ No legal use of the chip reaches 8, 14, 24 or 106 either, so each has a proof an
 All eight are therefore proved and not tested, and sign-off counts them as survivors, because its own proofs run out of time on the whole chip.
 The chip's mutant check stays failed until a draw leaves at most four survivors over all modules.
 
+Sign-off's own proofs of the five survivors were read for release 1.4.
+The mutant check was run on the chip's RTL of release 1.3 twice, each into a folder of its own: ``signoff run signoff/tlt_chip.toml --only mutants -j 4 --out build/signoff/tlt_chip.mutants_p4`` at the configuration's ``patience = 4``, and the same with a copy of the configuration that differs only in ``patience = 16``, into ``build/signoff/tlt_chip.mutants_p16``.
+Both drew the same 50 mutants with the same verdicts, 25 of 30 and 17 of 20, and took 1,013 s and 1,024 s.
+In both, each survivor's proof is one ABC run under ``prlimit --cpu=20`` (``mutants/proofs/NUMBER.log.cmd``), and each of the five survivors' logs is empty: ABC was stopped at its 20 s CPU limit before it printed a verdict, and did not reach the frame limit of its ``dprove -F 2``.
+The limit is 20 s at patience 16 as at patience 4, so a higher patience does not move it, and no setting of the configuration gives the proof more time.
+Of the five, ``write_edge`` proves survivor 16 (the earlier draw's 15) with every input of ``tlt_spi`` free and every output compared in every cycle, from the reset state, in which every register of ``tlt_spi`` is 0.
+That is sign-off's own rule for replacing a mutant: it changes no output under any inputs, from a start of zeros.
+So sign-off's proof of 16 cannot decide on the whole chip at any patience, and the chip's row in ``signoff/pending`` starts with ``tool:``.
+The other four, 8, 14, 23 and 24, are proved only under the chip's legal use (loads 7 cycles apart, outputs compared while valid, ``test_mode`` held, reads compared while acknowledged), which is not that rule, and they would stay survivors if sign-off could decide them.
+Had sign-off replaced 16, the draw over all modules would hold 25 caught of 29 and one new mutant, and would pass only if the bench caught that one; no run shows which mutant it would be.
+
 Mutant proofs
 ~~~~~~~~~~~~~
 

@@ -1,5 +1,6 @@
-# Chip timing at one corner and mode, read as sign-off reads it
-# One corner a session, because with several loaded a generated clock's latency mixes them
+# A level's timing at one corner and mode, read as sign-off reads it: the chip's in the ECO rounds and both levels'
+# in the final stage's reports. One corner a session, because with several loaded a generated clock's latency mixes
+# them.
 source flow/platform.tcl
 source $::env(LEVEL_CFG)
 set build $::env(BUILD_DIR)
@@ -8,13 +9,15 @@ set mode $::env(MODE)
 set database $::env(DATABASE)
 set report $::env(REPORT)
 
-# Read the cells', pads', SRAMs' and tile's views at this corner
+# Read the cells' views at this corner, and at the chip the pads', SRAMs' and tile's
 read_liberty [dict get $cell_libs $corner]
-read_liberty [dict get $pad_libs $corner]
-foreach name $sram_macros {
-  read_liberty $sram_dir/lib/${name}_[dict get $sram_corners $corner].lib
+if {$level eq "chip"} {
+  read_liberty [dict get $pad_libs $corner]
+  foreach name $sram_macros {
+    read_liberty $sram_dir/lib/${name}_[dict get $sram_corners $corner].lib
+  }
+  read_liberty [string map [list CORNER $corner] $::env(TILE_LIB_PATTERN)]
 }
-read_liberty [string map [list CORNER $corner] $::env(TILE_LIB_PATTERN)]
 read_db $database
 read_spef $::env(SPEF)
 report_parasitic_annotation
@@ -51,3 +54,5 @@ close $file
 tee -quiet -file [file rootname $report]_limits.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -file [file rootname $report]_setup.txt {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
 tee -quiet -file [file rootname $report]_hold.txt {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded}
+tee -quiet -file [file rootname $report]_latency.txt {report_clock_latency}
+tee -quiet -file [file rootname $report]_area.txt {report_design_area}

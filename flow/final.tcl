@@ -40,20 +40,5 @@ foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
   write_spef $build/final_$corner.spef
   adjust_rc -cc_factor 1.0 -gndc_factor 1.0
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final_$corner.spef
-}
 
-# Report timing, setup at the slow corner and hold at the fast one
-tee -quiet -file $reports/final_setup.txt {report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
-tee -quiet -file $reports/final_hold.txt {report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded}
-tee -quiet -file $reports/final_skew.txt {report_clock_skew -scenes slow}
-tee -quiet -append -file $reports/final_skew.txt {report_clock_skew -scenes fast}
-tee -file $reports/final_summary.txt {report_clock_latency -scenes slow}
-tee -append -file $reports/final_summary.txt {report_clock_latency -scenes fast}
-tee -append -file $reports/final_summary.txt {report_worst_slack -max}
-tee -append -file $reports/final_summary.txt {report_tns -max}
-tee -append -file $reports/final_summary.txt {report_worst_slack -min}
-tee -append -file $reports/final_summary.txt {report_tns -min}
-tee -append -file $reports/final_summary.txt {report_design_area}
-tee -append -file $reports/final_summary.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+# The timing reports follow in one session for each mode and corner (flow/final_reports.py)

@@ -31,6 +31,9 @@ if {$level eq "chip"} {
 }
 remove_idle_ties
 
+# Spare cells, placed and held before the ports' buffers, repair and the clock tree
+source flow/spares.tcl
+
 # Buffer the block's ports
 if {$level eq "tile"} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
@@ -50,6 +53,8 @@ set unchecked {}
 foreach line [split $messages "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning:*" $name] || $name in $sources} continue
+  # A spare flip-flop's clock is held low by its cluster's tie until a fix takes it
+  if {[regexp "^${spare_prefix}\\d+_flop_0/CLK\$" $name]} continue
   lappend unchecked $name
 }
 if {[llength $unchecked]} {

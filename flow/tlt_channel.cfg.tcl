@@ -63,5 +63,18 @@ set scan_band 15.12
 set blocked_layers {Metal1 Metal2 Metal3 Metal4 TopMetal1}
 set pin_clearance 1.0
 
+# Spare cells: every row site within spare_target um of a cluster; a square lattice of two by two on the core of
+# 392.64 x 389.34 um, whose covering radius is its pitch; the search radius and least spacing of clusters, and the
+# margin kept from held cells (Floorplan page, Spare cells)
+set spare_target 200.0
+set spare_lattice square
+set spare_pitch 196.0
+set spare_offset 98.0
+set spare_search 60.0
+set spare_spacing 60.0
+set spare_margin 5.0
+set spare_flop sg13g2_sdfrbpq_1
+set spare_stations {}
+
 # Floorplan check
 set utilization_window {0.50 0.70}

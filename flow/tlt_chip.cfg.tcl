@@ -131,5 +131,23 @@ set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
 set scan_chains 4
 set scan_band 30.24
 
+# Spare cells: every row site within spare_target um of a cluster; a quincunx lattice of pitch 280.8 um, whose
+# Manhattan covering radius is its pitch, from 15 um inside the core's edges; the search radius and least spacing
+# of clusters, the margin kept from held cells and the bus plan's stations, and the stations' registers by pattern
+# (Floorplan page, Spare cells)
+set spare_target 300.0
+set spare_lattice quincunx
+set spare_pitch 280.8
+set spare_offset 15.0
+set spare_search 150.0
+set spare_spacing 120.0
+set spare_margin 10.0
+set spare_flop sg13g2_sdfrbpq_1
+set spare_stations {
+  {^u_core\.u_station\.}
+  {^u_core\.u_canceller\.u_replica\.g_side\[\d\]\.(write_|g_bank\[\d\]\.u_bank\.(write_|port_a_))}
+  {^u_core\.u_canceller\.u_replica\.g_side\[\d\]\.(bank_data|return_6|return_7)\[}
+}
+
 # Floorplan check
 set utilization_window {0.42 0.52}

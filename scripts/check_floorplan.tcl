@@ -1,4 +1,4 @@
-# Floorplan and scan check
+# Floorplan, scan and spare cell check
 source flow/open.tcl
 read_db $::env(DATABASE)
 
@@ -72,10 +72,13 @@ if {$utilization < $low || $utilization > $high} {
   pass [format "utilization %.3f within %.2f to %.2f" $utilization $low $high]
 }
 
-# Scan chains: follow each from its head through scan inputs to the end
+# Spare cells
+source scripts/check_spares.tcl
+
+# Scan chains: follow each from its head through scan inputs to the end; spare flip-flops stay off them
 set registers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match ${spare_prefix}* [$inst getName]]} {
     dict set registers [$inst getName] 0
   }
 }

@@ -73,8 +73,18 @@ proc link_holds {pins} {
   return $holds
 }
 
-# Time every scan input, then the D pin of each latch that launches into one
-set scan_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SCD"]
+# Time every scan input, then the D pin of each latch that launches into one. The spare flip-flops of either level
+# are on no chain: their scan inputs are tied, and they are left out.
+set scan_pins {}
+set spares 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SCD"] {
+  if {[regexp {(^|[./])spare_\d+_flop_0/SCD$} [get_full_name $pin]]} {
+    incr spares
+  } else {
+    lappend scan_pins $pin
+  }
+}
+puts "clock_skew: $spares spare flip-flops left out of the chains"
 set holds [link_holds $scan_pins]
 set latches {}
 foreach latch [all_registers -level_sensitive] {

@@ -22,7 +22,9 @@ KINDS = {
     "dummy_load": "clock tree dummy load, output on no net",
     "one_pin_net": "output on a one-pin net with no wire",
     "pad_abutment": "pad pin joined to its bond pad by abutment, no wire",
+    "open_spare": "spare cell's output, left open for a metal-only fix",
 }
+SPARE = re.compile(r"(^|[./])spare_\d+_\w+$")
 EXAMPLES = 3
 LISTED_FAILURES = 20
 
@@ -94,6 +96,8 @@ def classify(layout, instance, pin, fanout):
         uses = {layout["nets"][net]["use"] for net in layout["component_nets"].get(key[0], [])}
         if uses == {"CLOCK"} and fanout == "-":
             return "dummy_load", "-"
+        if SPARE.search(key[0]) and fanout == "-":
+            return "open_spare", "-"
         uses = ", ".join(sorted(uses)) or "no"
         return "unknown", f"no net in the DEF, {netlist} in the netlist, its other pins on {uses} nets"
     net = layout["nets"][name]

@@ -1,4 +1,5 @@
-# Floorplan check fault: a tile with a pin off the spine edge and a broken chain
+# Floorplan check fault: a tile with a pin off the spine edge, a broken chain, a spare cluster removed and a
+# spare input taken off its tie
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
@@ -22,5 +23,28 @@ foreach inst [$block getInsts] {
   $scan disconnect
   puts "check_floorplan_bad: opened the chain at [$inst getName]"
 }
+
+# Remove the first spare cluster, which leaves its corner of the tile too far from the others, and take the second
+# cluster's inverter off its tie
+foreach net [$block getNets] {
+  if {[string match spare_0_* [$net getName]] || [$net getName] eq "spare_1_tielo_0_out"} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_0_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_0_* [$net getName]]} {
+    odb::dbNet_destroy $net
+  }
+}
+set inverter [$block findInst spare_1_inv_0]
+$inverter setDoNotTouch 0
+[$inverter findITerm A] disconnect
+puts "check_floorplan_bad: removed spare cluster 0 and opened spare_1_inv_0/A"
 
 write_db $::env(BAD_DATABASE)
