@@ -173,6 +173,53 @@ The ring is arranged around the data flow as follows.
      - the SPI pads at the west end, ``fe_gain``, ``pps``, ``lock`` and ``irq`` at the east end
      - no north-south wire crosses result bank 0, and the slow outputs' registers share the east leaf group
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional fix can be made in metal alone, on the release's base layers.
+The flow places them after global placement and before repair and the clock tree (``flow/spares.tcl``, with ``flow/spare_lib.tcl``), holds them firm, and the clock tree, repair and the chip's timing ECO then build around them.
+
+Each cluster holds 14 cells in four rows of at most 16.8 um, so that it also fits the spine's 19.68 um rows between the tile columns:
+
+* the flip-flop: ``sg13g2_sdfrbpq_1``, a scan flip-flop with asynchronous reset, the type that every register of both levels becomes at scan insertion;
+* ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and two ``sg13g2_nand2_1``;
+* two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, ``sg13g2_buf_2`` and ``sg13g2_a21oi_1`` (the and-or-invert gate);
+* one ``sg13g2_tiehi`` and two ``sg13g2_tielo``.
+
+Every spare input is on a tie cell of its own cluster, and no tie holds more than the kit's fanout limit of 8: the high tie holds the flip-flop's ``RESET_B`` (inactive) and the NAND and and-or-invert inputs, one low tie the NOR, inverter, buffer and one XOR input, and the other the second XOR input, the multiplexer's inputs and the flip-flop's ``D``, ``SCD``, ``SCE`` and ``CLK``, so that the flip-flop is held in reset's inactive state with no clock and no scan path.
+Every spare output is open.
+Cells are named ``spare_K_CELL`` (``spare_12_nand2_0``), and the tie nets ``spare_K_TIE_out``.
+Two sites stand between neighbouring cells of a cluster, so that the placement padding of one site each side holds among them.
+The gates, the ties and the tie nets are marked do-not-touch, so that tie repair and timing repair leave them alone; the flip-flop is not, because OpenROAD's clock tree builder stops on a do-not-touch register (ODB-0370), and its tied clock and firm placement keep it out of the tree.
+The chip's flow and its checks leave the spares out of the scan chains, and the flow's check for unclocked registers leaves out only the spare flip-flops' tied clock pins.
+
+The rule is a distance from every row site of a level's standard-cell area, which is its rows outside the macros and their 20 um halos: a cluster's centre must lie within 300 um (Manhattan) at the top and within 200 um in the tile.
+A square lattice of pitch p, with a cluster at each point, leaves a site at most p from one (half the pitch in x and in y at a lattice square's centre).
+The alternate points of a square grid of pitch p (a quincunx) also leave every point within p, with one cluster to 2 p\ :sup:`2` of area in place of p\ :sup:`2`.
+
+* Tile: the core is 392.64 x 389.34 um with no macro, and a square lattice of two by two at a pitch of 196 um, 98 um in from the core's south-west corner, leaves every site within 196 um, 4 um inside the rule for the snap of each cluster to the row and site grid. That is 4 clusters and 56 cells, about 1% of the tile's placed cells.
+* Chip: a quincunx of pitch 280.8 um, 15 um in from the core's edges, leaves every site within 280.8 um, and within 295.8 um at the core's edges. A lattice point inside a macro or a keep-out moves to the nearest free place within 150 um, or is dropped there and where it would stand within 120 um of another cluster. The flow then adds a cluster at the site farthest from any while that site is more than 300 um from one, and stops if the last check, at every row site, finds one further.
+
+The chip's count is set by the distance rule and not by the 1% aim: its standard-cell area is about 2.4 mm\ :sup:`2` in a ring round the tile array and the SRAMs, and the spine and the channels between macros ask for clusters of their own.
+The counts of this release are in the spare maps below and in the run record of release 1.4.
+
+Clusters keep clear of the macros' halos, of the cells that the flow holds in place (the port box and the replica banks' read registers, with a margin of 10 um at the chip and 5 um in the tile, the port box as a whole) and of the bus plan's stations (the registers of ``u_station`` and of the replica banks' write and read stations, by name, with the same margin).
+The spine holds the sample bus station, so the clusters in the spine stand clear of its registers.
+
+Checks and scripts
+~~~~~~~~~~~~~~~~~~
+
+* ``scripts/check_floorplan`` (in CI, on each level's global placement) and ``scripts/check_spares`` (``make check-spares`` and ``make check-spares-chip``, in ``make signoff``, on the final databases) count the clusters, check that every spare is whole and held in place, that each unused one has its inputs on its cluster's ties, that none stands in a macro's keep-out, and that every row site lies within the level's distance of a cluster's centre, sampled at every site. ``make check-floorplan-fault`` removes a tile's first cluster and takes an inverter's input off its tie, and the check fails on both.
+* ``scripts/spare_map.tcl`` writes a level's spare map from its final database (``make spare-map``), below.
+* ``scripts/spare_nearest LEVEL DATABASE FUNCTION X Y`` prints the nearest unused spare of a function (``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi21``, ``mux2``, ``xor2`` or ``flop``) from a point in um, and the next four; a spare counts as used once its output drives a load.
+
+Spare maps
+~~~~~~~~~~
+
+.. include:: spare_map_tlt_channel.rst
+
+.. include:: spare_map_tlt_chip.rst
+
 Fill
 ----
 

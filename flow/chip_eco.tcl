@@ -204,6 +204,59 @@ if {$hold_misses} {
 }
 utl::info FLW 121 [format "Worst hold after repair, as the repair reads it: %.4f ns." [note_hold after]]
 
+# Delay each chain link that a 10% derate, in place of the constraints' 5%, leaves within chain_link_margin of a
+# hold miss in the shift mode. A link's launch and capture registers can hang on distant leaves of the tree, whose
+# clock paths share little, so the wider on-chip variation takes more than the hold repair's margin: release 1.3's
+# worst link held by +0.051 ns and by -0.040 ns with the wider derate. The delay cell goes before the scan input or
+# the lockup latch's data input, where the shift mode's setup has nanoseconds to spare. The global derates return
+# to the constraints' 5% after.
+set_timing_derate -early 0.90 -cell_delay
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -early 0.90 -net_delay
+set_timing_derate -late 1.10 -net_delay
+shift_case 1
+set link_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SCD"] {
+  if {![regexp {^spare_\d+_flop_0/} [get_full_name $pin]]} {
+    lappend link_pins $pin
+  }
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_dllrq_1"] -filter "lib_pin_name == D"] {
+  lappend link_pins $pin
+}
+set short_links {}
+foreach pin $link_pins {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "" && $slack < $chain_link_margin} {
+    lappend short_links [list $pin $slack]
+  }
+}
+shift_case 0
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set index 0
+set delay_master [[ord::get_db] findMaster $chain_link_cell]
+foreach item [lsort -real -index 1 $short_links] {
+  lassign $item pin slack
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block $delay_master chain_delay_$::env(ECO_OUTPUT)_$index]
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block chain_delay_net_$::env(ECO_OUTPUT)_$index]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $new_net
+  utl::info FLW 171 [format "Delayed chain link %s, %.4f ns with a 10%% derate." $name $slack]
+  incr index
+}
+utl::info FLW 172 "Delayed $index chain links short of hold with a 10% derate."
+
 # Legalize the new and resized cells only, with every other cell held where it is
 set held {}
 foreach inst [$block getInsts] {

@@ -121,6 +121,9 @@ set eco_driver_buffer sg13g2_buf_4
 set eco_driver_slew 0.8
 # and puts this one before an SRAM input short of hold, since a delay cell there broke the SRAM's slew limit
 set sram_hold_cell sg13g2_buf_4
+# It delays each chain link that holds by less than this margin with a 10% derate at any corner, by this cell
+set chain_link_margin 0.02
+set chain_link_cell sg13g2_dlygate4sd1_1
 # It trims the clock's extremes on the extracted wires: an SRAM later than the latest register by more than the
 # step moves one level nearer the tap, and registers earlier than the latest by more than the skew take a buffer
 set eco_clock_skew 0.55

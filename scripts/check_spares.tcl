@@ -71,7 +71,15 @@ if {[llength $inside]} {
 # Distance from every row site of the standard-cell area to the nearest cluster's centre
 if {[llength $centres]} {
   set site [[lindex [$block getRows] 0] getSpacing]
-  lassign [spare_coverage [spare_area] $centres $site] worst x y
+  set area [spare_area]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set sum 0.0
+  foreach span $area {
+    set sum [expr {$sum + double([lindex $span 2] - [lindex $span 1]) * $row_height}]
+  }
+  pass [format "standard-cell area %.3f mm2, %.0f um2 to a cluster" [expr {$sum / $micron / $micron / 1e6}] \
+    [expr {$sum / $micron / $micron / [llength $centres]}]]
+  lassign [spare_coverage $area $centres $site] worst x y
   set where [format "%.1f um, at %.1f %.1f (at most %.1f)" [expr {double($worst) / $micron}] \
     [expr {double($x) / $micron}] [expr {double($y) / $micron}] $spare_target]
   if {$worst > $spare_target * $micron} {

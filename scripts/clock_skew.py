@@ -96,7 +96,8 @@ def main():
         fail("the chip needs --chip-netlist and --chip-spef")
     print(f"clock_skew: {args.level}, limits {INSERTION_NS} ns insertion and {SKEW_NS} ns skew at the slow corner, "
           f"{PORT_SPREAD_NS * 1000:.0f} ps port register spread at every corner in the functional mode, "
-          f"{SHIFT_SKEW_NS} ns skew at every corner in the shift mode")
+          f"{SHIFT_SKEW_NS} ns skew at every corner in the shift mode, every chain link's hold with a 10% derate "
+          f"at the fast corner")
 
     # Run every mode and corner
     sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
@@ -204,6 +205,9 @@ def main():
         print(f"clock_skew: {corner} worst chain link: {figures[('chain', 'worst_hold_ns')][1]}")
         if derated:
             print(f"clock_skew: {corner} worst chain link with a 10% derate: {derated[1]}")
+            if derated[0] < 0:
+                failures.append(f"shift {corner}: chain link {derated[1]} holds by {derated[0]:+.3f} ns with a 10% "
+                                f"derate")
 
     for failure in failures:
         print(f"clock_skew: over the limit: {failure}")

@@ -148,4 +148,18 @@ if {$corner eq "fast"} {
   set holds [link_holds $scan_pins]
   set latch_holds [link_holds $latch_pins]
   worst_hold derated_worst_hold_ns
+  # List the links short of hold there, worst first
+  set short {}
+  foreach holds [list $holds $latch_holds] {
+    dict for {capture link} $holds {
+      lassign $link launch slack
+      if {$slack < 0} {
+        lappend short [list $slack $launch $capture]
+      }
+    }
+  }
+  puts "clock_skew: [llength $short] chain links short of hold with a 10% derate"
+  foreach item [lrange [lsort -real -index 0 $short] 0 19] {
+    puts [format "clock_skew: derated short link %+.4f ns %s to %s" {*}$item]
+  }
 }
