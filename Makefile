@@ -452,7 +452,8 @@ FLOW_AGAINST_SIGNOFF := python3 scripts/flow_against_signoff.py --database $(BUI
   --spef '$(BUILD)/$(CHIP)/final_{corner}.spef' --build $(BUILD)/$(CHIP) --tile-lib-pattern $(ABSTRACT)/$(TILE)_CORNER.lib
 flow-against-signoff: $(BUILD)/signoff/$(CHIP)/report.json $(BUILD)/$(CHIP)/final.odb $(CHIP_SPEFS)
 	@mkdir -p $(OWN)
-	$(FLOW_AGAINST_SIGNOFF) --signoff $< --work $(OWN)/flow_against_signoff | tee $(OWN)/flow_against_signoff.txt
+	$(FLOW_AGAINST_SIGNOFF) --signoff $< --summary $(BUILD)/$(CHIP)/reports/final_summary.txt \
+	  --work $(OWN)/flow_against_signoff | tee $(OWN)/flow_against_signoff.txt
 flow-against-signoff-fault: $(BUILD)/signoff/$(CHIP)/report.json $(BUILD)/$(CHIP)/final.odb $(CHIP_SPEFS)
 	python3 tests/cases/flow_signoff_bad.py $< $(OWN)/flow_against_signoff_bad/report.json
 	! $(FLOW_AGAINST_SIGNOFF) --signoff $(OWN)/flow_against_signoff_bad/report.json \

@@ -223,10 +223,24 @@ In the shift mode it checks the following.
      - every scan link whose launching and capturing registers sit on different trees, and every link that a lockup latch launches, each with its hold slack
      - no negative hold slack on a link between trees without a lockup latch
    * - worst chain link hold
-     - every ``SCD`` pin and lockup latch ``D`` pin, at every corner, and at the fast corner again with a 10% derate (0.90 early, 1.10 late) in place of the constraints' 5%
-     - reported only
+     - every ``SCD`` pin and lockup latch ``D`` pin, at every corner, and at the fast corner again with a 10% derate (0.90 early, 1.10 late) in place of the constraints' 5%; the spare flip-flops are left out
+     - no negative hold at the fast corner with the 10% derate (from release 1.4; reported only before), and the links short of it are listed
 
 The functional mode keeps its own limits (Clocking, Core clock tree), and the port register spread is checked in the functional mode only.
+
+Chain links with a wider derate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chain link is a path from one register's ``Q`` to the next register's ``SCD``, and most have no logic on them, so their hold rests on the clock arrivals alone.
+The chains are stitched by place, in height bands, and pass from one unit to the next, so many links join registers on distant leaves of the tree, or an ungated leaf to a gated one, whose clock paths share only the trunk.
+A 10% derate in place of the constraints' 5% takes another 5% of that unshared clock path from the link's hold, which the flow's hold repair, held to its 0.05 ns margin with the constraints' derate, leaves out.
+On the routed chip of the release 1.3 flow after its first ECO round (a development build of commit 4869234), the skew script found 43 links short of hold with the 10% derate at the fast corner, the worst ``u_regs.cfg_addr[4]`` to ``u_rx.u_gain.mag_total[14]`` at -0.057 ns, where the constraints' derate gives +0.034 ns at worst; the worst ones join the register file, the collector, the replica banks and the transmit generator to the receive interface and the steering loop.
+Release 1.3 recorded the worst at -0.040 ns.
+
+From release 1.4 each round of the chip's ECO (``flow/chip_eco.tcl``) times every ``SCD`` pin and lockup latch ``D`` pin in the shift mode with the 10% derate, on the extracted wires at every corner, and puts a ``sg13g2_dlygate4sd1_1`` before each that holds by less than 0.02 ns (``chain_link_margin``), beside its register.
+The scan input's setup has nanoseconds to spare in the shift mode, and in the functional mode such a path is a direct ``Q`` to ``SCD`` wire with over 6 ns of setup slack.
+The skew script now fails a chip or tile whose worst chain link is short of hold with the 10% derate, and the ECO round's log lists each delayed link with its slack (``FLW-0173``).
+The same check failed on the routed chip of the release 1.3 flow above, as it should.
 ``make check-skew-shift-fault`` takes the delay buffers off both multiplexers' ``clk`` inputs and expects the shift-mode skew to fail at the slow corner, and then also joins each latch's load to the latch's input and expects a link between trees to fail hold.
 
 The chip figures below come from the release 1.2 chip (``release_1.2.rst``), timed with ``make check-skew-chip`` inside its ``make signoff``, which passed in both modes.

@@ -252,10 +252,10 @@ foreach item [lsort -real -index 1 $short_links] {
   $iterm connect $new_net
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $new_net
-  utl::info FLW 171 [format "Delayed chain link %s, %.4f ns with a 10%% derate." $name $slack]
+  utl::info FLW 173 [format "Delayed chain link %s, %.4f ns with a 10%% derate." $name $slack]
   incr index
 }
-utl::info FLW 172 "Delayed $index chain links short of hold with a 10% derate."
+utl::info FLW 174 "Delayed $index chain links short of hold with a 10% derate."
 
 # Legalize the new and resized cells only, with every other cell held where it is
 set held {}

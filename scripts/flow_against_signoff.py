@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--tile-lib-pattern", required=True, help="path with CORNER")
     parser.add_argument("--signoff", required=True, help="sign-off's report.json")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--summary", help="the final stage's summary report, whose slacks are held to sign-off's too")
     parser.add_argument("--tolerance", type=float, default=0.005)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -104,6 +105,30 @@ def main():
                   f"{difference:+13.1f}  {item}: {where}")
             if abs(difference) > args.tolerance * 1000:
                 over.append(f"{mode} {corner} {kind} {difference:+.1f} ps")
+
+    # The final stage's summary report, one row for each mode and corner
+    if args.summary:
+        if not os.path.isfile(args.summary):
+            fail(f"missing summary report {args.summary}")
+        rows = {}
+        with open(args.summary) as lines:
+            for line in lines:
+                fields = line.split()
+                if len(fields) == 7 and fields[0] in MODES and fields[1] in CORNERS:
+                    rows[(fields[0], fields[1])] = {"setup": float(fields[2]), "hold": float(fields[4])}
+        print(f"flow_against_signoff: summary report {args.summary}")
+        print("flow_against_signoff: mode   corner  kind   summary_ns  signoff_ns  difference_ps")
+        for mode, corner in scenes:
+            if (mode, corner) not in rows:
+                fail(f"the summary report gives no row for {mode} {corner}")
+            for kind in KINDS:
+                mine = rows[(mode, corner)][kind]
+                theirs = signoff[(mode, corner, kind)][0]
+                difference = (mine - theirs) * 1000
+                print(f"flow_against_signoff: {mode:6s} {corner:6s}  {kind:5s} {mine:+11.4f} {theirs:+11.4f}  "
+                      f"{difference:+13.1f}")
+                if abs(difference) > args.tolerance * 1000:
+                    over.append(f"summary {mode} {corner} {kind} {difference:+.1f} ps")
     if over:
         fail(f"{len(over)} slacks differ by more than {args.tolerance * 1000:.0f} ps: {', '.join(over)}")
     print("flow_against_signoff: PASS")
