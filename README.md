@@ -3,7 +3,16 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.3.png" width="480" alt="Release 1.3 of the chip, routed, with its pad ring">
+<img src="runs/images/tlt_chip_release_1.4.png" width="480" alt="Release 1.4 of the chip, routed, with its pad ring and its spare clusters marked">
+
+## Release 1.4, in its release run
+
+Release 1.4 puts spare cells into both levels for metal-only fixes and closes the open points of release 1.3's hand-off (changes below).
+Its release run, one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 2707d39, started at 01:05 UTC on 2026-12-24 and was still running when this was written; its partial record is [runs/release_1.4.rst](runs/release_1.4.rst).
+So far in that run: the tile gives `SIGNOFF PASS tlt_channel: 27 passed` with its 4 spare clusters in place, and the chip has passed every sign-off check that has ended (all but the mutant and DRC checks, which were still running at 04:00).
+Both levels' final DEFs equal those of a development build of the same flow (sha256 in the record), and every row site lies within 194.8 um of a spare cluster in the tile and within 293.4 um at the top (limits 200 and 300 um).
+On the development build, the chip's final summary report gives setup +0.0953 ns and hold +0.0502 ns, one session a mode and corner, and every chain link holds at the fast corner with the 10% derate (+0.017 ns at worst).
+Until the run ends and its record is complete, release 1.3's figures below stand, and **release 1.2 (commit 84a3699) is the last signed-off release**.
 
 ## Release 1.3, not signed off
 
@@ -104,6 +113,14 @@ Closed, in the release 1.3 run:
 
 Open: the chip's mutant check, and the weaknesses listed under release 1.3 above. Detailed routing took 23 minutes in this run, against 105 minutes in release 1.2's, whose cause was not found.
 
+## Changes between release 1.3 and release 1.4
+
+- Spare cells at both levels for metal-only fixes: clusters of 14 cells (two NAND2, two NOR2, two inverters, a buffer, an and-or-invert gate, a multiplexer, an XOR, a scan flip-flop with asynchronous reset and three ties), every input tied in its cluster and every output open, placed and held after global placement (`flow/spares.tcl`, `flow/spare_lib.tcl`); 4 clusters in the tile and 39 at the top, every row site within 200 um and 300 um of one (Floorplan page, Spare cells).
+- `scripts/check_floorplan` (in CI) and `scripts/check_spares` (in `make signoff`, on the final databases) check the spares and their distance rule; `make check-floorplan-fault` removes a cluster and opens a spare input. `scripts/spare_map.tcl` (`make spare-map`) writes the spare maps on the Floorplan page, and `scripts/spare_nearest` finds the nearest unused spare of a function from a point.
+- The final stage's timing reports come from one session for each mode and corner with sign-off's constraints (`flow/final_reports.py`), and `make flow-against-signoff` holds `final_summary.txt` to sign-off's slacks within 5 ps.
+- Each ECO round delays every chain link that holds by less than 0.02 ns with a 10% derate (Scan page, Chain links with a wider derate), and the skew script fails a level whose worst chain link is short with that derate.
+- The chip's row in `signoff/pending` starts with `tool:`: sign-off's own proof of survivor 16 stops at its 20 s CPU limit at any patience, while `make formal` proves that 16 changes no output under any inputs (Verification page).
+
 ## Changes between release 1.2 and release 1.3
 
 - The top's RTL gates 44 register banks with `tlt_clock_gate` (commit cf80b5c), with the proofs and tests of the Verification page; the tile is unchanged.
@@ -184,7 +201,8 @@ It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,
 - `make output-delay`: the status outputs' delay from the `clk` pin at 10 pF, three corners (about 15 s)
 - `make formal`: the equivalence proofs of the chip's and the tile's surviving mutants
 - `make check-scan-sdf`, `make check-scan-sdf-chip`: the chains shifted with the layout's delays at the fast and slow corners (about 15 minutes at the chip, corners side by side), run by `make signoff`; `make check-scan-sdf-fault` and `make check-scan-latch` test the check
-- `make flow-against-signoff`: the flow's timing of the final chip beside sign-off's in every mode and corner, run by `make signoff`; `make flow-against-signoff-fault` tests it
+- `make flow-against-signoff`: the flow's timing of the final chip, and the final stage's summary report, beside sign-off's in every mode and corner, run by `make signoff`; `make flow-against-signoff-fault` tests it
+- `make check-spares`, `make check-spares-chip`: the spare cells on the final databases, run by `make signoff`; `make spare-map` writes the Floorplan page's spare maps; `scripts/spare_nearest LEVEL DATABASE FUNCTION X Y` prints the nearest unused spare
 - `make check-skew-shift-fault`, `make check-floorplan-chip-fault`: the shift-mode skew and chain checks on a chip without its shift delay or a lockup latch
 - `python3 model/make_vectors.py`: regenerates `tests/cases/` from the reference model
 
