@@ -624,6 +624,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - 2,025,517
+   * - ``release_1.4.rst``
+     - tile, release 1.4, clean checkout of ``2707d39``: four spare clusters
+     - whole sign-off run and ``--release`` run, SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.098
+     - 0
+     - clean
+     - 104,041
+   * - ``release_1.4.rst``
+     - chip, release 1.4, the same run: 39 spare clusters, chain links delayed to hold with a 10% derate, the final summary one session a mode and corner
+     - whole sign-off run and ``--release`` run, SIGNOFF OPEN (mutants, a ``tool:`` row), not signed off; own checks with the shift simulations and the spare check, latency checks, the flow against sign-off and hand-off pass
+     - +0.0953
+     - 0
+     - +0.0502
+     - 0
+     - clean, density included
+     - 2,031,945
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

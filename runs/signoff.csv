@@ -1,32 +1,32 @@
 name,figure,value
-tlt_channel,cell_area_um2,103321
+tlt_channel,cell_area_um2,104041
 tlt_channel,core_area_um2,152870
 tlt_channel,die_area_um2,157744
 tlt_channel,excepted_endpoints,0
 tlt_channel,exceptions,4
-tlt_channel,hold_slack_ns,0.097345
+tlt_channel,hold_slack_ns,0.098056
 tlt_channel,period_ns,7.14
-tlt_channel,power_mw,3.60133
-tlt_channel,setup_slack_ns,0.368477
+tlt_channel,power_mw,3.61945
+tlt_channel,setup_slack_ns,0.235151
 tlt_channel,synth_cells,4655
 tlt_channel,timed_endpoints,5432
-tlt_channel,wire_length_um,247013
+tlt_channel,wire_length_um,252781
 tlt_chip,bench_cycles,128733
 tlt_chip,bench_cycles_per_sample,4
 tlt_chip,bench_rx_latency_cycles,5
 tlt_chip,bench_steer_latency_cycles,18
 tlt_chip,bench_tx_latency_cycles,5
-tlt_chip,cell_area_um2,507626
+tlt_chip,cell_area_um2,514054
 tlt_chip,core_area_um2,3.98338e+06
 tlt_chip,die_area_um2,7.40711e+06
-tlt_chip,excepted_endpoints,252
+tlt_chip,excepted_endpoints,298
 tlt_chip,exceptions,18
-tlt_chip,hold_slack_ns,0.050968
+tlt_chip,hold_slack_ns,0.050193
 tlt_chip,max_delays_ns,7
 tlt_chip,multicycles,1
 tlt_chip,period_ns,7.14
-tlt_chip,power_mw,61.1548
-tlt_chip,setup_slack_ns,0.097775
+tlt_chip,power_mw,61.0383
+tlt_chip,setup_slack_ns,0.095257
 tlt_chip,synth_cells,27159
-tlt_chip,timed_endpoints,17991
-tlt_chip,wire_length_um,3.14813e+06
+tlt_chip,timed_endpoints,18014
+tlt_chip,wire_length_um,3.12835e+06

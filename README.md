@@ -5,14 +5,32 @@ It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and s
 
 <img src="runs/images/tlt_chip_release_1.4.png" width="480" alt="Release 1.4 of the chip, routed, with its pad ring and its spare clusters marked">
 
-## Release 1.4, in its release run
+## Release 1.4, not signed off
 
-Release 1.4 puts spare cells into both levels for metal-only fixes and closes the open points of release 1.3's hand-off (changes below).
-Its release run, one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 2707d39, started at 01:05 UTC on 2026-12-24 and was still running when this was written; its partial record is [runs/release_1.4.rst](runs/release_1.4.rst).
-So far in that run: the tile gives `SIGNOFF PASS tlt_channel: 27 passed` with its 4 spare clusters in place, and the chip has passed every sign-off check that has ended (all but the mutant and DRC checks, which were still running at 04:00).
-Both levels' final DEFs equal those of a development build of the same flow (sha256 in the record), and every row site lies within 194.8 um of a spare cluster in the tile and within 293.4 um at the top (limits 200 and 300 um).
-On the development build, the chip's final summary report gives setup +0.0953 ns and hold +0.0502 ns, one session a mode and corner, and every chain link holds at the fast corner with the 10% derate (+0.017 ns at worst).
-Until the run ends and its record is complete, release 1.3's figures below stand, and **release 1.2 (commit 84a3699) is the last signed-off release**.
+Release 1.4 is the build of commit 2707d39 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, from 01:05 UTC on 2026-12-24 to 05:44 (4 h 39 min, exit status 0, beside a development build and CI for its first hour); its record is [runs/release_1.4.rst](runs/release_1.4.rst).
+It puts spare cells into both levels for metal-only fixes (4 clusters of 14 cells in the tile, 39 at the top) and closes the open points of release 1.3's hand-off. It changes no RTL, no target and not the outline, and the testbench stays the specification's lock.
+Every figure of the targets table below comes from that run unless the row names another source.
+
+**Release 1.4 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed` with its spares in place. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught against 26 needed.
+Its row in `signoff/pending` now starts with `tool:`: sign-off's own proof of survivor 16 is stopped at its 20 s CPU limit on the whole chip at any `patience` (4 and 16 were run), while `make formal` proves that 16 changes no output of `tlt_spi` under any inputs, which is sign-off's own rule for replacing a mutant; the other four survivors are proved only under the chip's legal use. The smallest own check that stands in is `make formal` (Verification page, Mutant proofs).
+`signoff run --release` on the same databases gives `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF FAIL tlt_chip (not signed off): 30 passed; failed: mutants`, with the record check equal on all 14 tile and 21 chip figures; `make handoff` built 25 views; `runs/signoff.csv` holds this run's figures. Every own check passed at both levels inside the run, the spare check, the bus plan (longest DAC way 1,152 um) and the latency checks on the RTL and both final netlists included.
+**Release 1.2 (commit 84a3699) is the last signed-off release.**
+
+Closed in this release:
+
+- Spares: every row site lies within 194.8 um of a cluster in the tile (limit 200 um) and within 293.4 um at the top (limit 300 um) on the final databases; every spare is whole, held, tied and off the keep-outs; sign-off's structure, equivalence, LVS and DRC pass with no `[[allow]]` entry for them; utilization 51.01% (limit 52%). The spares' own leakage is 0.14 uW over the chip; `power_mw` is 61.038 (release 1.3: 61.155), under the 65 mW target. Spare maps on the Floorplan page.
+- The final summary report gives setup +0.0953 ns and hold +0.0502 ns, equal to sign-off's within 0.1 ps in every mode and corner (release 1.3's report: -5.01 and -3.47 ns).
+- Chain links: the ECO delayed 90 links, 51 of them short with a 10% derate; every chain link now holds at the fast corner with that derate (+0.017 ns at worst at the top, +0.047 ns in the tile; release 1.3: -0.040 ns), with both lockup latches kept and the shift-mode skew at 0.528 ns.
+- Port registers: sign-off's clock check reads 0.024 ns for `clk` at the slow corner (release 1.3: 0.156 ns); the cause of 1.3's figure was the gated branches' balance against the ungated register tree, which sets the mean (record).
+- Both final DEFs equal those of a development build of the same flow, so the next job's ECO can rebuild this release's databases from the release commit.
+
+Open, and known weaknesses:
+
+- The chip's mutant check, above.
+- Three clock pins (`u_replica.request_index[7]`, `[10]`, `[11]`) read 161 ps at the slow corner, over the 135 ps aim (128.1 ps at the typical corner, sign-off's reading, limit 150 ps): release 1.3's "no pin over 135 ps at any corner" does not hold. Their leaf buffer stands some 570 um of wire away; not fixed in this release.
+- Five mutants of the chip's draw over all modules and three of its control draw survive the benches, and two of the tile's; each is proved equivalent to the RTL by `make formal`, not caught by a test.
+- The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
+- The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
 
 ## Release 1.3, not signed off
 
@@ -54,38 +72,39 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Targets
 
-Release 1.3's figures, from its run (`release_1.3.rst`); the chip is not signed off.
+Release 1.4's figures, from its run (`release_1.4.rst`); the chip is not signed off.
 
 | Target | Limit | Tile | Chip |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.368 ns | +0.0978 ns, `u_steering.master_q[1]` to `u_steering.faint`; +0.917 ns typical, +0.919 ns fast (both at a DAC output) |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.097 ns | +0.0510 ns, `u_spi.req_addr[6]` to `u_regs.cfg_addr[6]`, fast corner, shift mode; +0.0512 ns in the functional mode |
-| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.917 ns at worst (typical corner) |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.235 ns | +0.0953 ns, `u_cordic.atan_even[4]` to `u_steering.filter_step[25]`; +0.811 ns typical, +0.846 ns fast |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.098 ns | +0.0502 ns, `u_tx.code_word[4]` to `u_tx.code_fraction[4]`, fast corner, both modes |
+| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.811 ns at worst (typical corner) |
 | Slew and capacitance | Liberty and SDC limits | met | met in every mode and corner; the 18 pad pins facing the board are held to their delay tables' range |
-| Clock pin slew | 150 ps (135 ps aim, review row T6) | 70.9 ps slow, 44.0 ps typical, 28.3 ps fast | 90.3 ps, typical (sign-off); 132.5 ps slow and 66.6 ps fast (one session a corner over the top's 3,116 clock pins) |
-| Clock insertion delay from the pad | 3.5 ns | 1.301 ns (tile alone) | 3.198 ns, slow |
-| Clock skew over both levels, functional mode | 0.6 ns | 0.113 ns (tile alone) | 0.524 ns slow, 0.452 ns typical, 0.374 ns fast, over 8,107 register and macro clock pins of both levels, the gated leaves included |
-| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.113 ns, slow | 0.524 ns slow, 0.452 ns typical, 0.374 ns fast, over 8,322 clock pins |
-| Scan links between clock trees | a lockup latch, or hold shown at every corner | none | 2 through lockup latches; 2 into the multiplexed trees without one, +0.309 ns at worst (fast); worst chain link +0.051 ns fast, -0.040 ns with a 10% derate |
-| Port-register spread from the mean | 0.3 ns | 0.046 ns | 0.024 ns (skew script); sign-off's clock check 0.156 ns on `u_port_regs.dac_data[5]` |
-| Square core, utilization as the top counts it | 52% | n/a | 50.85%, core 1,995.84 um, die 2,721.60 um |
+| Clock pin slew | 150 ps (135 ps aim, review row T6) | 43.2 ps, typical (sign-off) | 128.1 ps, typical (sign-off); **161.0 ps slow**, over the 135 ps aim on three registers, and 106.2 ps fast (one session a corner over the top's 3,165 register clock pins) |
+| Clock insertion delay from the pad | 3.5 ns | 1.292 ns (tile alone) | 3.180 ns, slow |
+| Clock skew over both levels, functional mode | 0.6 ns | 0.117 ns (tile alone) | 0.528 ns slow, 0.434 ns typical, 0.357 ns fast, over 8,107 register and macro clock pins of both levels, the gated leaves included |
+| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.117 ns, slow | 0.528 ns slow, 0.434 ns typical, 0.357 ns fast, over 8,322 clock pins |
+| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.047 ns with a 10% derate | 2 through lockup latches; 2 into the multiplexed trees without one, +0.205 ns at worst (fast); worst chain link +0.074 ns fast, +0.017 ns with a 10% derate |
+| Port-register spread from the mean | 0.3 ns | 0.057 ns (sign-off) | 0.004 ns (skew script); sign-off's clock check 0.024 ns on `u_port_regs.dac_data[4]` against the mean of all `clk` registers |
+| Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters, 194.8 um | 39 clusters, 293.4 um |
+| Square core, utilization as the top counts it | 52% | n/a | 51.01%, core 1,995.84 um, die 2,721.60 um |
 | Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 |
-| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.73% on `VDD` (8.80 mV), 0.54% on `VSS` (6.44 mV), fed at the supply pads |
-| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.60 mW | 61.2 mW (`power_mw=61.155`; release 1.2: 79.3 mW) |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.62% on `VDD` (7.39 mV), 0.57% on `VSS` (6.82 mV), fed at the supply pads |
+| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.62 mW | 61.0 mW (`power_mw=61.038`; release 1.3: 61.155) |
 | LVS | clean | clean | clean |
 | DRC with the flow's fill | clean | clean | clean with the flow's fill, density included; sign-off leaves out, as inside the kit's cells, the 843 markers of the kit's recommended metal exit rule where each bond pad meets its I/O cell |
-| DC current density | technology LEF | worst ratio 0.409 of 62,799 segments | worst ratio 0.780 of 677,197 segments, both rails |
-| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,078 |
-| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and release 1.3's final netlists |
-| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and release 1.3's final netlists |
-| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and release 1.3's final netlists |
-| Core cycles per sample, sustained | 4 | | 4, RTL and release 1.3's final netlists |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | **25 of 30, open**; 17 of 20 in control logic |
+| DC current density | technology LEF | worst ratio 0.375 of 63,031 segments | worst ratio 0.700 of 680,564 segments, both rails |
+| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,076 to 2,080 |
+| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and release 1.4's final netlists |
+| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and release 1.4's final netlists |
+| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and release 1.4's final netlists |
+| Core cycles per sample, sustained | 4 | | 4, RTL and release 1.4's final netlists |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | **25 of 30, open** (a `tool:` row); 17 of 20 in control logic |
 | Standard cells | 31,000 planned, corrected to about 57,600; 30,000 at the top | 4,782 | 27,108 at the top and 55,800 with six tiles (synthesis report); sign-off's `synth_cells` 27,159 |
 
 The latency rows come from `make netlist-latency` inside the release run, on the RTL and on this release's final netlists of both levels, with the netlist run's bench output equal to the RTL run's; sign-off's goals check also holds the four latencies as its RTL bench measures them.
-The delay of the status outputs `pps`, `lock`, `irq` and `fe_gain` from the `clk` pin, which the specification does not budget, was 11.92 ns slow, 7.49 ns typical and 5.16 ns fast for `pps`, rising, at 10 pF, in this run (`make output-delay`); the Integration page gives release 1.2's.
-The figures that moved from release 1.2, and their causes, are listed in the release record.
+The delay of the status outputs `pps`, `lock`, `irq` and `fe_gain` from the `clk` pin, which the specification does not budget, was 12.02 ns slow, 7.56 ns typical and 5.21 ns fast for `pps`, rising, at 10 pF, in this run (`make output-delay`); the Integration page gives release 1.2's.
+The figures that moved from release 1.3, and their causes, are listed in the release record.
 
 ## Cell count
 
@@ -99,6 +118,8 @@ Its `logic_cells` (28,890) equals that count less the ties, the signal pads and 
 The gated RTL of commit cf80b5c synthesizes to 27,108 cells at the top, since the hold multiplexers went, and 55,800 with six tiles. In release 1.3 sign-off's `synth_cells` is 27,159: those cells, the 42 signal pads, the two tie cells and seven `sg13g2_buf_1` that synthesis keeps on `epoch_len` bits in the receive interface, which its report lists as buffers; `logic_cells` is 27,104.
 
 ## Status
+
+What release 1.4 closes and leaves open is listed under release 1.4 above, from its run; the lists below are release 1.3's, and where release 1.4 gives another figure, release 1.4's stands.
 
 RTL freeze was declared at commit 28e5b0e; the top's clock gating (commit cf80b5c) is the first RTL change since, taken from the power measurement, and the tile's RTL is unchanged. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
 
@@ -188,7 +209,7 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, and 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3.
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, and 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run.
 
 - `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (2 h 33 min on a clean checkout of the release 1.3 commit and 3 h 34 min on the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off that fails, after which `make -k own-checks own-checks-chip check-bus-plan-chip` runs every own check, and goes on past an open one, so that its exit status 0 does not by itself mean signed off
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
