@@ -266,7 +266,7 @@ tile-signoff: $(BUILD)/$(TILE)/final.gds $(ABSTRACT_VIEWS)
 # checks and the flow's timing beside sign-off's on the results. The chip's sign-off comes first, since its current
 # density check, the output delays and the timing comparison read that run's reports.
 signoff: tile-signoff chip-signoff own-checks own-checks-chip check-bus-plan-chip output-delay netlist-latency \
-  flow-against-signoff
+  flow-against-signoff bench-core
 
 # Release bars at both levels, on the databases that make signoff built
 .PHONY: release-bars
@@ -279,7 +279,12 @@ design-checks:
 	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TILE).ci
 	signoff run signoff/$(CHIP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(CHIP).ci
 
-ci: design-checks tile-global-place chip-global-place early check-floorplan check-floorplan-chip check-floorplan-fault \
+# Ten-channel core: sign-off's bench holds the chip with its six tiles and overrides no parameter
+.PHONY: bench-core
+bench-core:
+	BUILD=$(BUILD)/tb tests/run_bench.sh core
+
+ci: design-checks bench-core tile-global-place chip-global-place early check-floorplan check-floorplan-chip check-floorplan-fault \
   check-floorplan-chip-fault
 
 clean:

@@ -65,6 +65,7 @@
       "+test=claim",
       "+test=spi",
       "+test=steer",
+      "+test=steer_still",
       "+test=channels",
       "+test=test_mode"
     ]

@@ -52,7 +52,7 @@ The error of sample ``n - 1`` enters the weights only if ``CTRL.canc_enable`` wa
 Otherwise ``W[n+1] = W[n]``, so the weights hold while the canceller is disabled.
 The same enable decides whether the sample's clean value is its error.
 
-A ``CTRL.canc_clear`` pulse takes effect at the first sample that reaches the FIFO output register in the cycle of the pulse or later.
+A ``CTRL.canc_clear`` pulse takes effect as the Interface page's ``CTRL`` row gives.
 If that is sample ``m``, then ``W[m+2]`` is 0 and the recursion goes on from there.
 Samples ``m`` and ``m + 1`` keep the weights they were given before the pulse, because their estimates are already under way.
 
@@ -171,7 +171,7 @@ Channel
 
 Each valid sample ``s`` (raw or clean, by ``CH_CTRL.clean``) is processed with the NCO state before that sample's update.
 
-Carrier wipe-off uses the top four bits ``p = theta[31:28]`` of the 32-bit carrier phase and the tables
+Carrier wipe-off takes its sector ``p`` from the carrier phase and a 13-bit signed rounding error ``e``, and uses the tables
 
 .. code-block:: text
 
@@ -179,6 +179,18 @@ Carrier wipe-off uses the top four bits ``p = theta[31:28]`` of the 32-bit carri
    sin_p = 1  4  6  7  7  6  4  1 -1 -4 -6 -7 -7 -6 -4 -1
 
 which are ``round(7 cos(2 pi (p + 0.5) / 16))`` and the matching sine.
+An entry's own angle lies ``r`` above the start of its sector, in units of 2^16 to a turn, with ``r`` = 1,480, 2,037, 2,059 and 2,616 for ``p mod 4`` = 0 to 3.
+The wipe-off carries the difference between the phase and the angle that it applied into the next sample:
+
+.. code-block:: text
+
+   u = theta[31:16] + e                                16 bits, modulo 2^16
+   p = u[15:12]
+   e = u[11:0] - r(p mod 4)                            after the sample, -2,616 to 2,615
+
+so the angles applied over ``N`` samples add up to the sum of ``theta[31:16]`` within ``e``'s range, and their mean is the NCO's mean phase within 5,232 / ``N`` units.
+A still NCO therefore alternates between two entries in the proportion that places their mean at its phase.
+These are the entries on either side of the phase, except in two bands under a degree wide, at about 32.5 and 57.5 degrees in each quadrant, where the wipe-off alternates between the entries below and above the nearest one, so the prompt's magnitude drops by up to 0.9 dB against the nearest entry's.
 The product is ``b = s * conj(cos_p + j sin_p)``:
 
 .. code-block:: text
@@ -207,6 +219,7 @@ After each sample the NCOs advance:
    f, carry = f + CH_CODE_FCW                          32-bit sum and its carry
    m = m + carry + (1 if slew > 0 else 0)              modulo 2046
    slew = slew - 1 if slew > 0
+   e as above
 
 A write of ``CH_CODE_SLEW`` adds its value to ``slew``, which is 11 bits wide and wraps, so the pending and the added half-chips together must stay below 2,048.
 A write of ``CH_CARR_PHASE`` loads ``theta``.
@@ -214,7 +227,8 @@ A write of ``CH_CARR_PHASE`` loads ``theta``.
 While ``CH_CTRL.enable`` is 0 the NCOs hold and the accumulators stay at 0.
 A write that clears ``enable`` restarts the accumulators from 0 at the next sample, so a channel that is disabled at the epoch's last sample dumps zero accumulators, and one that is enabled during an epoch dumps the sums from then on.
 The carrier phase at the middle sample is taken whether the channel is enabled or not.
-After reset, ``m``, ``f``, ``theta`` and ``slew`` are 0 and the Gold code is at chip 0.
+After reset, ``m``, ``f``, ``theta``, ``e`` and ``slew`` are 0 and the Gold code is at chip 0.
+A write of ``CH_CARR_PHASE`` leaves ``e`` as it is, and ``e`` holds with the NCOs while ``enable`` is 0.
 
 The Gold code is the GPS C/A construction with the two G2 taps ``a`` and ``b`` of ``CH_CTRL``:
 
@@ -249,7 +263,13 @@ The loop holds, changing neither its state nor the transmit frequency, when ``CT
    theta_e = a                                          signed 16-bit
 
 with ``atan_i`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
-Starting the angle at ``phi_m - phi_o`` removes the difference between the two channels' NCO phases, so the loop locks the real carriers, not the NCOs.
+Each channel's wipe-off applies, over the epoch, the mean phase of its NCO, and a prompt gives the mean angle of its signal against it, so both refer to the middle of the epoch and ``phi`` stands for the NCO there.
+Starting the angle at ``phi_m - phi_o`` therefore removes the angle that the two wipe-offs applied, so the loop locks the real carriers, not the NCOs, whether the NCOs stand still, turn slowly or turn fast.
+An epoch in which a selected channel is enabled, or its ``CH_CARR_PHASE`` written, gives a wrong angle that the loop does not hold, so clear ``CTRL.steer_enable`` for such an epoch.
+For two channels on the same signal at an ``EPOCH_LEN`` of 2,048 or more, the wipe-offs leave less than 1 degree between the start angle and the prompts' angle difference, whatever the NCO phases.
+The reading adds the CORDIC's own error, which grows as the prompts shrink, because the product is shifted right by 12 bits before it.
+With both prompts of magnitude ``|P|`` and any angles, the reference model's CORDIC reads up to 4.5 degrees from the exact angle at ``|P|`` = 350, 3.0 degrees at 450, 1.5 degrees at 800 and 0.4 degrees at 1,500.
+A product that shifts to ``x = y = 0`` reads about 100 degrees, so ``STEER_MIN_MAG`` must be at least 108 where faint prompts can occur, which keeps every such product out.
 
 The second-order loop filter and the transmit carrier frequency:
 

@@ -2,6 +2,7 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic before any design work, and a second reading later added the cases S1 to S3.
+Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic.
 Each row gives the failing case, its severity, the fix that the design now carries, and the test or run that shows it.
 Testbench runs are named by their plusargs (``test=NAME``) and are listed in the verification page.
 A run marked planned has not been made yet.
@@ -337,3 +338,53 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - low
      - The pages give both: the tile's gates open on ``test_mode`` and the top's on ``scan_en``.
      - The Scan page, Chains; the interface table's row is the tile's and stays.
+   * - W1
+     - Two channels on the same signal with still NCOs at different phases (20 and 0 degrees, or 3 and 17 degrees inside one 22.5-degree sector) dump equal prompts, yet ``STEER_PHASE`` reads up to about 21 degrees, because the wipe-off applies its sector's table angle while the start angle carries the NCOs' own phases. With ``steer_enable`` set the loop locks the real carriers that far apart.
+     - high
+     - The wipe-off carries its angle error from sample to sample (Datapath page, Channel), so the angle that it applies over an epoch is the NCO's mean phase for still, slow and fast NCOs alike, which the start angle ``phi_m - phi_o`` then removes.
+     - ``test=steer_still``: the prompt sums' angle difference corrected by the phases is within 1 degree at four phase pairs, and ``STEER_PHASE`` equals the page's arithmetic; on the earlier tile RTL it reads 20.8 degrees for 20 and 0. ``make -C model test``, ``test_steering_same_signal``: 0.60 degrees at worst over still, slow and 100 kHz NCOs, 14.0 degrees with the earlier rule.
+   * - W2
+     - A core with ten channels at ``EPOCH_LEN`` 20 (80 cycles an epoch) never sets ``STATUS.result_ready`` again, because each tile restarts its dump count at every epoch end and the last tile's words (cycles 95 to 102) are cut, so the collector waits for good.
+     - high
+     - The epoch counter takes a length below ``2.5 * CHANNELS``, rounded up, as that length (Specification, Sample stream and epochs). The six-channel chip's least length stays 16.
+     - ``make bench-core``, ``test=ten_channels``: collections go on at ``EPOCH_LEN`` 20 and ``EPOCH_CYCLES`` reads 100; on the earlier RTL, ``STATUS`` lacks ``result_ready`` and ``irq`` stays low.
+   * - W3
+     - The first wording of W1's fix promised a steering angle within 1 degree at an ``EPOCH_LEN`` of 2,048. Full-scale prompts of about 450 read 2.3 degrees where the exact angle is 0.2, because the CORDIC starts from ``z >>> 12``.
+     - medium
+     - The Datapath page gives the wipe-off's share (under 1 degree) and the CORDIC's own error by prompt magnitude apart. The CORDIC is unchanged.
+     - ``test=steer_still`` checks both parts apart; the CORDIC figures come from the reference model.
+   * - W4
+     - Prompts whose product shifts to ``x = y = 0`` (both prompts (-32, 14)) read about 100 degrees, which is not held unless ``STEER_MIN_MAG`` is above 46.
+     - medium
+     - No change to the design. The Datapath page asks for a ``STEER_MIN_MAG`` of at least 108 where faint prompts can occur.
+     - Not covered by a test.
+   * - W5
+     - The page did not say whether the wipe-off's error ``e`` moves while ``CH_CTRL.enable`` is 0, so a bit-exact model had to guess.
+     - medium
+     - ``e`` holds with the NCOs while ``enable`` is 0, and a ``CH_CARR_PHASE`` write leaves it.
+     - ``make -C model test``, ``test_channel_disabled``; tile bench ``test=stopped_reset`` (a phase load between two enabled epochs).
+   * - W6
+     - An epoch in which a selected channel is enabled after the middle sample, or its ``CH_CARR_PHASE`` written, reads a wrong angle (up to 162 degrees) that the loop does not hold.
+     - low
+     - No change to the design. The Datapath page asks the host to clear ``CTRL.steer_enable`` for such an epoch.
+     - Not covered by a test.
+   * - W7
+     - A still NCO in two bands under a degree wide, at about 32.5 and 57.5 degrees in each quadrant, alternates between the entries below and above its nearest one, and the prompt's magnitude drops by up to 0.9 dB.
+     - low
+     - No change in this release. The loss is given on the Datapath page. Choosing the nearest entry would hold the loss under 0.45 dB.
+     - Not covered by a test.
+   * - W8
+     - The entries' unequal magnitudes (7.07 and 7.21) pull the correlation angle by up to 0.26 degrees a channel at any epoch length.
+     - low
+     - Inside the page's bound of 1 degree at 2,048 samples or more.
+     - ``test_steering_same_signal``.
+   * - W9
+     - "The mean phase of its NCO, which is the phase at the middle sample" holds exactly only for a still NCO.
+     - low
+     - The page says that the NCO's and the signal's phases both refer to the middle of the epoch, so only the tracking error counts.
+     - The Datapath page.
+   * - W10
+     - The pages left open what a ten-channel core does with an ``EPOCH_LEN`` between 16 and 25: which sample is the middle one and what ``EPOCH_CYCLES`` reads.
+     - low
+     - The middle sample and ``EPOCH_CYCLES`` follow the length used, and the register reads back as written.
+     - ``test=ten_channels`` (``EPOCH_CYCLES`` reads 100 at ``EPOCH_LEN`` 20).

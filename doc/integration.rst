@@ -120,7 +120,7 @@ The budgets below are those of the specification, at the pins, with 10 pF on eve
      - The host may change them from 0 ns to 45 ns after a rising edge, and the chip samples them at the next rising edge.
    * - SPI output, ``spi_miso``
      - rising edge of ``spi_sclk``
-     - The chip changes it from 0 ns to 45 ns after a rising edge, and the host samples it at the next rising edge.
+     - The chip changes it from 0 ns to 55 ns after a rising edge, so it is valid from 45 ns before the next rising edge, where the host samples it.
    * - ``fe_gain``, ``pps``, ``lock``, ``irq``
      - none
      - Launched from registers on ``clk`` and read by the board, with no budget. They are not timed, and their delay is given below.
@@ -377,7 +377,7 @@ Read the results in this order:
 
 The first result read of a frame claims the newest complete bank, and the frame keeps reading that bank until ``spi_cs_n`` rises, even if a newer epoch completes meanwhile.
 The collector always writes the bank that is not claimed.
-The first epoch to end during a claim therefore goes to the other bank as usual, but from the second on the collector overwrites that bank, which holds the newest epoch, and sets ``STATUS.claim_overrun`` and bit 33 of word 0.
+The first collection to start during a claim therefore goes to the other bank as usual, but from the second on the collector overwrites that bank, which holds the newest epoch, and sets ``STATUS.claim_overrun`` and bit 33 of word 0. A collection that is running when the claim is made counts as the first.
 Finish each result frame within one epoch (1 ms with the reset value of ``EPOCH_LEN``) to avoid that.
 Because a burst requests each word before you clock it, a frame whose last word read is ``0x0FFF`` also claims a bank.
 The Interface page gives the word layout and the order of requests that meet on one bank.

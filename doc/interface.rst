@@ -229,7 +229,7 @@ Port timing
    * - ``spi_miso``
      - ``spi_sclk``
      - rising
-     - changes 0 ns to 45 ns after a rising edge
+     - changes 0 ns to 55 ns after a rising edge, so it is valid from 45 ns before the next rising edge, where the host samples it
    * - ``fe_gain``, ``pps``, ``lock``, ``irq``
      - ``clk``
      - rising
@@ -239,6 +239,7 @@ Port timing
      - none
      - asynchronous; ``test_mode`` and ``scan_en`` are static in each mode
 
+``fe_gain``, ``lock`` and ``irq`` change one ``clk`` cycle after ``FE_GAIN``, ``STATUS.lock``, or a ``STATUS`` bit 5:0 with its ``IRQ_MASK`` bit, through their port registers.
 ``dac_data`` changes on transmit phase 0 (I) and phase 2 (Q) of the free-running transmit phase counter.
 ``dac_clk`` is a register that toggles on transmit phases 1 (rising) and 3 (falling), followed by a delay line, so each edge reaches the pad about 9 ns after the data change.
 When ``rst_n`` rises clear of a ``clk`` edge, the core leaves reset at the second ``clk`` edge after it, and the ``dac_clk`` register first rises at the third.
@@ -307,8 +308,8 @@ A bit that the slave drives after edge ``k`` is sampled by the host on edge ``k 
      - drives ``D[31]`` of the next word and raises the request for the word after it
 
 The host must clock the whole trailer.
-The address and data stay stable from the write request until ``spi_cs_n`` rises, and the core confirms that the frame is still active before it writes.
-A write is carried out if ``spi_cs_n`` stays low for at least 60 ns after edge 49, and dropped if ``spi_cs_n`` rises within 20 ns of it.
+The address and data stay stable from the write request until ``spi_cs_n`` rises, and the core confirms that the frame is still active before it acts on a request.
+Every request, read or write, is carried out if ``spi_cs_n`` stays low for at least 60 ns after the edge that raises it, and dropped if ``spi_cs_n`` rises within 20 ns of it.
 A frame that ends before edge 49 writes nothing.
 
 ``spi_miso`` is low outside the data bits.
@@ -363,12 +364,12 @@ Fields not listed read as 0. Reset values are given in hexadecimal unless noted.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``run`` (epoch counter and channels), bit 1 ``tx_enable``, bit 2 ``canc_enable``, bit 3 ``steer_enable``, bit 4 ``canc_clear`` (write 1 to clear the weights, reads 0), bit 5 ``adc_reset`` (write 1 to start the ADC-domain reset sequence, reads 0)
+     - bit 0 ``run`` (epoch counter and channels), bit 1 ``tx_enable``, bit 2 ``canc_enable``, bit 3 ``steer_enable``, bit 4 ``canc_clear`` (write 1 to clear the weights, reads 0), bit 5 ``adc_reset`` (write 1 to start the ADC-domain reset sequence, reads 0). A ``canc_clear`` pulse takes effect at the first valid sample that reaches the FIFO output register in the cycle of the pulse or later, so a clear written while ``run`` is 0 takes effect at the first sample after ``run`` is set.
    * - ``0x02``
      - ``STATUS``
      - RW1C / RO
      - 0
-     - sticky, write 1 to clear: bit 0 ``fifo_overflow``, bit 1 ``fifo_underflow``, bit 2 ``result_ready``, bit 3 ``claim_overrun``, bit 4 ``lock_change``, bit 5 ``spi_late``; read only: bit 8 ``lock``, bit 9 ``slot_running``, bit 10 ``adc_reset_busy``, bit 11 ``claimed``, bit 12 ``newest_bank``
+     - sticky, write 1 to clear: bit 0 ``fifo_overflow``, bit 1 ``fifo_underflow``, bit 2 ``result_ready``, bit 3 ``claim_overrun``, bit 4 ``lock_change``, bit 5 ``spi_late``; read only: bit 8 ``lock``, bit 9 ``slot_running``, bit 10 ``adc_reset_busy``, bit 11 ``claimed``, bit 12 ``newest_bank``. A sticky bit is set in the cycle after its event, so a read can see ``lock``, ``newest_bank`` or ``slot_running`` changed one cycle before ``lock_change``, ``result_ready``, ``fifo_overflow`` or ``fifo_underflow`` is set.
    * - ``0x03``
      - ``IRQ_MASK``
      - RW
@@ -378,7 +379,7 @@ Fields not listed read as 0. Reset values are given in hexadecimal unless noted.
      - ``EPOCH_LEN``
      - RW
      - ``88B8`` (35,000)
-     - bits 15:0, samples per epoch, 16 to 65,535; a write takes effect at the next epoch
+     - bits 15:0, samples per epoch, read back as written; a value below 16 is used as 16 (a core with more than six channels uses at least ``2.5 * CHANNELS``, rounded up, see Specification, Sample stream and epochs); a write takes effect at the next epoch
    * - ``0x05``
      - ``EPOCH_COUNT``
      - RO
@@ -488,7 +489,7 @@ Fields not listed read as 0. Reset values are given in hexadecimal unless noted.
      - ``EPOCH_CYCLES``
      - RO
      - 0
-     - core cycles in the last complete epoch
+     - core cycles in the last epoch, complete or not
    * - ``0x1B``
      - ``SCRATCH``
      - RW
@@ -536,15 +537,17 @@ Result banks
 Each result bank holds one epoch.
 A read frame that touches ``0x1000`` to ``0x11FF`` claims the newest complete bank until ``spi_cs_n`` rises, and reads that bank for the rest of the frame even if a newer epoch completes meanwhile.
 The collector writes the bank that is not claimed.
-If a claim lasts past an epoch end, the collector writes the unclaimed bank again and sets ``STATUS.claim_overrun``.
+If a claim lasts until a second collection starts, counting one that is running when the claim is made, the collector writes the unclaimed bank again and sets ``STATUS.claim_overrun``.
 
 While no claim is held, the banks alternate from epoch to epoch, and the first epoch after reset goes to bank 1.
 ``STATUS.newest_bank`` names the bank that holds the newest complete epoch, and ``STATUS.claimed`` shows a claim.
-A collection starts at an epoch end and is complete two cycles after the last dump word has arrived, when ``STATUS.result_ready`` is set.
+A collection starts at an epoch end and is complete when ``STATUS.result_ready`` is set.
+It reads 1 from cycle ``10 * CHANNELS + 7`` (cycle 67 with six channels), counting from the cycle in which the FIFO output register holds the epoch's last sample, two cycles before that sample is at the tile's ports.
 An epoch that ends while the previous collection is still running is skipped, so no bank is written for it and ``STATUS.result_ready`` is not set for it.
 Every epoch is collected when ``EPOCH_LEN`` is 32 or more.
 
 Because a burst requests each word before the host clocks it, a frame whose last word read is ``0x0FFF`` also claims a bank.
+A frame whose last word read is ``0x0FFE`` claims one if ``spi_cs_n`` stays low for 60 ns or more after its final edge, and none if ``spi_cs_n`` rises within 20 ns of that edge.
 
 Words 3 to 7 and the words from ``8 + 8 * CHANNELS`` on read 0, which is from word 56 with the chip's six channels.
 Every word of a bank that has not held a complete epoch since reset also reads 0.
@@ -672,7 +675,7 @@ A tile counts the words that reach ``dump_in`` from cycle 0 on, and sends its ow
 Tile 0 therefore drives its words on ``dump_out`` in cycles 5 to 12, and tile ``n`` in cycles ``5 + 10 * n`` to ``12 + 10 * n``, because each tile adds two register stages to the words it passes.
 The tile's own words take ``dump_out``, so a word that arrives on ``dump_in`` while the tile sends is lost.
 The next epoch end restarts the count, so the last tile's last word must leave by cycle 2 of the next epoch.
-With a sample every four cycles, that needs an epoch of at least ``2.5 * CHANNELS`` samples (15 for six channels), and each register station on the chain adds a cycle.
+With a sample every four cycles, that needs an epoch of at least ``2.5 * CHANNELS`` samples, rounded up (15 for six channels, 25 for ten), and the epoch counter never uses a shorter one.
 
 Two samples must be at least two cycles apart at the tile's ports, because each 32-bit NCO add takes its low carry into the upper half in the cycle after the sample.
 The receive slot keeps them four cycles apart.
@@ -689,7 +692,7 @@ Where two requests meet on one register, bank or frame, the outcome is fixed as 
      - Outcome
    * - A result read claims a bank while the collector writes
      - The collector never writes the claimed bank, and the two banks are never written in the same cycle. A claim takes the bank that was newest in the cycle before the read reaches the collector, so a claim made in the cycle that a collection completes takes the older bank.
-   * - A claim lasts past a second epoch end
+   * - A claim lasts until a second collection starts
      - A collection that starts while the claimed bank is not the newest overwrites the newest epoch. It sets ``STATUS.claim_overrun`` and bit 33 of its word 0, and ``STATUS.newest_bank`` names the claimed bank until the collection completes.
    * - An SPI frame spans an epoch end
      - Result reads stay on the claimed bank until ``spi_cs_n`` rises. Register reads return each register's value in the cycle in which the core carries out the read, so ``EPOCH_COUNT``, ``GAIN_MAG`` or ``STEER_PHASE`` read in one frame may belong to different epochs. Word 0 of the claimed bank tells which epoch its results belong to.

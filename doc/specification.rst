@@ -127,6 +127,8 @@ Sample number ``EPOCH_LEN`` carries ``rx_epoch`` and sample number ``EPOCH_LEN /
 An epoch ends only with a valid sample, so an epoch can't end while ``adc_clk`` is stopped, and the first epoch after the clock returns is incomplete.
 
 ``EPOCH_LEN`` takes values from 16 to 65,535, and a value below 16 is taken as 16.
+A core with more than six channels takes a value below ``2.5 * CHANNELS``, rounded up, as that length (25 for ten channels), because the dump chain needs it (Interface, Channel tile ports).
+The middle sample and ``EPOCH_CYCLES`` follow the length used, and every length that the register accepts keeps the collection running.
 The receive interface takes a new value when an epoch ends and in every cycle while ``CTRL.run`` is 0, so a write during an epoch takes effect for the next epoch.
 
 .. list-table:: Epoch registers
@@ -256,12 +258,15 @@ The count saturates at 15.
 ``lock`` is high when the count is at least ``LOCK_CONFIG[11:8]``, so with 0 it rises at the first epoch within the window.
 An epoch that is held or outside the window clears the count, and ``lock`` falls in the same cycle.
 ``lock_change`` is a one-cycle pulse in the cycle in which ``lock`` changes, and sets ``STATUS.lock_change``.
+The loop reads ``LOCK_CONFIG`` in cycle 15, so a write takes effect at the first cycle 16 after it, and ``lock`` changes only in cycle 16.
 A window of 128 or more admits every angle.
 
 Code loop
 ~~~~~~~~~
 
 The code loop runs when the dump collector raises ``code_valid`` with both channels' dump word 6, and ``STEER_CODE`` changes two cycles later.
+It runs for every epoch whose code words reach the collector, also for an epoch that the collector skips.
+It takes ``STEER_SELECT`` as it stands when each code word reaches the collector and ``kc`` as it stands in the cycle after ``code_valid``, so a write during a collection can give that epoch's code correction from the new channels or shift.
 With ``c = m * 2^29 + f[31:3]`` taken straight from the 40-bit payload, the difference ``d = c_m - c_o`` is wrapped as follows:
 
 .. list-table::

@@ -73,7 +73,7 @@ The widths of the prompt bus follow ``CHANNELS``.
      output logic        rx_epoch, rx_mid,
      output logic        rx_incomplete,         // with rx_epoch: the epoch restarted
      output logic [31:0] epoch_count,           // last completed epoch
-     output logic [19:0] epoch_cycles,          // cycles in the last complete epoch
+     output logic [19:0] epoch_cycles,          // cycles in the last epoch, complete or not
      output logic [15:0] gain_clip,             // last epoch, updated at cycle 1
      output logic [31:0] gain_mag);
 

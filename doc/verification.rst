@@ -409,13 +409,13 @@ Helper modules play the chip's neighbours, and the arithmetic of the Datapath pa
    * - ``tb/tlt_adc_source.sv``
      - ``adc_clk`` at exactly four ``clk`` periods, because both clocks share one reference, with a fixed offset of 2.37 ``clk`` periods. Data are launched 8 ns after each rising edge, from a constant or a table, and the period can be stretched or shortened or the clock stopped.
    * - ``tb/tlt_dac_monitor.sv``
-     - the DAC phase rules in every run, and the transmitted samples against the transmit formula or ``transmit.hex``
+     - the DAC phase rules in every run, and the transmitted samples against the transmit formula or ``transmit.hex``. It keeps the last 4,096 samples, which ``test=steer_still`` sends back to the ADC pins.
    * - ``tb/tlt_bench_pkg.sv``
      - the channel and steering loop of the Datapath page as classes, the Gold code and the transmit sample, used by both testbenches; the chip testbench repeats the canceller in ``canceller_words``, written for speed
 
-Build and run both testbenches with ``tests/run_bench.sh`` (``chip``, ``channel`` or ``all``, optionally followed by run names).
-Its default lists hold every run of both testbenches.
-It reads the file lists from ``designs/tlt_chip.json`` and ``designs/tlt_channel.json``, builds with Verilator (``--binary --timing --threads 1 -j 2``) in ``build/tb/``, writes pad models with directed pins there, and prints the verdict, time and figures of every run.
+Build and run the testbenches with ``tests/run_bench.sh`` (``chip``, ``channel``, ``core`` or ``all``, optionally followed by run names).
+Its default lists hold every run of the three testbenches.
+It reads the file lists from ``designs/tlt_chip.json`` and ``designs/tlt_channel.json``, builds with Verilator (``--binary --timing --threads 1 -j 2``) in ``build/tb/`` or in ``$BUILD``, writes pad models with directed pins there, and prints the verdict, time and figures of every run.
 Each run is chosen by ``+test=NAME`` and takes the ``clk`` period from ``+period_ns``.
 A watchdog on simulated time ends a run that hangs with ``BENCH FAIL``, and the last line of a run is ``BENCH PASS`` or ``BENCH FAIL``.
 ``+cases=DIR`` reads the vectors from another folder than ``tests/cases/``.
@@ -424,10 +424,11 @@ A free-running ``adc_clk`` of 28.57 ns against a ``clk`` of 7.14 ns would drift 
 Expected results
 ~~~~~~~~~~~~~~~~
 
-The workload run compares the chip with the model's ``chip_loopback`` scenario.
+The workload run compares the chip with the model's ``chip_loopback`` scenario, and ``test=steer_still`` sends the chip's own transmission back to it.
 Every other run drives the ADC with a constant sample, or with two constants one after the other.
 Results then depend only on the number of valid samples in each epoch, not on where the epochs fall in time, so the bench computes every dump word, gain sum, measured phase, frequency correction and lock state of every epoch with the package's classes and compares them bit for bit.
 Channels whose NCO state must survive a stop of ``CTRL.run`` run with a code word of 0 and get their carrier phase and accumulators reloaded before the next run.
+Their carriers start on the angle of a table entry and stand still or turn by a quarter turn a sample, so the wipe-off's rounding error, which a reload leaves as it is, stays 0.
 Register writes made while ``adc_clk`` is stopped reach the model between the samples before and after the stop, so a channel can be changed in the middle of an epoch.
 
 Every chip reset that the bench applies releases ``rst_n`` 0.37 ``clk`` periods after an edge, and the ``dac_clk`` pad must first read high at the third edge after the release, as the Interface page gives.
@@ -470,8 +471,11 @@ Chip runs
      - Reset values, writable bits and read-only registers in bursts, unused and aliased addresses, the burst wrap from ``0x7FFF``. Writes whose frame ends 5 ns after edge 56 take effect; frames that end before edge 49 or within 20 ns of it write nothing; frames that end 60 ns or more after edge 49 write. Reads at 2.5, 5 and 12.5 ns half periods: a late word reads ``0xDEADDEAD``, so do the words after it, and ``spi_late`` and ``irq`` follow. ``pps`` high after reset, low with ``PPS_WIDTH`` 0, and falling after one code period with ``PPS_WIDTH`` 1. ``result_ready``, ``irq`` masking, ``EPOCH_COUNT`` counting and holding, and a read frame that spans a chip reset returning ``0xDEADDEAD`` without ``spi_late``.
      - S3, SPI frame rules
    * - ``test=steer``
-     - Master channel 2 and own channel 5 see the same input with carrier NCOs half a turn apart, the own code slewed by 3 half-chips. Every epoch's ``STEER_PHASE``, ``STEER_FREQ``, ``STEER_CODE``, ``STATUS.lock`` and ``lock`` match the model, and the measured phase stays near 0 because the NCO phase difference is taken out. Then holds by ``STEER_MIN_MAG`` and by ``steer_enable``, master and own swapped, other gains, and the bank's word 2. ``LAT_RX`` and ``LAT_STEER`` read 5 and 18. Next, master channel 7, which has no tile, with ``STEER_MIN_MAG`` 0 and a new code loop shift: the carrier loop runs on a prompt of 0, and ``STEER_CODE`` holds because no master code word arrives. Then, twice from a fresh reset and at the reset gains, one epoch with master channel 1 and own channel 4 on the input (83, -67), carrier words of 0 and the carrier phases in sectors 7 and 8, then 7 and 1. The prompts are (474, -283) and (376, -405), then (474, -283) and (-169, 537), so the own prompt's Q is odd and the real part of Pm conj(Po) is about 2^18, in the right and then the left half plane. The prompts of the epochs before stay below 300, which left a fault in the upper carries of that real part unseen.
+     - Master channel 2 and own channel 5 see the same input with carrier NCOs half a turn apart, the own code slewed by 3 half-chips. Every epoch's ``STEER_PHASE``, ``STEER_FREQ``, ``STEER_CODE``, ``STATUS.lock`` and ``lock`` match the model, and the measured phase stays near 0 because the NCO phase difference is taken out. Then holds by ``STEER_MIN_MAG`` and by ``steer_enable``, master and own swapped, other gains, and the bank's word 2. ``LAT_RX`` and ``LAT_STEER`` read 5 and 18. Next, master channel 7, which has no tile, with ``STEER_MIN_MAG`` 0 and a new code loop shift: the carrier loop runs on a prompt of 0, and ``STEER_CODE`` holds because no master code word arrives. Then, twice from a fresh reset and at the reset gains, one epoch with master channel 1 and own channel 4 on the input (83, -67), carrier words of 0, master phase ``70000000`` and own phases ``81000000``, then ``03000000``. The prompts are (523, -153) and (417, -355), then (523, -153) and (-401, 375), so the own prompt's Q is odd and the real part of Pm conj(Po) is about 2^18, in the right and then the left half plane. The prompts of the epochs before stay below 300, which left a fault in the upper carries of that real part unseen.
      - S1, R8
+   * - ``test=steer_still``
+     - ``adc_i`` and ``adc_q`` carry the chip's own transmission from the DAC pins, each component times 0.4, 40 samples late, plus -1, 0 or +1 at random, with ``TX_AMPLITUDE`` 300, ``TX_CARR_FCW`` 0, ``CANC_DELAY`` 40, 2,048-sample epochs and ``CTRL`` 3. Channels 0 and 1 are set alike (``CH_CTRL`` ``621``, carrier word 0), with ``STEER_SELECT`` ``10`` and ``STEER_MIN_MAG`` 0. The first valid sample is the one ADC edge whose 2,048 samples explain channel 0's first epoch, and one slew puts both channels on the received code. Four pairs of carrier phases follow (20 and 0 degrees, 47.0 and 18.5, 3 and 17 inside one sector, 300 and 123.4), each read two epochs after its writes, with ``STEER_PHASE`` read between two ``EPOCH_COUNT`` reads that must equal word 0 of the bank read next. Three checks are made for every pair. The wipe-offs' share, the exact angle of Pm conj(Po) from the two channels' full prompt sums (dump words 2 and 3) plus ``phi_m - phi_o`` (the written ``CH_CARR_PHASE``, because the carriers stand still), must be within 1 degree (182 units) of 0. ``STEER_PHASE`` and the bank's word 2 must equal the Datapath page's steering arithmetic on bits 27:12 of those sums and the same phases, bit for bit, with the held bit set. The angle of ``STEER_PHASE`` must be within 1 degree plus the Steering loop section's CORDIC error for the smaller prompt magnitude, which is 5.5 degrees (1,001 units) for the magnitudes of 375 to 384 seen here, well inside the default lock window of 11.25 degrees, and a magnitude below 350, for which the section gives no figure, fails. The two prompt sizes must also agree within 1/16, both above half of an aligned prompt. For the four pairs the wipe-offs' share reads -0.15, 0.15, 0.05 and -0.03 degrees, ``STEER_PHASE`` equals the arithmetic every time, and its angle reads 1.77, -0.45, -2.44 and 1.00 degrees, at least 3.05 degrees inside the bound.
+     - wipe-off rounding error, the Steering loop section's bounds
    * - ``test=channels``
      - All six channels run with their own Gold code (PRN 1 to 6), code words from slow to one half-chip a sample, carrier words, phase loads and slews, raw and clean, on 2,000-sample epochs, and every word of the bank must match. Writes to channels 6, 7 and 15 must reach no tile. Then ``adc_clk`` stops inside an epoch, and while no sample flows every channel is disabled and enabled again, and four channels get a slew, a phase load or a new frequency word. The input changes to a second constant, and ``GAIN_CLIP`` gives the split. That epoch is incomplete, and every channel's accumulators must hold only the samples after the stop, plus the one that the capture register still held. The next epoch is checked whole as well.
      - every tile's code, NCOs and restart
@@ -501,11 +505,25 @@ After every epoch end it feeds ``8 * chan_id`` upstream words into ``dump_in`` a
    * - ``test=wrap_id13``
      - ``tile_wrap`` tied to 13
    * - ``test=swing``
-     - tied to 5. Sample (96, -128) in carrier sector 15 wipes off to (800, -800). After 43,000 samples a phase load of sector 7 negates it for 2,000 more, so in a 45,000-sample epoch every accumulator passes +2^25 or -2^25 downwards, with the low half borrowing from an upper half of ``2000`` or ``E000``.
+     - tied to 5. Sample (96, -128) wipes off to (800, -800) at the angle of sector 15's table entry (phase ``FA380000``), where the rounding error stays 0. After 43,000 samples a phase load of sector 7's entry (``7A380000``) negates it for 2,000 more, so in a 45,000-sample epoch every accumulator passes +2^25 or -2^25 downwards, with the low half borrowing from an upper half of ``2000`` or ``E000``.
    * - ``test=resets``
      - tied to 0. ``rst_n`` pulses low between two ``clk`` edges, once while the tile sends its own dump words and once in the cycle after a sample whose code add carried and slewed, and every output must take its reset value while ``rst_n`` is low. The next epoch, without any register write, must dump zero accumulators and NCO words. A third pulse is followed by a write in the first cycle after it, which must take effect.
    * - ``test=stopped_reset``
-     - tied to 1. The channel runs an epoch enabled on the clean sample with taps 2 and 6, then an epoch of zero samples leaves every accumulator at 0. ``clk`` then stops low, and ``rst_n`` pulses low and high with no ``clk`` edge between. Every output must take its reset value while ``rst_n`` is low and keep it until ``clk`` starts again. The next epoch, without any register write, must dump zero accumulators and NCO words. The same follows with taps 9 and 10 and ``clk`` stopped high, and then a write of ``CH_CTRL`` in the first cycle after ``clk`` starts again, which must take effect.
+     - tied to 1. The channel runs two epochs enabled on the clean sample with taps 2 and 6 and a turning carrier, with a carrier phase load between them that must leave the wipe-off's rounding error, then an epoch of zero samples leaves every accumulator at 0. ``clk`` then stops low, and ``rst_n`` pulses low and high with no ``clk`` edge between. Every output must take its reset value while ``rst_n`` is low and keep it until ``clk`` starts again. The next epoch, without any register write, must dump zero accumulators and NCO words. The same follows with taps 9 and 10 and ``clk`` stopped high, and then a write of ``CH_CTRL`` in the first cycle after ``clk`` starts again, which must take effect.
+
+Core testbench
+~~~~~~~~~~~~~~
+
+``tb/tlt_core_tb.sv`` holds ``tlt_core`` with ``CHANNELS`` = 10, the case that the Specification page gives under Sample stream and epochs, and drives it through the same SPI host and ADC source as the chip testbench.
+Sign-off's bench holds the chip once with its six tiles and overrides no parameter, so this bench runs apart from it: ``tests/run_bench.sh core`` builds it from the chip's RTL list in about 40 s, and ``make bench-core``, which ``make ci`` calls, runs it in ``build/tb/core/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=ten_channels``
+     - Every channel enabled with its own taps and carrier word, ``IRQ_MASK`` 4, 64-sample epochs and ``CTRL`` 3, up to the first ``result_ready`` and ``irq``, and word 87, channel 9's word 7, in the bank. ``EPOCH_LEN`` 20 then, which the core takes as 25, and after four epochs ``STATUS`` is cleared and read again four times, 2,000 cycles apart. Each time ``result_ready`` and ``irq`` must be set, word 0 of the claimed bank must hold a complete epoch later than the one before, and word 87 must come from channel 9, after which ``STATUS`` is cleared again. ``EPOCH_CYCLES`` must read 100.
 
 Figures and results
 ~~~~~~~~~~~~~~~~~~~
@@ -546,9 +564,16 @@ Figures and results
      -
      - 128,733
 
-On the current RTL every run of both testbenches passes.
-The chip runs simulate 12.6 ms of chip time together, ``test=steer`` the most at 2.0 ms and ``test=test_mode`` 18 us.
-With a load average of about 10 on the machine's 15 cores they took 25 to 34 s together in ``tests/run_bench.sh``, ``test=steer`` 3.6 to 4.9 s.
+On the current RTL every run of the three testbenches passes.
+The chip runs simulate 13.8 ms of chip time together, ``test=steer`` the most at 2.0 ms, ``test=steer_still`` 1.2 ms and ``test=test_mode`` 18 us.
+With a load average of 1 to 4 on the machine's 15 cores they took 57 s one after another in ``tests/run_bench.sh``, ``test=steer`` 8.1 s and ``test=steer_still`` 4.4 s, and ``signoff run signoff/tlt_chip.toml --only bench -j 4`` gave 62 s for all runs, over the 40 s that sign-off asks for.
+``test=ten_channels`` simulates 0.4 ms in 1.6 s.
+
+The checks of ``test=steer_still``, ``test=ten_channels`` and the phase load of ``test=stopped_reset`` were seen to fail on copies of the RTL.
+With a wipe-off that takes ``p`` from ``theta[31:28]`` alone, ``test=steer_still`` reads ``wipe-off share 20.00 degrees with phases 20.0 and 0.0 degrees, more than 1 degree`` and fails that check for every pair, with shares of 20.00, -19.68, -14.00 and -3.40 degrees, and ``STEER_PHASE`` leaves its bound for the first three pairs (20.81, -18.36 and -13.18 degrees).
+With the CORDIC's last arctangent 6 instead of 5, ``STEER_PHASE`` and the bank's word 2 differ from the arithmetic by one unit for every pair (``STEER_PHASE with phases 20.0 and 0.0 degrees is 10144, expected 10143``), while the other two checks pass.
+With a core whose epoch counter keeps 16 samples as its least length whatever the channel count, ``test=ten_channels`` reads ``round 1: STATUS 00001200 lacks result_ready with EPOCH_LEN 20``, ``irq`` stays low, the claimed bank stays at epoch 15 and ``EPOCH_CYCLES`` reads 80.
+With a carrier phase load that clears the rounding error, the tile's ``test=stopped_reset`` fails at the first dump word after the load, and so do the four vector runs.
 The tile runs take under a second each, ``test=swing`` the longest at about 0.5 s.
 Building the chip testbench takes about two minutes, because Verilator copies the body of every task with a delay into each place that calls it; the RTL alone builds in under 20 s.
 Both testbenches were seen to fail on a copy of the vectors with one digit changed (a dump word of ``tile_track`` and an NCO word of ``chip_loopback``), read through ``+cases=``.
@@ -771,6 +796,7 @@ What the testbenches leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * At 10 MHz a whole bank takes 360 us to read, so the workload compares the channel words of the last epoch only, and the headers of the others. The limit on the cancelled master prompt, which the scenario gives for the sum over epochs 2 to 8, is applied to epoch 8 alone.
+* ``test=steer_still`` runs with the canceller off, so its loopback delay of 40 samples is not tied to the canceller's read point, and ``CANC_DELAY`` only carries the same number. The search for the first valid sample covers 129 ADC edges around the end of the frame that sets ``CTRL.run``, and a run whose first sample falls outside fails.
 * ``test=delay`` finds the replica offset among all 4,096 in its first pass and checks ``D`` only relative to it. An error that moved the read point equally for every ``D`` would pass here and is left to the canceller's own bit-exact test.
 * With ``adc_clk`` running, an ADC-domain reset cannot tell a stale sample from a sample read before the reset, because both carry the first constant. The run with ``adc_clk`` stopped covers stale samples.
 * ``STATUS.spi_late`` can only be provoked with ``spi_sclk`` far above 10 MHz, so ``test=spi`` uses half periods of 2.5 to 12.5 ns.

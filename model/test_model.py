@@ -12,10 +12,10 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tlt_model.canceller import run_canceller
-from tlt_model.channel import Channel, CodeNco, COS_TABLE, SIN_TABLE
+from tlt_model.channel import Channel, CodeNco, COS_TABLE, SIN_TABLE, SECTOR_OFFSET, RESET_CODE_FCW
 from tlt_model.fixed import wrap
 from tlt_model.gold import gold_code
-from tlt_model.signals import spread_carrier, quantize, carrier_word
+from tlt_model.signals import spread_carrier, quantize, carrier_word, add_noise_and_quantize, NoiseSource
 from tlt_model.steering import SteeringLoop, cordic_angle, ATAN_TABLE
 from tlt_model.transmit import Transmitter, replica_sample
 from tlt_model import transmit
@@ -168,15 +168,24 @@ def test_channel_hand_step():
     assert channel.accumulators == [-11, 73, -11, 73, 11 * late_chip, -73 * late_chip]
     channel.step((10, 3), (0, 0))
 
-    # p = 5: cos -4, sin 6
-    assert channel.accumulators[2:4] == [-11 - (10 * -4 + 3 * 6), 73 - (3 * -4 - 10 * 6)]
+    # u = 0x5000 - 1480 stays in sector 4
+    assert channel.accumulators[2:4] == [-11 - (10 * -1 + 3 * 7), 73 - (3 * -1 - 10 * 7)]
+    assert channel.rounding_error == 0xA38 - 1480
     assert channel.theta == 0x60000000 and channel.code_nco.fraction == 2 * 0x0EF70C1D
+    prompt = channel.accumulators[2:4]
+    channel.step((10, 3), (0, 0))
+
+    # u = 0x6000 + 1136 gives p = 6: cos -6, sin 4
+    assert channel.accumulators[2:4] == [prompt[0] - (10 * -6 + 3 * 4), prompt[1] - (3 * -6 - 10 * 4)]
+    assert channel.rounding_error == 1136 - 2059
 
 
 def test_channel_tables_and_chip_indices():
     for p in range(16):
         angle = 2 * math.pi * (p + 0.5) / 16
         assert COS_TABLE[p] == round(7 * math.cos(angle)) and SIN_TABLE[p] == round(7 * math.sin(angle))
+        entry = math.atan2(SIN_TABLE[p], COS_TABLE[p]) % (2 * math.pi) * 65536 / (2 * math.pi)
+        assert round(entry) - 4096 * p == SECTOR_OFFSET[p % 4], p
     nco = CodeNco()
     indices = tuple(range(1023))
     expected = {0: (0, 0, 1022), 1: (1, 0, 0), 2: (1, 1, 0), 3: (2, 1, 1), 2044: (1022, 1022, 1021),
@@ -214,6 +223,59 @@ def test_channel_disabled():
     words = channel.step((50, 50), (0, 0), epoch=True)
     assert [wrap(word, 40) for word in words[:6]] == [0] * 6
     assert words[7] & 0xFFFFFFFF == 0x10000000 and channel.prompt == (0, 0, 0)
+
+    # Rounding error holds while disabled and through a phase write
+    held = channel.rounding_error
+    assert held == -1480
+    channel.bus_write(0x14, 0x12345678)
+    channel.step((50, 50), (0, 0))
+    assert channel.rounding_error == held
+
+    # Held error takes 0x1234 down into sector 0
+    channel.bus_write(0x10, 0x621)
+    channel.step((50, 50), (0, 0))
+    assert channel.accumulators[2:4] == [-(50 * 7 + 50 * 1), -(50 * 7 - 50 * 1)]
+    assert channel.rounding_error == 0x1234 - 1480 - 1480
+
+
+def steering_angle(samples, carr_fcw, degrees_master, degrees_own):
+    """Angle of Pm * conj(Po) started at phi_m - phi_o, in units of pi / 32768."""
+    epoch_len = len(samples)
+    channels = []
+    for chan_id, degrees in enumerate((degrees_master, degrees_own)):
+        channel = Channel(chan_id)
+        channel.write(1, RESET_CODE_FCW)
+        channel.write(2, carr_fcw)
+        channel.write(4, int(round(degrees / 360 * 2 ** 32)))
+        channel.write(0, 0x731)
+        channels.append(channel)
+    for n, sample in enumerate(samples):
+        for channel in channels:
+            channel.step(sample, (0, 0), n == epoch_len - 1, n == epoch_len // 2 - 1)
+    master, own = (channel.prompt for channel in channels)
+
+    # Take the exact angle, because prompts of a 2,048-sample epoch are too small for the CORDIC's resolution
+    z = complex(*master[:2]) * complex(*own[:2]).conjugate()
+    angle = cmath.phase(z) * 32768 / math.pi + master[2] - own[2]
+    return (angle + 32768) % 65536 - 32768
+
+
+def test_steering_same_signal():
+    epoch_len = 2048
+    limit = 182
+    worst = 0
+    for carr_fcw in (0, 3000, round(2 ** 32 * 100e3 / 35e6)):
+        cycles = carr_fcw / 2 ** 32
+        signal = spread_carrier(epoch_len, (3, 7), 60.0, 0.0, cycles, 0.1)
+        samples = add_noise_and_quantize(signal, 2.0, NoiseSource(carr_fcw + 1))
+
+        # Pairs within one sector, across sectors and half a turn apart
+        for degrees in [(3.0, 17.0), (17.0, 3.0), (20.0, 0.0), (47.0, 18.5), (0.0, 180.0), (100.0, 250.0)]:
+            angle = steering_angle(samples, carr_fcw, *degrees)
+            print("  FCW {}, NCOs at {} and {} degrees: {:.1f} units".format(carr_fcw, *degrees, angle), flush=True)
+            worst = max(worst, abs(angle))
+            assert abs(angle) < limit, (carr_fcw, degrees, angle)
+    print("  worst {:.1f} units, limit {}".format(worst, limit), flush=True)
 
 
 def test_transmit_first_samples():

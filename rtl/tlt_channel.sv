@@ -52,6 +52,9 @@ module tlt_channel (
     -4'sd1, -4'sd4, -4'sd6, -4'sd7, -4'sd7, -4'sd6, -4'sd4, -4'sd1
   };
 
+  // Angle of each table entry above the start of its sector, 2^16 to a turn
+  localparam logic signed [12:0] TABLE_ANGLE [4] = '{13'sd1480, 13'sd2037, 13'sd2059, 13'sd2616};
+
   // Add a wiped-off sample times a chip value (0 is +1, 1 is -1)
   function automatic logic [27:0] accumulate(input logic [27:0] base, input logic [11:0] value, input logic chip);
     logic [11:0] term;
@@ -172,6 +175,7 @@ module tlt_channel (
   logic chain_clk;
   logic product_valid;
   logic product_last;
+  logic accumulator_clear;
   logic accumulator_last;
   logic dump_own;
 
@@ -212,7 +216,7 @@ module tlt_channel (
 
   tlt_clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (product_valid | in_reset),
+    .enable      (product_valid | accumulator_clear | in_reset),
     .test_enable (test_mode),
     .gated_clk   (accumulator_clk)
   );
@@ -300,6 +304,10 @@ module tlt_channel (
 
   logic [31:0] carrier_phase;
   logic        carrier_carry;
+  logic [31:0] carrier_phase_next;
+  logic [15:0] wipe_phase;
+  logic signed [12:0] wipe_error;
+  logic signed [12:0] wipe_error_next;
   logic [31:0] code_fraction;
   logic        code_carry_low;
   logic        code_carry_high;
@@ -326,6 +334,13 @@ module tlt_channel (
   assign carrier_high_sum = carrier_phase[31:16] + ((carr_fcw[31:16] & {16{step}}) | {15'd0, carrier_carry});
   assign code_low_sum = {1'b0, code_fraction[15:0]} + {1'b0, code_fcw[15:0] & {16{step}}};
   assign code_high_sum = {1'b0, code_fraction[31:16]} + {1'b0, (code_fcw[31:16] & {16{step}}) | {15'd0, code_carry_low}};
+
+  // Carry the table's angle error into the next sample, so that the angle applied over an epoch is the
+  // NCO's mean phase even where the NCO stands still inside one sector. The error is taken in the sample's
+  // cycle, and the wipe-off phase, the carrier phase's upper half plus the error, is formed with the low
+  // carry in the cycle after it, so two samples two cycles apart see it complete.
+  assign carrier_phase_next = write_carr_phase ? write_data : {carrier_high_sum, carrier_low_sum[15:0]};
+  assign wipe_error_next = step ? $signed({1'b0, wipe_phase[11:0]}) - TABLE_ANGLE[wipe_phase[13:12]] : wipe_error;
 
   // Form the fraction's carry in cycle 4 from registered carries
   assign code_carry = code_carry_high | (code_carry_low & (&code_fraction[31:16]));
@@ -354,8 +369,10 @@ module tlt_channel (
       code_slewed <= 1'b0;
       code_half_chip <= '0;
       code_slew <= '0;
+      wipe_error <= '0;
+      wipe_phase <= '0;
     end else begin
-      carrier_phase <= write_carr_phase ? write_data : {carrier_high_sum, carrier_low_sum[15:0]};
+      carrier_phase <= carrier_phase_next;
       carrier_carry <= step & carrier_low_sum[16] & ~write_carr_phase;
       code_fraction <= {code_high_sum[15:0], code_low_sum[15:0]};
       code_carry_low <= step & code_low_sum[16];
@@ -363,6 +380,8 @@ module tlt_channel (
       code_slewed <= slewing;
       code_half_chip <= code_half_chip_after;
       code_slew <= code_slew - {10'd0, slewing} + (write_data[10:0] & {11{write_code_slew}});
+      wipe_error <= wipe_error_next;
+      wipe_phase <= carrier_phase_next[31:16] + 16'(wipe_error);
     end
   end
 
@@ -415,7 +434,7 @@ module tlt_channel (
   // Zero the sample of a disabled channel
   assign sample_i = enable ? (clean ? in_clean_i : in_raw_i) : 8'd0;
   assign sample_q = enable ? (clean ? in_clean_q : in_raw_q) : 8'd0;
-  assign carrier_index = carrier_phase[31:28];
+  assign carrier_index = wipe_phase[15:12];
 
   assign wipe_i = 12'($signed(sample_i) * COS_TABLE[carrier_index] + $signed(sample_q) * SIN_TABLE[carrier_index]);
   assign wipe_q = 12'($signed(sample_q) * COS_TABLE[carrier_index] - $signed(sample_i) * SIN_TABLE[carrier_index]);
@@ -425,7 +444,6 @@ module tlt_channel (
   logic [11:0] product_i;
   logic [11:0] product_q;
   logic [2:0]  product_chips;
-  logic        product_keep;
   logic        restart;
 
   // Restart the accumulators at the next sample after an epoch end or a write that disables the channel
@@ -444,12 +462,10 @@ module tlt_channel (
       product_i <= '0;
       product_q <= '0;
       product_chips <= '0;
-      product_keep <= 1'b0;
     end else begin
       product_i <= wipe_i;
       product_q <= wipe_q;
       product_chips <= {late_chip, prompt_chip, early_chip};
-      product_keep <= enable & ~restart;
     end
   end
 
@@ -465,6 +481,11 @@ module tlt_channel (
 
   // Accumulators (cycle 5), early I and Q, prompt I and Q, late I and Q
 
+  // Clear them in the sample's own cycle for a restart or a disabled channel, a cycle ahead of the add, so
+  // that the clear's fanout stays off the adders' path. The previous sample's sums are final by then,
+  // because samples are at least two cycles apart, and the dump takes them in the same edge at the latest.
+  assign accumulator_clear = in_valid & ~(enable & ~restart);
+
   logic [5:0][27:0] accumulator;
 
   always_ff @(posedge accumulator_clk or negedge rst_n) begin
@@ -472,8 +493,8 @@ module tlt_channel (
       accumulator <= '0;
     end else begin
       for (int k = 0; k < 6; k++) begin
-        accumulator[k] <= accumulate(accumulator[k] & {28{product_keep}}, k[0] ? product_q : product_i,
-                                     product_chips[k / 2]);
+        accumulator[k] <= accumulator_clear ? 28'd0
+                        : accumulate(accumulator[k], k[0] ? product_q : product_i, product_chips[k / 2]);
       end
     end
   end
@@ -635,11 +656,14 @@ module tlt_channel (
   endfunction
 
   a_accumulate_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(in_valid, 2) |-> $stable(accumulator));
+    !$past(in_valid, 2) && !$past(accumulator_clear) |-> $stable(accumulator));
 
   a_accumulate_value: assert property (@(posedge clk) disable iff (!rst_n)
     $past(in_valid, 2) |-> accumulator[2] == (($past(enable & ~restart, 2) ? $past(accumulator[2]) : 28'd0)
       + prompt_i_term($past(sample_i, 2), $past(sample_q, 2), $past(carrier_index, 2), $past(prompt_chip, 2))));
+
+  a_wipe_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid |-> wipe_phase == carrier_phase[31:16] + 16'(wipe_error));
 
   a_sample_spacing: assert property (@(posedge clk) disable iff (!rst_n)
     in_valid |=> !in_valid);

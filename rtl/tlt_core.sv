@@ -96,7 +96,9 @@ module tlt_core #(
   logic [15:0] gain_clip;
   logic [31:0] gain_mag;
 
-  tlt_rx u_rx (
+  tlt_rx #(
+    .CHANNELS (CHANNELS)
+  ) u_rx (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .chip_rst_n      (rst_n),

@@ -1,6 +1,8 @@
 // Epoch counter
 
-module tlt_epoch (
+module tlt_epoch #(
+  parameter int CHANNELS = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -35,7 +37,11 @@ module tlt_epoch (
   assign last   = number == length;
   assign middle = number == {1'b0, length[15:1]};
 
-  // Take the length between epochs, at least 16
+  // Keep an epoch long enough for the last tile to pass its dump words, 10 cycles a tile
+  localparam int CHAIN_LENGTH = (5 * CHANNELS + 1) / 2;
+  localparam logic [15:0] LEAST_LENGTH = 16'(CHAIN_LENGTH > 16 ? CHAIN_LENGTH : 16);
+
+  // Take the length between epochs, at least the least length
   tlt_clock_gate u_length_gate (
     .clk         (clk),
     .enable      (!run | (take & last) | !rst_n),
@@ -47,7 +53,7 @@ module tlt_epoch (
     if (!rst_n) begin
       length <= 16'd35000;
     end else begin
-      length <= epoch_len[15:4] == 12'd0 ? 16'd16 : epoch_len;
+      length <= (epoch_len < LEAST_LENGTH) ? LEAST_LENGTH : epoch_len;
     end
   end
 

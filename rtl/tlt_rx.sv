@@ -1,6 +1,8 @@
 // Receive interface
 
-module tlt_rx (
+module tlt_rx #(
+  parameter int CHANNELS = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        chip_rst_n,
@@ -117,7 +119,9 @@ module tlt_rx (
   end
 
   // Epoch marks and statistics
-  tlt_epoch u_epoch (
+  tlt_epoch #(
+    .CHANNELS (CHANNELS)
+  ) u_epoch (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

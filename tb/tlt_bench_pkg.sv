@@ -32,6 +32,24 @@ package tlt_bench_pkg;
     return table_values[p & 15];
   endfunction
 
+  // Angle of a table entry above the start of its sector, 2^16 to a turn
+  function automatic int wipe_angle(input int p);
+    int angles [4] = '{1480, 2037, 2059, 2616};
+    return angles[p & 3];
+  endfunction
+
+  // Sector of a sample from the phase's top half and the carried error
+  function automatic int wipe_sector(input logic [31:0] theta, input int error);
+    return ((int'(theta[31:16]) + error) & 16'hFFFF) >> 12;
+  endfunction
+
+  // Error carried to the next sample
+  function automatic int wipe_error_next(input logic [31:0] theta, input int error);
+    int u;
+    u = (int'(theta[31:16]) + error) & 16'hFFFF;
+    return (u & 12'hFFF) - wipe_angle(u >> 12);
+  endfunction
+
   // Transmit sine and cosine
   function automatic int tx_cos(input int q);
     real angle;
@@ -90,6 +108,7 @@ package tlt_bench_pkg;
     logic [31:0]   code_fcw;
     logic [31:0]   carr_fcw;
     logic [31:0]   theta;
+    int            wipe_error;
     logic [31:0]   fraction;
     int            half_chip;
     int            slew;
@@ -106,6 +125,7 @@ package tlt_bench_pkg;
       code_fcw = 32'h0EF70C1D;
       carr_fcw = 32'h0;
       theta = 32'h0;
+      wipe_error = 0;
       fraction = 32'h0;
       half_chip = 0;
       slew = 0;
@@ -146,7 +166,8 @@ package tlt_bench_pkg;
       if (!control[0]) return;
       s_re = control[1] ? clean_i : raw_i;
       s_im = control[1] ? clean_q : raw_q;
-      p = int'(theta[31:28]);
+      p = wipe_sector(theta, wipe_error);
+      wipe_error = wipe_error_next(theta, wipe_error);
       b_re = s_re * wipe_cos(p) + s_im * wipe_sin(p);
       b_im = s_im * wipe_cos(p) - s_re * wipe_sin(p);
       index[0] = ((half_chip + 1) >> 1) % 1023;

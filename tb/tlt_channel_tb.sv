@@ -374,8 +374,10 @@ module tlt_channel_tb;
   endtask
 
   // Swing run: every accumulator climbs past 2^25 and comes back through it, in both directions
-  // Sample (96, -128) in carrier sector 15 wipes off to (800, -800), and a load of sector 7 negates it, so an
+  // Sample (96, -128) wipes off to (800, -800) in carrier sector 15, and a load of sector 7 negates it, so an
   // accumulator crosses +2^25 or -2^25 downwards whatever its chip, with the low half borrowing from the high.
+  // Both phases sit on their sector's entry angle (start plus 2,616), where the wipe-off error stays 0 and the
+  // sector never changes.
   task automatic run_swing();
     int length;
     int seed;
@@ -384,10 +386,10 @@ module tlt_channel_tb;
     tile_reset();
     send_write(tile_id, 1, 32'h0);
     send_write(tile_id, 2, 32'h0);
-    send_write(tile_id, 4, 32'hF000_0000);
+    send_write(tile_id, 4, 32'hFA38_0000);
     send_write(tile_id, 0, 32'h731);
     for (int n = 1; n <= length; n++) begin
-      if (n == 43001) send_write(tile_id, 4, 32'h7000_0000);
+      if (n == 43001) send_write(tile_id, 4, 32'h7A38_0000);
       send_sample(8'd96, 8'h80, 8'h00, 8'h00, n == length, n == length / 2);
       if (n % 15000 == 0) $display("%0.1f ns tlt_channel_tb: %0d samples", $realtime, n);
     end
@@ -514,6 +516,10 @@ module tlt_channel_tb;
     send_write(tile_id, 1, 32'h2000_0000);
     send_write(tile_id, 2, 32'h0123_4567);
     send_write(tile_id, 0, 32'h623);
+    send_epoch(30, seed);
+
+    // Load a carrier phase, which must leave the wipe-off error as it is
+    send_write(tile_id, 4, 32'h5555_0000);
     send_epoch(30, seed);
     zero_epoch(30);
 

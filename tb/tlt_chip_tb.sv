@@ -765,9 +765,12 @@ module tlt_chip_tb;
   endtask
 
   // Set up traffic for the reset run: two channels with frozen code NCOs
+  // Both carriers start on the angle of a table entry. Channel 0 stands still there and channel 1 turns by a
+  // quarter turn a sample, so every sample meets an entry at its own angle and the wipe-off error stays 0. A phase
+  // reload leaves that error, and the run reloads the phases after a stop whose sample count the bench can't see.
   task automatic resets_traffic();
-    channel_setup(0, 32'h621, 32'h0, 32'h0123_4567, 32'h2000_0000);
-    channel_setup(1, 32'h731, 32'h0, 32'hFEDC_BA98, 32'h0);
+    channel_setup(0, 32'h621, 32'h0, 32'h0, 32'h280B_0000);
+    channel_setup(1, 32'h731, 32'h0, 32'hC000_0000, 32'h05C8_0000);
     tx_setup(32'h00C0_0000, 32'h0EF7_0C1D, 8'h62, 256, 1'b1);
   endtask
 
@@ -880,8 +883,8 @@ module tlt_chip_tb;
     if (data[ADC_RESET_BUSY] || data[SLOT_RUNNING]) begin
       fail($sformatf("STATUS %h with adc_clk stopped after the ADC-domain reset", data));
     end
-    channel_restart(0, 32'h2000_0000);
-    channel_restart(1, 32'h0);
+    channel_restart(0, 32'h97F5_0000);
+    channel_restart(1, 32'h05C8_0000);
     start_run(TX_ENABLE);
     u_adc.constant_sample = SAMPLE_B;
     run_sample = SAMPLE_B;
@@ -1198,7 +1201,7 @@ module tlt_chip_tb;
     // Measure with own channel 4 from a fresh reset, at the reset gains and with fixed carrier phases
     // Prompts of about 550 put the real part of Pm conj(Po) near 2^18, above that of any epoch before, and the
     // own prompt's Q is odd. The second own phase puts the product in the left half plane.
-    phases = '{32'h8000_0000, 32'h1000_0000};
+    phases = '{32'h8100_0000, 32'h0300_0000};
     foreach (phases[i]) begin
       note($sformatf("master channel 1 and own channel 4 with large prompts, own phase %h", phases[i]));
       basic_setup(3000, {8'd83, 8'hBD});
@@ -1269,6 +1272,242 @@ module tlt_chip_tb;
     steer_epochs(3, "after the stop");
   endtask
 
+  // Loopback of the DAC pins into the ADC pins, scaled by 0.4, delayed and with one LSB of noise
+  bit          loopback = 1'b0;
+  int          loopback_delay = 40;
+  logic [15:0] loopback_sample [0:65535];
+  longint      loopback_index [0:65535];
+
+  // Scale one transmitted component and add -1, 0 or +1
+  function automatic logic [7:0] loopback_value(input logic [9:0] value);
+    int result;
+    result = int'(0.4 * real'($signed(value))) + int'($urandom_range(2)) - 1;
+    if (result > 127) result = 127;
+    if (result < -128) result = -128;
+    return 8'(result);
+  endfunction
+
+  // Launch each ADC sample from the DAC sample loopback_delay before the newest, and note its transmit number
+  always @(posedge adc_clk) begin : loopback_edge
+    longint      number;
+    logic [19:0] sample;
+    if (loopback) begin
+      number = u_dac.samples - 1 - loopback_delay;
+      sample = number >= 0 ? u_dac.history[number % 4096] : 20'h0;
+      u_adc.constant_sample = {loopback_value(sample[19:10]), loopback_value(sample[9:0])};
+      loopback_sample[u_adc.edges % 65536] = u_adc.constant_sample;
+      loopback_index[u_adc.edges % 65536] = u_dac.first_sample_seen ? u_dac.since_first - 1 - loopback_delay : -1;
+    end
+  end
+
+  // Carrier phase word of an angle in degrees
+  function automatic logic [31:0] phase_word(input real degrees);
+    return 32'(longint'(degrees / 360.0 * 4294967296.0));
+  endfunction
+
+  // Carrier phase on the angle of sector 0's table entry, where the wipe-off stays in that sector with an error of 0
+  localparam logic [31:0] ENTRY_PHASE = 32'h05C8_0000;
+
+  // Find the ADC edge of the first valid sample: the one whose epoch explains channel 0's words 0 to 5 in bank[0:5]
+  // The run takes effect before the end of the write frame that sets it, about 40 edges before near.
+  function automatic longint first_loopback_edge(input longint near, input int length, output int explained);
+    channel_model trial;
+    logic [15:0]  sample;
+    logic [47:0]  word;
+    longint       found;
+    bit           agree;
+    found = -1;
+    explained = 0;
+    for (longint first = near - 96; first <= near + 32; first++) begin
+      trial = new(0);
+      trial.write(1, 32'h0EF7_0C1D);
+      trial.write(4, ENTRY_PHASE);
+      trial.write(0, 32'h621);
+      for (int n = 0; n < length; n++) begin
+        sample = loopback_sample[(first + n) % 65536];
+        trial.step(sample_i(sample), sample_q(sample), sample_i(sample), sample_q(sample), 1'b0);
+      end
+      agree = 1'b1;
+      for (int k = 0; k < 6; k++) begin
+        word = trial.word(k);
+        if (word[39:0] != bank[k][39:0]) agree = 1'b0;
+      end
+      if (agree) begin
+        explained++;
+        found = first;
+      end
+    end
+    return found;
+  endfunction
+
+  // CORDIC error of the Steering loop section for two prompts of at least this magnitude, in degrees
+  // The section gives no figure below a magnitude of 350, so the bench returns -1 there and the run fails.
+  function automatic real cordic_error_bound(input real magnitude);
+    if (magnitude >= 1500.0) return 0.4;
+    if (magnitude >= 800.0) return 1.5;
+    if (magnitude >= 450.0) return 3.0;
+    if (magnitude >= 350.0) return 4.5;
+    return -1.0;
+  endfunction
+
+  // Steer_still run: two channels on the chip's own looped-back transmission with still NCOs at other phases.
+  // Each pair is checked three ways: the angle of Pm conj(Po) from the full sums plus phi_m - phi_o, which is the
+  // wipe-offs' share, STEER_PHASE against the Datapath page's CORDIC on the epoch's prompts, and STEER_PHASE against
+  // 1 degree plus that page's CORDIC error for the prompts' magnitude.
+  task automatic run_steer_still();
+    real         pairs [4][2];
+    real         share;
+    real         share_degrees;
+    real         degrees;
+    real         bound;
+    real         worst;
+    real         worst_share;
+    real         worst_margin;
+    real         size [2];
+    real         magnitude [2];
+    real         full;
+    real         product_re;
+    real         product_im;
+    longint      near;
+    longint      first;
+    longint      transmit;
+    longint      prompt [2][2];
+    logic [31:0] phase [2];
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int          short_prompt [2][2];
+    int          explained;
+    int          slew;
+    int          angle;
+    int          limit;
+    int          expected;
+    watchdog_ns = 2.0e6;
+    basic_setup(2048, 16'h0000);
+    loopback_delay = 40;
+    loopback = 1'b1;
+    reg_write(CANC_DELAY, 32'(loopback_delay));
+    reg_write(STEER_SELECT, 32'h10);
+    reg_write(STEER_MIN_MAG, 32'h0);
+    tx_setup(32'h0, 32'h0EF7_0C1D, 8'h62, 300, 1'b1);
+    channel_setup(0, 32'h621, 32'h0EF7_0C1D, 32'h0, ENTRY_PHASE);
+    channel_setup(1, 32'h621, 32'h0EF7_0C1D, 32'h0, ENTRY_PHASE);
+    reg_write(CTRL, TX_ENABLE);
+    reg_write(CTRL, TX_ENABLE | RUN);
+    near = u_adc.edges;
+
+    // Find the first sample from channel 0's first epoch, then slew both channels onto the received code
+    // The entry phase keeps the wipe-off in one sector for the whole epoch, so the search needs no rounding error.
+    wait_result("first epoch of the loopback");
+    u_spi.read_burst(RESULTS + 15'd16, 12);
+    for (int w = 0; w < 6; w++) bank[w] = {u_spi.burst[2 * w + 1], u_spi.burst[2 * w]};
+    first = first_loopback_edge(near, 2048, explained);
+    if (explained != 1) begin
+      fail($sformatf("%0d first samples explain channel 0's first epoch", explained));
+      loopback = 1'b0;
+      return;
+    end
+    transmit = loopback_index[first % 65536];
+    if (transmit < 0) fail($sformatf("the first valid sample carries no transmit sample (number %0d)", transmit));
+    slew = int'(((transmit * 64'h0EF7_0C1D + 64'h8000_0000) >>> 32) % 2046);
+    note($sformatf("first valid sample at ADC edge %0d carries transmit sample %0d, so both channels slew by %0d",
+                   first, transmit, slew));
+    reg_write(15'h103, 32'(slew));
+    reg_write(15'h113, 32'(slew));
+
+    // Phase pairs: apart in one sector, across sectors, inside one sector, and more than a quarter turn apart
+    pairs = '{'{20.0, 0.0}, '{47.0, 18.5}, '{3.0, 17.0}, '{300.0, 123.4}};
+    full = 2048.0 * 0.4 * 298.0 * 7.0;
+    worst = 0.0;
+    worst_share = 0.0;
+    worst_margin = 1.0e9;
+    foreach (pairs[i]) begin
+      phase[0] = phase_word(pairs[i][0]);
+      phase[1] = phase_word(pairs[i][1]);
+      reg_write(15'h104, phase[0]);
+      reg_write(15'h114, phase[1]);
+      wait_fresh_result($sformatf("epoch with the phases %0.1f and %0.1f degrees", pairs[i][0], pairs[i][1]));
+      wait_result($sformatf("epoch after the phases %0.1f and %0.1f degrees", pairs[i][0], pairs[i][1]));
+
+      // Read STEER_PHASE between two equal epoch counts, then the bank of that epoch: words 0 to 19
+      reg_read(EPOCH_COUNT, count_before);
+      reg_read(STEER_PHASE, data);
+      reg_read(EPOCH_COUNT, count_after);
+      u_spi.read_burst(RESULTS, 40);
+      if (count_before != count_after || u_spi.burst[0] != count_before) begin
+        fail($sformatf("EPOCH_COUNT %0d and %0d around STEER_PHASE, bank epoch %0d", count_before, count_after,
+                       u_spi.burst[0]));
+      end
+
+      // Prompt sums of channels 0 and 1 from their dump words 2 and 3 (words 10 and 11, 18 and 19)
+      for (int c = 0; c < 2; c++) begin
+        for (int part = 0; part < 2; part++) begin
+          prompt[c][part] = wrap(longint'({u_spi.burst[20 + 16 * c + 2 * part + 1][7:0],
+                                           u_spi.burst[20 + 16 * c + 2 * part]}), 40);
+          short_prompt[c][part] = int'(wrap(prompt[c][part] >>> 12, 16));
+        end
+        size[c] = $sqrt(real'(prompt[c][0]) * real'(prompt[c][0]) + real'(prompt[c][1]) * real'(prompt[c][1]));
+        magnitude[c] = $sqrt(real'(short_prompt[c][0]) * real'(short_prompt[c][0]) +
+                             real'(short_prompt[c][1]) * real'(short_prompt[c][1]));
+      end
+
+      // Angle of Pm conj(Po) from the full sums, started at phi_m - phi_o, in units of pi/32768
+      product_re = real'(prompt[0][0]) * real'(prompt[1][0]) + real'(prompt[0][1]) * real'(prompt[1][1]);
+      product_im = real'(prompt[0][1]) * real'(prompt[1][0]) - real'(prompt[0][0]) * real'(prompt[1][1]);
+      share = $atan2(product_im, product_re) * 32768.0 / 3.141592653589793
+              + real'(int'($signed(16'(phase[0][31:16] - phase[1][31:16]))));
+      while (share >= 32768.0) share -= 65536.0;
+      while (share < -32768.0) share += 65536.0;
+      share_degrees = share * 180.0 / 32768.0;
+
+      // Model of the steering arithmetic, and the bound of 1 degree plus the CORDIC's error
+      expected = steer_angle(short_prompt[0][0], short_prompt[0][1], short_prompt[1][0], short_prompt[1][1],
+                             int'(phase[0][31:16]), int'(phase[1][31:16]));
+      angle = int'($signed(data[15:0]));
+      degrees = real'(angle) * 180.0 / 32768.0;
+      bound = cordic_error_bound(magnitude[0] < magnitude[1] ? magnitude[0] : magnitude[1]);
+      limit = int'($floor((1.0 + bound) * 32768.0 / 180.0));
+      note($sformatf("phases %0.1f and %0.1f degrees: prompts (%0d, %0d) and (%0d, %0d), |P| %0.0f and %0.0f",
+                     pairs[i][0], pairs[i][1], prompt[0][0], prompt[0][1], prompt[1][0], prompt[1][1], magnitude[0],
+                     magnitude[1]));
+      note({$sformatf("phases %0.1f and %0.1f degrees: wipe-off share %0.2f degrees, ", pairs[i][0], pairs[i][1],
+                      share_degrees),
+            $sformatf("STEER_PHASE %h against the model's %h, angle %0.2f degrees against %0.2f", data,
+                      {15'h0, 1'b1, 16'(expected)}, degrees, real'(limit) * 180.0 / 32768.0)});
+      if (share_degrees * share_degrees > worst_share * worst_share) worst_share = share_degrees;
+      if (degrees * degrees > worst * worst) worst = degrees;
+      if (real'(limit - (angle < 0 ? -angle : angle)) * 180.0 / 32768.0 < worst_margin) begin
+        worst_margin = real'(limit - (angle < 0 ? -angle : angle)) * 180.0 / 32768.0;
+      end
+
+      // Check the wipe-offs' share, the arithmetic and the reading
+      if (share > 182.0 || share < -182.0) begin
+        fail($sformatf("wipe-off share %0.2f degrees with phases %0.1f and %0.1f degrees, more than 1 degree",
+                       share_degrees, pairs[i][0], pairs[i][1]));
+      end
+      expect_equal($sformatf("STEER_PHASE with phases %0.1f and %0.1f degrees", pairs[i][0], pairs[i][1]), data,
+                   {15'h0, 1'b1, 16'(expected)});
+      expect_equal($sformatf("bank phase with phases %0.1f and %0.1f degrees", pairs[i][0], pairs[i][1]),
+                   u_spi.burst[4], {15'h0, 1'b1, 16'(expected)});
+      if (bound < 0.0) begin
+        fail($sformatf("prompt magnitudes %0.0f and %0.0f, below the least one with a CORDIC bound (350)",
+                       magnitude[0], magnitude[1]));
+      end else if (angle > limit || angle < -limit) begin
+        fail($sformatf("STEER_PHASE angle %0.2f degrees with phases %0.1f and %0.1f degrees, more than %0.2f", degrees,
+                       pairs[i][0], pairs[i][1], real'(limit) * 180.0 / 32768.0));
+      end
+      if (size[0] < full / 2.0 || size[1] < full / 2.0) begin
+        fail($sformatf("prompt sizes %0.0f and %0.0f, below half of an aligned %0.0f", size[0], size[1], full));
+      end
+      if ((size[0] > size[1] ? size[0] - size[1] : size[1] - size[0]) > (size[0] + size[1]) / 32.0) begin
+        fail($sformatf("prompt sizes %0.0f and %0.0f differ by more than 1/16 of their mean", size[0], size[1]));
+      end
+    end
+    note($sformatf("largest wipe-off share %0.2f degrees, largest STEER_PHASE angle %0.2f degrees, least margin %0.2f",
+                   worst_share, worst, worst_margin));
+    loopback = 1'b0;
+  endtask
+
   // Transmit tone for the delay run: 65/4096 turn a sample, so every replica index holds its own phase
   localparam logic [31:0] TONE_FCW = 32'h0410_0000;
   localparam int          TONE_AMPLITUDE = 511;
@@ -1296,15 +1535,21 @@ module tlt_chip_tb;
 
   // Prepare the clean channel's wipe-off and chips for the samples of a pass
   // The clean channel has a code word of 0, so its chips stay those of half-chip 0, and its carrier advances
-  // by CLEAN_CARR_FCW a sample.
+  // by CLEAN_CARR_FCW a sample. Its wipe-off error starts at 0 after the chip reset and runs on from the first
+  // sample, so the sector of a sample depends on every sample before it.
   function automatic void clean_channel_tables(input int samples);
     logic [1022:0] chips;
+    logic [31:0]   theta;
+    int            error;
     int            p;
     chips = gold_code(2, 6);
     early_sign = chips[0] ? -1 : 1;
     late_sign = chips[1022] ? -1 : 1;
+    error = 0;
     for (int index = 0; index < samples && index < 8000; index++) begin
-      p = int'(32'(index) * CLEAN_CARR_FCW >> 28);
+      theta = 32'(index) * CLEAN_CARR_FCW;
+      p = wipe_sector(theta, error);
+      error = wipe_error_next(theta, error);
       wipe_re_cos[index] = wipe_cos(p);
       wipe_re_sin[index] = wipe_sin(p);
     end
@@ -1807,7 +2052,8 @@ module tlt_chip_tb;
              4.0 * period_ns);
 
     case (test_name)
-      "workload", "resets", "fifo", "adc_stop", "delay", "claim", "spi", "steer", "channels", "test_mode": ;
+      "workload", "resets", "fifo", "adc_stop", "delay", "claim", "spi", "steer", "steer_still", "channels",
+      "test_mode": ;
       default: fail({"unknown test ", test_name});
     endcase
     if (errors != 0) run_done = 1'b1;
@@ -1874,6 +2120,14 @@ module tlt_chip_tb;
     wait (clock_ready);
     if (test_name == "steer") begin
       run_steer();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (clock_ready);
+    if (test_name == "steer_still") begin
+      run_steer_still();
       run_done = 1'b1;
     end
   end

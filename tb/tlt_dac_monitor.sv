@@ -53,6 +53,9 @@ module tlt_dac_monitor
   longint      samples = 0;
   longint      toggles = 0;
 
+  // Latest transmitted samples by sample number modulo 4,096, for the loopback
+  logic [19:0] history [0:4095];
+
   // Transmit checker state
   longint      expect_index = 0;
   bit          started = 1'b0;
@@ -64,7 +67,10 @@ module tlt_dac_monitor
 
   initial begin
     chips = gold_code(2, 6);
-    for (int index = 0; index < 4096; index++) expected[index] = 20'h0;
+    for (int index = 0; index < 4096; index++) begin
+      expected[index] = 20'h0;
+      history[index] = 20'h0;
+    end
   end
 
   // Start the transmit checker from the reset state of the NCOs
@@ -203,6 +209,7 @@ module tlt_dac_monitor
           end
           captured_i = dac_data;
         end else if (dac_clk === 1'b0) begin
+          history[samples % 4096] = {captured_i, dac_data};
           samples = samples + 1;
           if (tracking) check_sample(captured_i, dac_data);
           if (!first_sample_seen && (captured_i != 10'h000 || dac_data != 10'h000)) begin

@@ -1,19 +1,23 @@
 #!/usr/bin/env bash
 # Build and run the chip and tile testbenches with Verilator
-# Usage: tests/run_bench.sh [chip|channel|all] [run ...], building in build/tb/
+# Usage: tests/run_bench.sh [chip|channel|core|all] [run ...], building in build/tb/ or $BUILD
 
 set -u
 cd "$(dirname "$0")/.."
 
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 PERIOD_NS=7.14
-BUILD=build/tb
+BUILD=${BUILD:-build/tb}
 WHICH=${1:-all}
 shift || true
 SELECTED=("$@")
 
-CHIP_RUNS=(workload resets fifo adc_stop delay claim spi steer channels test_mode)
+CHIP_RUNS=(workload resets fifo adc_stop delay claim spi steer steer_still channels test_mode)
 CHANNEL_RUNS=(workload track_id7 wrap wrap_id13 swing resets stopped_reset)
+CORE_RUNS=(ten_channels)
+
+# Ten-channel core bench, built from the chip's RTL list
+CORE_BENCH=(tb/tlt_spi_host.sv tb/tlt_adc_source.sv tb/tlt_core_tb.sv)
 
 KIT_MODELS=(
   "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -26,20 +30,21 @@ KIT_MODELS=(
 )
 
 
-# List a design's RTL and bench files from its design.json
+# List a design's RTL and bench files from its design.json, or its RTL and the bench files given
 design_files() {
-  python3 - "$1" <<'EOF'
+  python3 - "$@" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
-print(" ".join(design["files"] + design["bench"]["files"]))
+print(" ".join(design["files"] + (sys.argv[2:] or design["bench"]["files"])))
 EOF
 }
 
 # Build one bench
 build() {
   local name=$1 top=$2 design=$3
+  shift 3
   local files
-  files=$(design_files "$design") || return 1
+  files=$(design_files "$design" "$@") || return 1
   mkdir -p "$BUILD/$name"
   echo "run_bench: building $top"
   # shellcheck disable=SC2086
@@ -88,6 +93,15 @@ if [ "$WHICH" = channel ] || [ "$WHICH" = all ]; then
   [ ${#SELECTED[@]} -gt 0 ] && runs=("${SELECTED[@]}")
   if build channel tlt_channel_tb designs/tlt_channel.json; then
     run_all channel tlt_channel_tb "${runs[@]}" || status=1
+  else
+    status=1
+  fi
+fi
+if [ "$WHICH" = core ] || [ "$WHICH" = all ]; then
+  runs=("${CORE_RUNS[@]}")
+  [ ${#SELECTED[@]} -gt 0 ] && runs=("${SELECTED[@]}")
+  if build core tlt_core_tb designs/tlt_chip.json "${CORE_BENCH[@]}"; then
+    run_all core tlt_core_tb "${runs[@]}" || status=1
   else
     status=1
   fi

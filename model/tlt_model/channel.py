@@ -9,6 +9,9 @@ RESET_CODE_FCW = 0x0EF70C1D
 COS_TABLE = (7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1, 1, 4, 6, 7)
 SIN_TABLE = (1, 4, 6, 7, 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1)
 
+# Entry angle above its sector start, 2^16 units to a turn, by p mod 4
+SECTOR_OFFSET = (1480, 2037, 2059, 2616)
+
 CH_CTRL = 0
 CH_CODE_FCW = 1
 CH_CARR_FCW = 2
@@ -48,8 +51,14 @@ class CodeNco:
         return (self.half_chip << 29) | (self.fraction >> 3)
 
 
-def wipe_off(sample, theta):
-    p = theta >> 28
+def carrier_sector(theta, rounding_error):
+    """Return the table index for this sample and the rounding error for the next one."""
+    u = unsigned((theta >> 16) + rounding_error, 16)
+    p = u >> 12
+    return p, (u & 0xFFF) - SECTOR_OFFSET[p & 3]
+
+
+def wipe_off(sample, p):
     cos_p = COS_TABLE[p]
     sin_p = SIN_TABLE[p]
     s_re, s_im = sample
@@ -68,6 +77,7 @@ class Channel:
         self.control = 0
         self.carr_fcw = 0
         self.theta = 0
+        self.rounding_error = 0
         self.code_nco = CodeNco()
         self.accumulators = [0] * 6
         self.mid_theta = 0
@@ -108,7 +118,8 @@ class Channel:
         # Accumulate and advance only while enabled
         if self.enabled:
             sample = clean if self.control & 2 else raw
-            b_re, b_im = wipe_off(sample, self.theta)
+            p, self.rounding_error = carrier_sector(self.theta, self.rounding_error)
+            b_re, b_im = wipe_off(sample, p)
             code = gold_code(*self.taps)
             for index, chip in enumerate(self.code_nco.chips(code)):
                 value = chip_value(chip)
