@@ -471,7 +471,7 @@ Chip runs
      - Reset values, writable bits and read-only registers in bursts, unused and aliased addresses, the burst wrap from ``0x7FFF``. Writes whose frame ends 5 ns after edge 56 take effect; frames that end before edge 49 or within 20 ns of it write nothing; frames that end 60 ns or more after edge 49 write. Reads at 2.5, 5 and 12.5 ns half periods: a late word reads ``0xDEADDEAD``, so do the words after it, and ``spi_late`` and ``irq`` follow. ``pps`` high after reset, low with ``PPS_WIDTH`` 0, and falling after one code period with ``PPS_WIDTH`` 1. ``result_ready``, ``irq`` masking, ``EPOCH_COUNT`` counting and holding, and a read frame that spans a chip reset returning ``0xDEADDEAD`` without ``spi_late``.
      - S3, SPI frame rules
    * - ``test=steer``
-     - Master channel 2 and own channel 5 see the same input with carrier NCOs half a turn apart, the own code slewed by 3 half-chips. Every epoch's ``STEER_PHASE``, ``STEER_FREQ``, ``STEER_CODE``, ``STATUS.lock`` and ``lock`` match the model, and the measured phase stays near 0 because the NCO phase difference is taken out. Then holds by ``STEER_MIN_MAG`` and by ``steer_enable``, master and own swapped, other gains, and the bank's word 2. ``LAT_RX`` and ``LAT_STEER`` read 5 and 18. Next, master channel 7, which has no tile, with ``STEER_MIN_MAG`` 0 and a new code loop shift: the carrier loop runs on a prompt of 0, and ``STEER_CODE`` holds because no master code word arrives. Then, twice from a fresh reset and at the reset gains, one epoch with master channel 1 and own channel 4 on the input (83, -67), carrier words of 0, master phase ``70000000`` and own phases ``81000000``, then ``03000000``. The prompts are (523, -153) and (417, -355), then (523, -153) and (-401, 375), so the own prompt's Q is odd and the real part of Pm conj(Po) is about 2^18, in the right and then the left half plane. The prompts of the epochs before stay below 300, which left a fault in the upper carries of that real part unseen.
+     - Master channel 2 and own channel 5 see the same input with carrier NCOs half a turn apart, the own code slewed by 3 half-chips. Every epoch's ``STEER_PHASE``, ``STEER_FREQ``, ``STEER_CODE``, ``STATUS.lock`` and ``lock`` match the model, and the measured phase stays near 0 because the NCO phase difference is taken out. Then holds by ``STEER_MIN_MAG`` and by ``steer_enable``, master and own swapped, other gains, and the bank's word 2. ``LAT_RX`` and ``LAT_STEER`` read 5 and 18. Next, master channel 7, which has no tile, with ``STEER_MIN_MAG`` 0 and a new code loop shift: the carrier loop runs on a prompt of 0, and ``STEER_CODE`` holds because no master code word arrives. Then, twice from a fresh reset and at the reset gains, one epoch with master channel 1 and own channel 4 on the input (83, -67), carrier words of 0, master phase ``73400000`` and own phases ``80400000``, then ``03000000``. The prompts are (507, -194) and (423, -347), then (507, -194) and (-401, 375), so the own prompt's Q is odd and the real part of Pm conj(Po) is about 2^18 (281,779 and -276,057), in the right and then the left half plane. The prompts of the epochs before stay below 300, which left a fault in the upper carries of that real part unseen. In the first of the two epochs, bits 3:0 of that real part's carry-save form carry into bits 4 to 19, which stop the carry, so a group propagate term of the adder that is wrongly 1 across them adds 2^20. Its measured phase is 67 units, and would be -11 with bit 0 of the own Q cleared. The run fails if the model's angle moves with that bit in neither epoch.
      - S1, R8
    * - ``test=steer_still``
      - ``adc_i`` and ``adc_q`` carry the chip's own transmission from the DAC pins, each component times 0.4, 40 samples late, plus -1, 0 or +1 at random, with ``TX_AMPLITUDE`` 300, ``TX_CARR_FCW`` 0, ``CANC_DELAY`` 40, 2,048-sample epochs and ``CTRL`` 3. Channels 0 and 1 are set alike (``CH_CTRL`` ``621``, carrier word 0), with ``STEER_SELECT`` ``10`` and ``STEER_MIN_MAG`` 0. The first valid sample is the one ADC edge whose 2,048 samples explain channel 0's first epoch, and one slew puts both channels on the received code. Four pairs of carrier phases follow (20 and 0 degrees, 47.0 and 18.5, 3 and 17 inside one sector, 300 and 123.4), each read two epochs after its writes, with ``STEER_PHASE`` read between two ``EPOCH_COUNT`` reads that must equal word 0 of the bank read next. Three checks are made for every pair. The wipe-offs' share, the exact angle of Pm conj(Po) from the two channels' full prompt sums (dump words 2 and 3) plus ``phi_m - phi_o`` (the written ``CH_CARR_PHASE``, because the carriers stand still), must be within 1 degree (182 units) of 0. ``STEER_PHASE`` and the bank's word 2 must equal the Datapath page's steering arithmetic on bits 27:12 of those sums and the same phases, bit for bit, with the held bit set. The angle of ``STEER_PHASE`` must be within 1 degree plus the Steering loop section's CORDIC error for the smaller prompt magnitude, which is 5.5 degrees (1,001 units) for the magnitudes of 375 to 384 seen here, well inside the default lock window of 11.25 degrees, and a magnitude below 350, for which the section gives no figure, fails. The two prompt sizes must also agree within 1/16, both above half of an aligned prompt. For the four pairs the wipe-offs' share reads -0.15, 0.15, 0.05 and -0.03 degrees, ``STEER_PHASE`` equals the arithmetic every time, and its angle reads 1.77, -0.45, -2.44 and 1.00 degrees, at least 3.05 degrees inside the bound.
@@ -566,12 +566,13 @@ Figures and results
 
 On the current RTL every run of the three testbenches passes.
 The chip runs simulate 13.8 ms of chip time together, ``test=steer`` the most at 2.0 ms, ``test=steer_still`` 1.2 ms and ``test=test_mode`` 18 us.
-With a load average of 1 to 4 on the machine's 15 cores they took 57 s one after another in ``tests/run_bench.sh``, ``test=steer`` 8.1 s and ``test=steer_still`` 4.4 s, and ``signoff run signoff/tlt_chip.toml --only bench -j 4`` gave 62 s for all runs, over the 40 s that sign-off asks for.
+With a load average of 3 to 7 on the machine's 15 cores they took 80 s one after another in ``tests/run_bench.sh``, ``test=steer`` 9.6 s and ``test=steer_still`` 8.2 s, and sign-off's bench check gave 80 s for all runs, over the 40 s that sign-off asks for.
 ``test=ten_channels`` simulates 0.4 ms in 1.6 s.
 
 The checks of ``test=steer_still``, ``test=ten_channels`` and the phase load of ``test=stopped_reset`` were seen to fail on copies of the RTL.
 With a wipe-off that takes ``p`` from ``theta[31:28]`` alone, ``test=steer_still`` reads ``wipe-off share 20.00 degrees with phases 20.0 and 0.0 degrees, more than 1 degree`` and fails that check for every pair, with shares of 20.00, -19.68, -14.00 and -3.40 degrees, and ``STEER_PHASE`` leaves its bound for the first three pairs (20.81, -18.36 and -13.18 degrees).
 With the CORDIC's last arctangent 6 instead of 5, ``STEER_PHASE`` and the bank's word 2 differ from the arithmetic by one unit for every pair (``STEER_PHASE with phases 20.0 and 0.0 degrees is 10144, expected 10143``), while the other two checks pass.
+With the earlier master and own phases of ``test=steer`` (``70000000`` and ``81000000``), whose angle the own Q's bit 0 does not move, that run reads ``no own phase gives a measured phase that bit 0 of the own Q prompt moves``.
 With a core whose epoch counter keeps 16 samples as its least length whatever the channel count, ``test=ten_channels`` reads ``round 1: STATUS 00001200 lacks result_ready with EPOCH_LEN 20``, ``irq`` stays low, the claimed bank stays at epoch 15 and ``EPOCH_CYCLES`` reads 80.
 With a carrier phase load that clears the rounding error, the tile's ``test=stopped_reset`` fails at the first dump word after the load, and so do the four vector runs.
 The tile runs take under a second each, ``test=swing`` the longest at about 0.5 s.
@@ -579,13 +580,13 @@ Building the chip testbench takes about two minutes, because Verilator copies th
 Both testbenches were seen to fail on a copy of the vectors with one digit changed (a dump word of ``tile_track`` and an NCO word of ``chip_loopback``), read through ``+cases=``.
 
 Sign-off's bench, coverage and mutant checks were run at both levels with ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``, into ``build/signoff_mut/tile`` and ``build/signoff_mut/chip``, which gave the coverage figures below.
-After ``test=steer`` gained its epochs with own channel 4, the bench and mutant checks were run again on the current RTL with ``--only design,bench,mutants``, at ``-j 4`` into ``build/signoff/tlt_chip.mutants_tb`` and at ``-j 2`` into ``build/signoff/tlt_channel.mutants_tb``, which gave the simulation times and mutant counts below. Coverage was not run again.
-Both levels passed every check that was run, and sign-off's gate-level runs have not been made yet.
 The RTL simulation time is sign-off's sum over the runs, taken with four runs in parallel.
 After ``test=stopped_reset`` was added, the tile's checks were run again with ``signoff run signoff/tlt_channel.toml --only bench,coverage,mutants -j 4 --out build/signoff/tlt_channel.mutants``, which gave the tile's row below.
 Sign-off's gate-level check was then run on the tile with ``--only gatesim`` into ``build/signoff/tlt_channel.gatesim``, where every tile run passed on the synthesized netlist, from three random starts and from all ones.
 That check still ended in ERROR, because no routed tile database had been built for that run, so the final netlist was not simulated.
-The chip's 40.9 s was taken with a load average of about 11 on the machine's 15 cores, and sign-off noted that more than 40 s slows its gate-level and mutant checks.
+The chip's runs, simulation time and mutant counts are from ``signoff run signoff/tlt_chip.toml --only bench,mutants -j 4``, run into a folder of its own on the current RTL and testbench, and its coverage figures are from the first run.
+Its bench check passed, 16 of 16 items, and its mutant check is open, one mutant short over all modules, as described below.
+Sign-off noted that the 80 s of simulation, over 40 s, slows its gate-level and mutant checks.
 
 .. list-table::
    :header-rows: 1
@@ -605,15 +606,16 @@ The chip's 40.9 s was taken with a load average of about 11 on the machine's 15 
      - 29 of 30
      - 19 of 20
    * - ``tlt_chip``
-     - 10
-     - 40.9 s
+     - 11
+     - 80 s
      - 99.8% (1,414 of 1,417)
      - 98.8% (587 of 594)
-     - 27 of 30
-     - 18 of 20
+     - 25 of 30
+     - 17 of 20
 
 No coverage exclusion is used.
 Each new run was seen to fail on some of sign-off's mutants: ``test=channels`` on a Gold code advance in tile 4, and in an earlier draw on a lost accumulator restart and a carrier word decode in tile 5, ``test=delay`` on an inverted bit of the replica data in bank 2 and of the replica write index, ``test=test_mode`` on the ADC clock multiplexer's test input, the frame flag's synchronizer and the slot start, ``test=steer`` on the collector's master-word flag held at 1, and its epochs with own channel 4 on bit 0 of tile 4's Q prompt at the own-prompt multiplexer and on a carry node of the adder that forms the real part of Pm conj(Po), and the chip reset's ``dac_clk`` check on a reset synchronizer that releases a cycle early.
+In the current draw those two are mutants 3 and 4, and ``test=steer`` reads ``own channel 4, epoch 1: STEER_PHASE: register 14 reads 0000fff5, expected 00000043 under mask 0001ffff`` under 3 and ``reads 0000f5db`` under 4.
 At the tile level ``test=swing`` fails on a borrow that runs past bit 25 of an accumulator, ``test=resets`` on lost resets of ``dump_out_valid`` and of the code NCO's carry and slew flags, and ``test=stopped_reset`` on bit 7 of the clean Q input register stuck at 1 and on two faults of the upstream word count (mutants 5, 96 and 105 of the tile's draw, which the vector runs catch as well).
 
 After the mutant proofs below were added, the chip's checks were run again with ``signoff run signoff/tlt_chip.toml --only lock,design,bench,mutants -j 4`` into ``build/signoff/tlt_chip.mutants_fix``, on the RTL with the reset hold-off of ``rx_valid_spacing``.
@@ -642,9 +644,9 @@ Had sign-off replaced 16, the draw over all modules would hold 25 caught of 29 a
 Mutant proofs
 ~~~~~~~~~~~~~
 
-Eight of the chip's drawn mutants survive every bench run of the current draw: 8, 14, 16, 23 and 24 of the draw over all modules, and 92, 100 and 106 of the control draw.
+Eight of the chip's drawn mutants survive every bench run of the current draw: 8, 14, 16, 23 and 24 of the draw over all modules, and 92, 102 and 108 of the control draw.
 No legal use of the chip reaches any of them, so each is proved equivalent instead of tested, and none of them is caught by a test.
-The table gives each proof with the number that its mutant had when the proof was written: 15 of the earlier draw is 16 now, 98 is 100, and 23 and 92 keep their numbers.
+The table gives each proof with the number that its mutant had when the proof was written: 15 of the earlier draw is 16 now, 98 is 102, 106 is 108, and 23 and 92 keep their numbers.
 Mutant 28 of the earlier draw, a tile's NCO clock gate, is not drawn now, and its proof stays.
 Two of the tile's drawn mutants survive every tile run for the same reason, 0 of the draw over all modules and 99 of the control draw.
 A proof holds the original RTL and a mutated copy side by side in a harness (``tests/formal/*_miter.sv``), feeds both the same free inputs, and raises ``bad`` on any difference in what leaves the harness.

@@ -1150,6 +1150,7 @@ module tlt_chip_tb;
   task automatic run_steer();
     logic [31:0] data;
     logic [31:0] phases [2];
+    bit          q_bit_moves;
     watchdog_ns = 4.0e6;
     basic_setup(3000, {8'd45, 8'hE2});
     steering_setup(2, 5, 32'h1000_0000, 32'h9000_0000, 3);
@@ -1200,12 +1201,15 @@ module tlt_chip_tb;
 
     // Measure with own channel 4 from a fresh reset, at the reset gains and with fixed carrier phases
     // Prompts of about 550 put the real part of Pm conj(Po) near 2^18, above that of any epoch before, and the
-    // own prompt's Q is odd. The second own phase puts the product in the left half plane.
-    phases = '{32'h8100_0000, 32'h0300_0000};
+    // own prompt's Q is odd. With the first own phase, bits 3:0 of the real part's carry-save form carry into
+    // bits 4 to 19, which stop that carry, and bit 0 of the own Q moves the angle. The second own phase puts the
+    // product in the left half plane.
+    phases = '{32'h8040_0000, 32'h0300_0000};
+    q_bit_moves = 1'b0;
     foreach (phases[i]) begin
       note($sformatf("master channel 1 and own channel 4 with large prompts, own phase %h", phases[i]));
       basic_setup(3000, {8'd83, 8'hBD});
-      channel_setup(1, 32'h621, 32'h0, 32'h0, 32'h7000_0000);
+      channel_setup(1, 32'h621, 32'h0, 32'h0, 32'h7340_0000);
       channel_setup(4, 32'h731, 32'h0, 32'h0, phases[i]);
       reg_write(STEER_SELECT, 32'h41);
       start_run(TX_ENABLE | STEER_ENABLE);
@@ -1213,7 +1217,12 @@ module tlt_chip_tb;
       note($sformatf("master prompt (%0d, %0d), own prompt (%0d, %0d)", prompt_field(1, 0), prompt_field(1, 1),
                      prompt_field(4, 0), prompt_field(4, 1)));
       if (prompt_field(4, 1) % 2 == 0) fail("own channel 4 has an even Q prompt, so its lowest bit is not used");
+      if (steer_angle(prompt_field(1, 0), prompt_field(1, 1), prompt_field(4, 0), prompt_field(4, 1) & ~1,
+                      prompt_field(1, 2), prompt_field(4, 2)) != loop_model.theta_e) begin
+        q_bit_moves = 1'b1;
+      end
     end
+    if (!q_bit_moves) fail("no own phase gives a measured phase that bit 0 of the own Q prompt moves");
   endtask
 
   // ADC stop run: adc_clk stopped for more than an epoch with the loop locked
