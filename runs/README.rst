@@ -642,6 +642,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - 2,031,945
+   * - ``release_1.5.rst``
+     - tile, release 1.5, clean checkout of ``224ac07``: the wipe-off's error registers, the accumulator clear
+     - whole sign-off run, SIGNOFF PASS; own utilization 70.77% over 70%
+     - +0.053
+     - 0
+     - +0.103
+     - 0
+     - clean
+     - 108,187
+   * - ``release_1.5.rst``
+     - chip, release 1.5, the same run: the new tile, the epoch counter's least length
+     - whole sign-off run, slack and electrical fail (-0.0036 ns, one SRAM pin 0.6 ps over), mutants open, not signed off
+     - -0.0036
+     - -0.0036
+     - +0.057
+     - 0
+     - not ended at the record's commit
+     - n/a
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

@@ -1,16 +1,16 @@
 name,figure,value
-tlt_channel,cell_area_um2,104041
+tlt_channel,cell_area_um2,108187
 tlt_channel,core_area_um2,152870
 tlt_channel,die_area_um2,157744
 tlt_channel,excepted_endpoints,0
 tlt_channel,exceptions,4
-tlt_channel,hold_slack_ns,0.098056
+tlt_channel,hold_slack_ns,0.102988
 tlt_channel,period_ns,7.14
-tlt_channel,power_mw,3.61945
-tlt_channel,setup_slack_ns,0.235151
-tlt_channel,synth_cells,4655
-tlt_channel,timed_endpoints,5432
-tlt_channel,wire_length_um,252781
+tlt_channel,power_mw,3.95262
+tlt_channel,setup_slack_ns,0.05326
+tlt_channel,synth_cells,5033
+tlt_channel,timed_endpoints,5600
+tlt_channel,wire_length_um,286793
 tlt_chip,bench_cycles,128733
 tlt_chip,bench_cycles_per_sample,4
 tlt_chip,bench_rx_latency_cycles,5

@@ -3,66 +3,49 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.4.png" width="480" alt="Release 1.4 of the chip, routed, with its pad ring and its spare clusters marked">
+<img src="runs/images/tlt_chip_release_1.5.png" width="480" alt="Release 1.5 of the chip, routed, with its pad ring and its spare clusters marked">
+
+## Release 1.5, not signed off
+
+Release 1.5 is the build of commit 224ac07 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 21:48 UTC on 2026-12-24; its record is [runs/release_1.5.rst](runs/release_1.5.rst).
+It mends two function faults, and lays both levels out again with release 1.4's flow:
+
+- The steering angle between two channels on one signal read up to 21 degrees with still NCOs, because the tile's wipe-off took a sector's table angle while the loop's start angle carried the NCOs' phases. The wipe-off now carries its angle error from sample to sample, so the angle that it applies over an epoch is the NCO's mean phase whether the NCOs stand still, turn slowly or turn fast (Datapath page, Channel and Steering loop).
+- A core with more than six channels stopped its result collection for good at short epochs. It now takes an `EPOCH_LEN` below 2.5 x `CHANNELS` as that length; the six-channel chip keeps its least length of 16.
+
+It also writes down twelve rules of the specification that a reader had to guess or that said more than the design does (Interface, Specification and Integration pages).
+The testbench is the project's own from this release on; the specification's limits are unchanged. No ECO script or metal patch of an earlier layout is left outside the build: the flow's ECO stages run again on the new layout.
+Every figure of the targets table below comes from that run unless the row names another source.
+
+**Release 1.5 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`. The chip fails sign-off by a few picoseconds on two checks: `slack`, setup at the slow corner -0.0036 ns on one CORDIC endpoint, and `electrical`, one SRAM data pin's slew 0.6 ps over its limit; the mutant check stays open as a `tool:` row. The chip's ECO reached -0.004 ns in its first round and -0.389 ns in its second, so the flow kept the first.
+The project's own checks ran in the same clone after the chip's sign-off had failed its first checks: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script, current density, the spares and the bus plan pass at both levels, flat timing fails at the chip on the same -0.004 ns endpoint, and the tile's utilization script reads 70.77% against its own bound of 70%, since the new registers grew the tile's cells inside its fixed outline. Each miss is a row in `signoff/pending`.
+
+Both faults have a test that fails on the earlier RTL and passes on this one: `test=steer_still` in the chip bench (20.0 degrees before, the wipe-offs' share 0.15 degrees at worst after) and `make bench-core`, a ten-channel core at `EPOCH_LEN` 20 (no `result_ready` before, collections every second epoch after), which runs in CI and in `make signoff`.
+
+Open, and known weaknesses:
+
+- The chip's setup (-0.0036 ns), one SRAM pin's slew (+0.6 ps) and flat timing over both levels, above. A scripted ECO on this routed database, sizing the CORDIC's angle path and buffering the pin's driver, is the next job.
+- The tile's utilization, 70.77% against the project's 70% bound.
+- The chip's mutant check: this commit's testbench catches 23 of 30. Its changed steering phases let two mutants survive that release 1.4's bench caught; commit e47d4ec, after the release, chooses them again and catches 25 of 30 in `signoff run --only bench,mutants`, the figure of the `tool:` row in `signoff/pending`. It is not part of this release's run.
+- Three clock pins of release 1.4 over the 135 ps aim at the slow corner; not rechecked on this layout.
+- `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
+- A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude, and an epoch in which a selected channel is enabled or its phase written gives a wrong angle that the loop does not hold (Design review, W6 and W7).
+- The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
+- The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
+
+**Release 1.2 (commit 84a3699) is the last signed-off release.**
 
 ## Release 1.4, not signed off
 
-Release 1.4 is the build of commit 2707d39 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, from 01:05 UTC on 2026-12-24 to 05:44 (4 h 39 min, exit status 0, beside a development build and CI for its first hour); its record is [runs/release_1.4.rst](runs/release_1.4.rst).
-It puts spare cells into both levels for metal-only fixes (4 clusters of 14 cells in the tile, 39 at the top) and closes the open points of release 1.3's hand-off. It changes no RTL, no target and not the outline, and the testbench stays the specification's lock.
-Every figure of the targets table below comes from that run unless the row names another source.
-
-**Release 1.4 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed` with its spares in place. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught against 26 needed.
-Its row in `signoff/pending` now starts with `tool:`: sign-off's own proof of survivor 16 is stopped at its 20 s CPU limit on the whole chip at any `patience` (4 and 16 were run), while `make formal` proves that 16 changes no output of `tlt_spi` under any inputs, which is sign-off's own rule for replacing a mutant; the other four survivors are proved only under the chip's legal use. The smallest own check that stands in is `make formal` (Verification page, Mutant proofs).
-`signoff run --release` on the same databases gives `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF FAIL tlt_chip (not signed off): 30 passed; failed: mutants`, with the record check equal on all 14 tile and 21 chip figures; `make handoff` built 25 views; `runs/signoff.csv` holds this run's figures. Every own check passed at both levels inside the run, the spare check, the bus plan (longest DAC way 1,152 um) and the latency checks on the RTL and both final netlists included.
-**Release 1.2 (commit 84a3699) is the last signed-off release.**
-
-Closed in this release:
-
-- Spares: every row site lies within 194.8 um of a cluster in the tile (limit 200 um) and within 293.4 um at the top (limit 300 um) on the final databases; every spare is whole, held, tied and off the keep-outs; sign-off's structure, equivalence, LVS and DRC pass with no `[[allow]]` entry for them; utilization 51.01% (limit 52%). The spares' own leakage is 0.14 uW over the chip; `power_mw` is 61.038 (release 1.3: 61.155), under the 65 mW target. Spare maps on the Floorplan page.
-- The final summary report gives setup +0.0953 ns and hold +0.0502 ns, equal to sign-off's within 0.1 ps in every mode and corner (release 1.3's report: -5.01 and -3.47 ns).
-- Chain links: the ECO delayed 90 links, 51 of them short with a 10% derate; every chain link now holds at the fast corner with that derate (+0.017 ns at worst at the top, +0.047 ns in the tile; release 1.3: -0.040 ns), with both lockup latches kept and the shift-mode skew at 0.528 ns.
-- Port registers: sign-off's clock check reads 0.024 ns for `clk` at the slow corner (release 1.3: 0.156 ns); the cause of 1.3's figure was the gated branches' balance against the ungated register tree, which sets the mean (record).
-- Both final DEFs equal those of a development build of the same flow, so the next job's ECO can rebuild this release's databases from the release commit.
-
-Open, and known weaknesses:
-
-- The chip's mutant check, above.
-- Three clock pins (`u_replica.request_index[7]`, `[10]`, `[11]`) read 161 ps at the slow corner, over the 135 ps aim (128.1 ps at the typical corner, sign-off's reading, limit 150 ps): release 1.3's "no pin over 135 ps at any corner" does not hold. Their leaf buffer stands some 570 um of wire away; not fixed in this release.
-- Five mutants of the chip's draw over all modules and three of its control draw survive the benches, and two of the tile's; each is proved equivalent to the RTL by `make formal`, not caught by a test.
-- The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
-- The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
+Release 1.4 is the build of commit 2707d39 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, 01:05 to 05:44 UTC on 2026-12-24; its record is [runs/release_1.4.rst](runs/release_1.4.rst).
+It put spare cells into both levels (4 clusters of 14 cells in the tile, 39 at the top) and closed the open points of release 1.3's hand-off, with no RTL change.
+The tile gave `SIGNOFF PASS tlt_channel: 27 passed` and the chip `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`, 25 of 30 caught, a `tool:` row.
+Three clock pins (`u_replica.request_index[7]`, `[10]`, `[11]`) read 161 ps at the slow corner, over the 135 ps aim (128.1 ps in sign-off's check at the typical corner, limit 150 ps).
 
 ## Release 1.3, not signed off
 
-Release 1.3 is the build of commit 1e57f9d by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, 17:48 to 20:22 UTC on 2026-12-23 (2 h 33 min, exit status 0); its record is [runs/release_1.3.rst](runs/release_1.3.rst).
-It gates the top level's clocks: 44 clock gates (`tlt_clock_gate`) clock 1,959 of the top's 3,098 flip-flops on their banks' load enables, the top's tree has no dummy load, and the chip's power at the locked workload falls from 79.3 mW to 61.2 mW, under this release's target of 65 mW.
-Every figure of the targets table below comes from that run unless the row names another source.
-
-**Release 1.3 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, which catches 25 of the 30 mutants of its draw over all modules against 26 needed.
-The five survivors are proved equivalent to the RTL under the chip's legal use by `make formal` (Verification page, Mutant proofs), and no input at the chip's pins reaches them; the testbench is in the specification's lock, and the design is not changed to remove a mutant, so the check stays open in `signoff/pending`.
-`signoff run --release` on the same databases gives `SIGNOFF PASS tlt_channel: 28 passed` and `SIGNOFF FAIL tlt_chip (not signed off): 30 passed; failed: mutants`, with the record check equal on all 14 tile and 21 chip figures; `runs/signoff.csv` holds this run's figures.
-**Release 1.2 (commit 84a3699) is the last signed-off release.**
-
-Inside the same `make signoff`, every one of the project's own checks passed at both levels: the scan shift in zero delay and with the fast and slow corners' SDF, the four-state reset simulation, the skew script, flat timing over both levels, current density, utilization and the bus plan; so did the latency checks on the RTL and both final netlists, and the flow's worst slacks equal sign-off's within 0.3 ps in every mode and corner.
-`make handoff` built and read back 25 views on this run's databases, and notes that the chip's reports come from a sign-off run with the verdict OPEN.
-
-Closed in this release:
-
-- Power: `power_mw=61.155` (release 1.2: 79.279); the top's clock network falls from 17.15 to 8.77 mW, its registers from 17.02 to 7.60 mW, and the top without pads and SRAMs from 37.0 to 18.9 mW. The split by unit and group before and after is in the record, and the measurement that chose the gated banks in [runs/power_1.2.rst](runs/power_1.2.rst). The top's dummy loads went from 316 (1.18 mW) to 0.
-- The gating plan was reviewed against the requirements (rows G1 to G6 of the Design review page); the locked bench passes all ten chip runs unchanged, `tests/power/compare_outputs.sh` finds every chip output equal to release 1.2's RTL in every cycle of all ten runs, and `make formal` proves 19 proofs and disproves 19 faults.
-- Clock pin slew (review row T6): no clock pin of either level over 135 ps at any corner (the tile's worst 70.9 ps, slow); at the top 132.5 ps at worst at the slow corner, 90.3 ps in sign-off's check at the typical corner.
-- The DAC bits' test multiplexers stand in the port box with their registers, and the longest DAC way is 1,053 um against the plan's 1,570 um.
-
-Open, and known weaknesses:
-
-- The chip's mutant check, above: the chip is `SIGNOFF OPEN` and fails its `--release` run, so this release is not signed off.
-- The worst chain link holds by +0.051 ns at the fast corner, and is 40 ps short with a 10% derate in place of the constraints' 5% (release 1.2: +0.028 ns).
-- Five mutants of the chip's draw over all modules and three of its control draw survive the benches, and two of the tile's; each is proved equivalent to the RTL by `make formal`, not caught by a test.
-- The final stage's summary report reads -5.01 ns of setup on a DAC output, because it loads the slow and fast corners in one session and OpenSTA then takes the generated `dac_clk`'s capture path with the fast corner's delays; sign-off and the flow's one-corner sessions time the same path at +1.09 ns at the slow corner. No check reads that report.
-- The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
-- The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
-
-The three candidates before this release (14c1eaa, 48ae249, 3fe8c4e) are recorded in [runs/release_1.3_candidate.rst](runs/release_1.3_candidate.rst), and the development runs of the gating in [runs/chip_gating.rst](runs/chip_gating.rst).
+Release 1.3 is the build of commit 1e57f9d, 17:48 to 20:22 UTC on 2026-12-23; its record is [runs/release_1.3.rst](runs/release_1.3.rst).
+It gated the top level's clocks (44 clock gates over 1,959 of the top's 3,098 flip-flops), which took the chip's power at the locked workload from 79.3 mW to 61.2 mW. The chip was `SIGNOFF OPEN` on the mutant check alone.
 
 ## Release 1.2, the last signed-off release
 
@@ -72,67 +55,56 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Targets
 
-Release 1.4's figures, from its run (`release_1.4.rst`); the chip is not signed off.
+Release 1.5's figures, from its run (`release_1.5.rst`), of commit 224ac07; the chip is not signed off. Misses are in bold.
 
 | Target | Limit | Tile | Chip |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.235 ns | +0.0953 ns, `u_cordic.atan_even[4]` to `u_steering.filter_step[25]`; +0.811 ns typical, +0.846 ns fast |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.098 ns | +0.0502 ns, `u_tx.code_word[4]` to `u_tx.code_fraction[4]`, fast corner, both modes |
-| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met; DAC output setup +0.811 ns at worst (typical corner) |
-| Slew and capacitance | Liberty and SDC limits | met | met in every mode and corner; the 18 pad pins facing the board are held to their delay tables' range |
-| Clock pin slew | 150 ps (135 ps aim, review row T6) | 43.2 ps, typical (sign-off) | 128.1 ps, typical (sign-off); **161.0 ps slow**, over the 135 ps aim on three registers, and 106.2 ps fast (one session a corner over the top's 3,165 register clock pins) |
-| Clock insertion delay from the pad | 3.5 ns | 1.292 ns (tile alone) | 3.180 ns, slow |
-| Clock skew over both levels, functional mode | 0.6 ns | 0.117 ns (tile alone) | 0.528 ns slow, 0.434 ns typical, 0.357 ns fast, over 8,107 register and macro clock pins of both levels, the gated leaves included |
-| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.117 ns, slow | 0.528 ns slow, 0.434 ns typical, 0.357 ns fast, over 8,322 clock pins |
-| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.047 ns with a 10% derate | 2 through lockup latches; 2 into the multiplexed trees without one, +0.205 ns at worst (fast); worst chain link +0.074 ns fast, +0.017 ns with a 10% derate |
-| Port-register spread from the mean | 0.3 ns | 0.057 ns (sign-off) | 0.004 ns (skew script); sign-off's clock check 0.024 ns on `u_port_regs.dac_data[4]` against the mean of all `clk` registers |
-| Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters, 194.8 um | 39 clusters, 293.4 um |
-| Square core, utilization as the top counts it | 52% | n/a | 51.01%, core 1,995.84 um, die 2,721.60 um |
-| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | no signal shape over an SRAM or tile off Metal5, none above Metal5 |
-| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.03% on `VSS` | 0.62% on `VDD` (7.39 mV), 0.57% on `VSS` (6.82 mV), fed at the supply pads |
-| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.62 mW | 61.0 mW (`power_mw=61.038`; release 1.3: 61.155) |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | **-0.0036 ns** on 1 of 7,434 endpoints, `u_cordic.stage[3]` to `u_steering.theta_e[10]`; +0.716 ns typical, +0.792 ns fast |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.057 ns, fast corner, both modes (final summary and flat timing) |
+| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met in sign-off's slack check, whose one miss is the setup endpoint above |
+| Slew and capacitance | Liberty and SDC limits | met | **one pin over**: a replica bank's `A_DIN[1]` 0.5958 ns against 0.5952 ns at the slow corner, both modes; the 18 pad pins facing the board are held to their delay tables' range |
+| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | passed in sign-off's clocks check; the slow-corner reading of release 1.4 (161 ps on three registers) was not repeated on this layout |
+| Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.108 ns, slow |
+| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.537 ns slow, 0.403 ns typical, 0.328 ns fast, over 8,275 clock pins |
+| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.537 ns slow, 0.403 ns typical, 0.328 ns fast, over 8,490 clock pins |
+| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.076 ns fast, +0.020 ns with a 10% derate |
+| Port-register spread from the mean | 0.3 ns | 0.064 ns (sign-off) | 27 ps (skew script); sign-off's clocks check passed |
+| Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters | 39 clusters, 546 cells, 293.4 um |
+| Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 50.99%, core 1,995.84 um, die 2,721.60 um |
+| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | passed in sign-off's routing check and the bus plan |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.69% on `VDD` (8.28 mV), 0.55% on `VSS` (6.57 mV), fed at the supply pads |
+| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | not ended when this README was written (sign-off's figure goes to `runs/signoff.csv`) |
 | LVS | clean | clean | clean |
-| DRC with the flow's fill | clean | clean | clean with the flow's fill, density included; sign-off leaves out, as inside the kit's cells, the 843 markers of the kit's recommended metal exit rule where each bond pad meets its I/O cell |
-| DC current density | technology LEF | worst ratio 0.375 of 63,031 segments | worst ratio 0.700 of 680,564 segments, both rails |
-| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,076 to 2,080 |
-| FIFO output to every channel's accumulator | 8 cycles | | 5 cycles, RTL and release 1.4's final netlists |
-| Epoch end to the new transmit carrier frequency | 20 cycles | | 18 cycles, RTL and release 1.4's final netlists |
-| Transmit NCO to the DAC pad register | 5 cycles | | 5 cycles, RTL and release 1.4's final netlists |
-| Core cycles per sample, sustained | 4 | | 4, RTL and release 1.4's final netlists |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | **25 of 30, open** (a `tool:` row); 17 of 20 in control logic |
-| Standard cells | 31,000 planned, corrected to about 57,600; 30,000 at the top | 4,782 | 27,108 at the top and 55,800 with six tiles (synthesis report); sign-off's `synth_cells` 27,159 |
+| DRC with the flow's fill | clean | clean | not ended when this README was written |
+| DC current density | technology LEF | worst ratio 0.459 | not ended when this README was written |
+| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,118 to 2,122 |
+| Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; the netlist runs had not ended when this README was written |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | passed | **23 of 30, open** (a `tool:` row); 25 of 30 at commit e47d4ec |
+| Standard cells | 31,000 planned, corrected to about 58,000 | 5,160 (synthesis) | 27,088 at the top and 58,048 with six tiles (synthesis report) |
 
-The latency rows come from `make netlist-latency` inside the release run, on the RTL and on this release's final netlists of both levels, with the netlist run's bench output equal to the RTL run's; sign-off's goals check also holds the four latencies as its RTL bench measures them.
-The delay of the status outputs `pps`, `lock`, `irq` and `fe_gain` from the `clk` pin, which the specification does not budget, was 12.02 ns slow, 7.56 ns typical and 5.21 ns fast for `pps`, rising, at 10 pF, in this run (`make output-delay`); the Integration page gives release 1.2's.
-The figures that moved from release 1.3, and their causes, are listed in the release record.
+The figures that moved from release 1.4, and their causes, are listed in the release record.
 
 ## Cell count
 
-The plan estimated 31,000 standard cells; the chip has about 57,600 with `CHANNELS = 6`, and that figure is the corrected estimate.
+The plan estimated 31,000 standard cells; the chip has about 58,000 with `CHANNELS = 6`, and that figure is the corrected estimate.
 `CHANNELS = 6` is the value in the accepted range of 6 to 10 that comes nearest the plan, and no function was added or left out to meet it.
-Synthesis counts 4,782 cells in a tile, six times over, and 28,894 at the top: the steering loop 12,832, the canceller 6,753, the transmit generator 3,393, the registers 2,258, the receive interface 2,069, the dump collector 1,123, the SPI port 345 and 122 in the rest.
-The steering loop is four times the plan's 3,500, for its CORDIC, its three loop filters and the prompt multiplexers of six channels, and the tile's synthesis counts 889 flip-flops: six 28-bit accumulators with their epoch copies for the dump chain, two 32-bit NCOs, the code generators and the configuration.
+In release 1.5 synthesis counts 5,160 cells in a tile (917 flip-flops), six times over, and 27,088 at the top (3,098 flip-flops): the steering loop 12,467, the canceller 6,356, the transmit generator 3,137, the registers 1,922, the receive interface 1,801, the dump collector 946, the SPI port 338 and 121 in the rest, 58,048 in all.
+The steering loop is four times the plan's 3,500, for its CORDIC, its three loop filters and the prompt multiplexers of six channels. The tile holds six 28-bit accumulators with their epoch copies for the dump chain, two 32-bit NCOs with the wipe-off's error and phase, the code generators and the configuration.
 Placement, the clock trees and repair add buffers on top of these counts.
-Sign-off's `synth_cells` (28,938 in release 1.2) counts every instance of the synthesized netlist except the six SRAMs, the six tiles and the 22 supply pads: the 28,894 cells above, the 42 signal pads and the two tie cells, which the synthesis report leaves out.
-Its `logic_cells` (28,890) equals that count less the ties, the signal pads and the four delay cells of the `dac_clk` delay line, which it sets aside with the buffers.
-The gated RTL of commit cf80b5c synthesizes to 27,108 cells at the top, since the hold multiplexers went, and 55,800 with six tiles. In release 1.3 sign-off's `synth_cells` is 27,159: those cells, the 42 signal pads, the two tie cells and seven `sg13g2_buf_1` that synthesis keeps on `epoch_len` bits in the receive interface, which its report lists as buffers; `logic_cells` is 27,104.
+Sign-off's `synth_cells` counts every instance of the synthesized netlist except the SRAMs, the tiles and the supply pads, so it adds the signal pads and tie cells that the synthesis report leaves out: in release 1.5, 5,033 for the tile and the chip's figure in `runs/signoff.csv` for the chip.
 
 ## Status
 
-What release 1.4 closes and leaves open is listed under release 1.4 above, from its run; the lists below are release 1.3's, and where release 1.4 gives another figure, release 1.4's stands.
+What release 1.5 closes and leaves open is listed under release 1.5 above, from its run, and the records of earlier releases give theirs.
 
-RTL freeze was declared at commit 28e5b0e; the top's clock gating (commit cf80b5c) is the first RTL change since, taken from the power measurement, and the tile's RTL is unchanged. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
+RTL freeze was declared at commit 28e5b0e. Since then the RTL has changed three times, each for a report or a failing test: the top's clock gating (commit cf80b5c), taken from the power measurement; and in release 1.5 the tile's wipe-off and the epoch counter's least length, for two function faults, and the tile's accumulator clear, for the tile's timing. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
 
-Closed, in the release 1.3 run:
+## Changes between release 1.4 and release 1.5
 
-- The tile passes a whole `signoff run` (SIGNOFF PASS), and its own checks pass.
-- The chip passes every sign-off check but the mutant check: setup, hold, recovery and removal in both modes at every corner, the gates' enables among them, slew, capacitance, fanout, clock pin slew and port skew, LVS, DRC (density included), routing, antennas, parasitics, macros, grid, placement, structure with the two lockup latches listed, equivalence with the synthesized netlist and with the RTL, crossings, constraints, exceptions, corners, gatesim, IR drop, power, bench, coverage, levels and goals.
-- The scan shift holds on a tester: both lockup latches and both links without one hold at every corner, the shift-mode spread is 0.524 ns at worst, and the chains shift in zero delay and with the fast and slow corners' SDF.
-- The chip's own checks: the four-state reset simulation, clock insertion (3.198 ns), skew in both modes (0.524 ns) and port-register spread (24 ps), flat timing over both levels (setup +0.098 ns, hold +0.051 ns), current density, utilization and the bus plan all pass, and the flow's worst slacks equal sign-off's within 0.3 ps.
-- The latency checks pass on the RTL and on both final netlists inside `make signoff`.
-- `make formal` proves the chip's and the tile's surviving mutants equivalent to the RTL under legal use (19 proofs proved, 19 faults disproved).
-
-Open: the chip's mutant check, and the weaknesses listed under release 1.3 above. Detailed routing took 23 minutes in this run, against 105 minutes in release 1.2's, whose cause was not found.
+- The tile's wipe-off carries a 13-bit angle error from sample to sample, held in the NCO bank with the wipe-off phase, and the accumulators are cleared in the sample's own cycle, a cycle ahead of the add (`rtl/tlt_channel.sv`).
+- The epoch counter takes a length below 2.5 x `CHANNELS`, rounded up, as that length (`rtl/tlt_epoch.sv`, with `CHANNELS` passed down from the core).
+- The testbench: the bench models carry the wipe-off error, `test=steer_still` in the chip bench, and the ten-channel core bench `tb/tlt_core_tb.sv` (`make bench-core`, in `make ci` and `make signoff`). The reference model follows the wipe-off rule, and the vectors in `tests/cases/` are regenerated.
+- The documents: the Datapath page's wipe-off, its steering bounds and the CORDIC's error by prompt magnitude, the least epoch length, twelve rules on the Interface, Specification and Integration pages, and rows W1 to W10 of the Design review page.
 
 ## Changes between release 1.3 and release 1.4
 
@@ -209,7 +181,7 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, and 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run.
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, and 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run. It also runs the ten-channel core bench (`make bench-core`).
 
 - `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (2 h 33 min on a clean checkout of the release 1.3 commit and 3 h 34 min on the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off that fails, after which `make -k own-checks own-checks-chip check-bus-plan-chip` runs every own check, and goes on past an open one, so that its exit status 0 does not by itself mean signed off
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
