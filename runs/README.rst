@@ -658,8 +658,8 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - -0.0036
      - +0.057
      - 0
-     - not ended at the record's commit
-     - n/a
+     - clean, density included
+     - not read; sign-off's cell_area_um2 513,160
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

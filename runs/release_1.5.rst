@@ -30,7 +30,8 @@ Because ``make signoff`` stops at a failing sign-off, the project's own checks, 
    make -k own-checks check-scan-chip check-scan-sdf-chip check-skew-chip check-flat-timing-chip \
      check-utilization-chip check-spares-chip check-bus-plan-chip output-delay netlist-latency bench-core
 
-When this record was committed at 01:30, the chip's sign-off was still running its DRC check, and the own checks their netlist latency runs; the record is brought up to date when they end.
+The chip's sign-off ended at 01:35:49 with ``SIGNOFF FAIL``, its DRC check taking 4,642 s, and ``make`` stopped there with exit status 2 after 3 h 47 min, so it ran no ``--release`` run and no hand-off.
+The second command ended at 01:26:27 with exit status 2, on the netlist latency runs (below); ``make check-current-chip``, which needs the chip's sign-off, ran after it at 01:48.
 
 .. image:: images/tlt_chip_release_1.5.png
    :width: 560
@@ -131,7 +132,7 @@ The tile, its figures and verdict::
    figures: synth_cells=5033 die_area_um2=1.5774e+05 core_area_um2=1.5287e+05 cell_area_um2=1.0819e+05 wire_length_um=2.8679e+05 power_mw=3.9526 period_ns=7.14 setup_slack_ns=0.05326 hold_slack_ns=0.10299 timed_endpoints=5600 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS tlt_channel: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
-The chip's checks that had ended at 01:30 (lock, design, size, structure, antenna, equiv, crossings, bench, parasitics, corners, grid, constrained, clocks, exceptions, sdc, coverage, power, gatesim, macros, routing, ir, rtl and lvs passed)::
+The chip's failing and open checks, its figures and verdict (lock, design, size, structure, antenna, equiv, crossings, bench, parasitics, corners, grid, constrained, clocks, exceptions, sdc, coverage, power, gatesim, macros, routing, ir, rtl, lvs, drc, levels and goals passed)::
 
    FAIL  electrical   17 of 19 items passed, 285 s
            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_canceller.u_replica.g_side[1].g_bank[1].u_bank.u_macro/A_DIN[1] 0.5958 ns (at most 0.5952)
@@ -141,7 +142,12 @@ The chip's checks that had ended at 01:30 (lock, design, size, structure, antenn
    PASS  lvs          24 of 24 items passed, 2378 s
    OPEN  mutants      1 of 2 items passed, 2608 s
            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
-   PASS  ir           2 of 2 items passed, 1010 s (VDD 0.69%, VSS 0.55%)
+   PASS  drc          3 of 3 items passed, 4642 s
+   figures: bench_cycles_per_sample=4 bench_rx_latency_cycles=5 bench_steer_latency_cycles=18 bench_tx_latency_cycles=5 bench_cycles=1.2873e+05 synth_cells=27139 die_area_um2=7.4071e+06 core_area_um2=3.9834e+06 cell_area_um2=5.1316e+05 wire_length_um=3.0656e+06 power_mw=62.946 period_ns=7.14 setup_slack_ns=-0.003554 hold_slack_ns=0.056861 timed_endpoints=17991 exceptions=18 excepted_endpoints=252 max_delays_ns=7 multicycles=1
+   SIGNOFF FAIL tlt_chip (not signed off): 27 passed; failed: slack, electrical; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+IR drop 0.69% on ``VDD`` and 0.55% on ``VSS``; the clocks check reads 116.85 ps at the typical corner, on ``u_replica.request_index[0]``, with no pin of 3,100 over 150 ps.
+Power rose from 61.038 mW to 62.946 mW, of which the six tiles give 2.0 mW (3.9526 mW each against 3.6195 mW): the wipe-off's registers and the accumulators' clock, which now also ticks at each clear.
 
 Own checks
 ----------
@@ -166,7 +172,7 @@ Own checks
      - **fail**, -0.004 ns setup at the slow corner, +0.057 ns hold
    * - Current density
      - pass, worst ratio 0.459
-     - not ended at 01:30 (needs the chip's sign-off)
+     - pass, worst ratio 0.659
    * - Utilization
      - **fail**, 70.77% against 70.0%
      - pass, 50.99% against 52%
@@ -181,7 +187,18 @@ Own checks
      - done (three corners)
    * - Ten-channel core bench
      - n/a
-     - not ended at 01:30
+     - pass, ``test=ten_channels``
+   * - Netlist latency (``make netlist-latency``)
+     - n/a
+     - **fail** on the RTL and both netlists, ``a_rx_hold``
+
+The latency runs fail with::
+
+   netlist_sim: netlist: 2 error lines, the first: [185626000] %Error: tlt_latency_checks.sv:138: Assertion failed in tlt_chip_tb.u_latency_checks.failed: a_rx_hold: an accumulator changed, and 5 cycles ...
+
+The checker holds that no accumulator changes except five cycles after a sample at the FIFO output register.
+The tile now clears its accumulators four cycles after a restarting sample and adds its terms in the fifth, so the check fails on the clear; the three latencies, 5, 18 and 5 cycles, are unchanged in sign-off's bench, which measures them on the RTL.
+The change to the tile was judged on the tile's benches and its own assertions, and the latency runs were not run before the release; the checker is to allow exactly that clear.
 
 Not run or not met
 ------------------
@@ -189,7 +206,9 @@ Not run or not met
 * The chip's setup, -0.0036 ns on one CORDIC endpoint at the slow corner, the same in flat timing over both levels. The ECO's first round reached it from -1.694 ns; its second round read -0.389 ns and was dropped.
 * One replica bank data pin's slew, 0.6 ps over its limit at the slow corner.
 * The tile's utilization, 70.77% against the project's 70% bound, since the wipe-off registers and the accumulator clear grew its cells inside the fixed outline.
+* ``make netlist-latency``, whose checker does not allow the accumulator clear (above).
+* No ``--release`` run and no hand-off, since ``make signoff`` stops at the chip's failing sign-off.
 * The chip's mutant check, 23 of 30 with this commit's bench (25 of 30 at ``e47d4ec``), a ``tool:`` row.
 * Three fanout misses in the flow's own report (11 and 9 loads against 8) that sign-off's electrical check does not count, left by the repairs after placement; cause not traced.
-* The slow-corner clock pin slew of release 1.4's three registers (161 ps) was not read again on this layout.
+* The slow-corner clock pin slew of release 1.4's three registers (161 ps) was not read again on this layout; sign-off's typical reading is 116.85 ps on the same bank's registers.
 * Each miss has a row in ``signoff/pending``. A scripted ECO on this routed database is the next job; no fix was tried in this run.

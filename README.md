@@ -18,7 +18,8 @@ The testbench is the project's own from this release on; the specification's lim
 Every figure of the targets table below comes from that run unless the row names another source.
 
 **Release 1.5 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`. The chip fails sign-off by a few picoseconds on two checks: `slack`, setup at the slow corner -0.0036 ns on one CORDIC endpoint, and `electrical`, one SRAM data pin's slew 0.6 ps over its limit; the mutant check stays open as a `tool:` row. The chip's ECO reached -0.004 ns in its first round and -0.389 ns in its second, so the flow kept the first.
-The project's own checks ran in the same clone after the chip's sign-off had failed its first checks: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script, current density, the spares and the bus plan pass at both levels, flat timing fails at the chip on the same -0.004 ns endpoint, and the tile's utilization script reads 70.77% against its own bound of 70%, since the new registers grew the tile's cells inside its fixed outline. Each miss is a row in `signoff/pending`.
+The chip's verdict is `SIGNOFF FAIL tlt_chip (not signed off): 27 passed; failed: slack, electrical; open: mutants` (the run ended at 01:36, exit status 2), so `make signoff` stopped there and ran no `--release` run or hand-off.
+The project's own checks ran in the same clone by `make -k`, as this README gives, from 00:21, beside the chip's sign-off: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script, current density, the spares and the bus plan pass at both levels, flat timing fails at the chip on the same -0.004 ns endpoint, `make netlist-latency` fails on its checker's hold rule (above), and the tile's utilization script reads 70.77% against its own bound of 70%, since the new registers grew the tile's cells inside its fixed outline. Each miss is a row in `signoff/pending`.
 
 Both faults have a test that fails on the earlier RTL and passes on this one: `test=steer_still` in the chip bench (20.0 degrees before, the wipe-offs' share 0.15 degrees at worst after) and `make bench-core`, a ten-channel core at `EPOCH_LEN` 20 (no `result_ready` before, collections every second epoch after), which runs in CI and in `make signoff`.
 
@@ -26,6 +27,7 @@ Open, and known weaknesses:
 
 - The chip's setup (-0.0036 ns), one SRAM pin's slew (+0.6 ps) and flat timing over both levels, above. A scripted ECO on this routed database, sizing the CORDIC's angle path and buffering the pin's driver, is the next job.
 - The tile's utilization, 70.77% against the project's 70% bound.
+- `make netlist-latency`: its checker fails `a_rx_hold` on the RTL and both netlists, since the accumulators now go to zero one cycle before a restarting sample's sum; the latencies themselves are unchanged (5, 18 and 5 cycles in sign-off's bench). The checker is to allow exactly that clear.
 - The chip's mutant check: this commit's testbench catches 23 of 30. Its changed steering phases let two mutants survive that release 1.4's bench caught; commit e47d4ec, after the release, chooses them again and catches 25 of 30 in `signoff run --only bench,mutants`, the figure of the `tool:` row in `signoff/pending`. It is not part of this release's run.
 - Three clock pins of release 1.4 over the 135 ps aim at the slow corner; not rechecked on this layout.
 - `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
@@ -63,7 +65,7 @@ Release 1.5's figures, from its run (`release_1.5.rst`), of commit 224ac07; the 
 | Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.057 ns, fast corner, both modes (final summary and flat timing) |
 | ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met in sign-off's slack check, whose one miss is the setup endpoint above |
 | Slew and capacitance | Liberty and SDC limits | met | **one pin over**: a replica bank's `A_DIN[1]` 0.5958 ns against 0.5952 ns at the slow corner, both modes; the 18 pad pins facing the board are held to their delay tables' range |
-| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | passed in sign-off's clocks check; the slow-corner reading of release 1.4 (161 ps on three registers) was not repeated on this layout |
+| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 116.9 ps, typical (sign-off), on `u_replica.request_index[0]`; the slow-corner reading of release 1.4 (161 ps on three registers) was not repeated on this layout |
 | Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.108 ns, slow |
 | Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.537 ns slow, 0.403 ns typical, 0.328 ns fast, over 8,275 clock pins |
 | Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.537 ns slow, 0.403 ns typical, 0.328 ns fast, over 8,490 clock pins |
@@ -73,12 +75,12 @@ Release 1.5's figures, from its run (`release_1.5.rst`), of commit 224ac07; the 
 | Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 50.99%, core 1,995.84 um, die 2,721.60 um |
 | Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | passed in sign-off's routing check and the bus plan |
 | Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.69% on `VDD` (8.28 mV), 0.55% on `VSS` (6.57 mV), fed at the supply pads |
-| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | not ended when this README was written (sign-off's figure goes to `runs/signoff.csv`) |
+| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 62.9 mW (`power_mw=62.946`; release 1.4: 61.038), each tile counted at its own 3.95 mW |
 | LVS | clean | clean | clean |
-| DRC with the flow's fill | clean | clean | not ended when this README was written |
-| DC current density | technology LEF | worst ratio 0.459 | not ended when this README was written |
+| DRC with the flow's fill | clean | clean | clean with the flow's fill; sign-off leaves out, as inside the kit's cells, the 843 markers where each bond pad meets its I/O cell |
+| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.659 of 680,211 segments |
 | Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,118 to 2,122 |
-| Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; the netlist runs had not ended when this README was written |
+| Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; **`make netlist-latency` fails** on the RTL and both netlists, because its checker's hold rule does not allow the tile's new accumulator clear a cycle ahead of the add (record) |
 | Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | passed | **23 of 30, open** (a `tool:` row); 25 of 30 at commit e47d4ec |
 | Standard cells | 31,000 planned, corrected to about 58,000 | 5,160 (synthesis) | 27,088 at the top and 58,048 with six tiles (synthesis report) |
 
