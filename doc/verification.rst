@@ -874,6 +874,7 @@ Latency checks
 
 ``tb/tlt_latency_checks.sv`` checks the three fixed latencies of the Specification page in ``test=workload``, cycle by cycle, on the RTL and on the final netlists.
 It samples named registers and the ``dac_data`` pins in the middle of every ``clk`` cycle and asserts each event at exactly the plan's cycle: the end of an epoch at every tile's ``accumulator_last`` in cycle 5, every valid sample in each tile's accumulators in cycle 5 and no accumulator change in any other cycle, a new transmit carrier frequency word and ``fcw_loaded`` in cycle 18 after an epoch end and never otherwise, and the I and Q values computed from the transmit carrier NCO phase register on the ``dac_data`` pins in cycles 3 and 4 and in cycles 5 and 6.
+A sample that restarts a tile's accumulators or finds its channel disabled also lets that tile's accumulators change in cycle 4, and only to 0.
 The registers keep their RTL names in both netlists, so ``scripts/netlist_sim.py`` writes the netlist's bind from the RTL one and fails when a register is missing.
 The checker reads inside the chip, which sign-off's bench runs must not do, so it is not listed in ``designs/tlt_chip.json``, and sign-off's bench, ``gatesim`` and mutant runs do not include it.
 

@@ -250,14 +250,32 @@ module tlt_latency_checks
       end
     end
 
-    // No accumulator changes in any other cycle
+    // No accumulator changes in any other cycle, except for the clear below
     start = back(latency[A_RX_HOLD]);
     if (h_accumulator[back(0)] !== h_accumulator[back(1)]) events[A_RX_HOLD]++;
     if (!h_rx_valid[start]) begin
+      int clear;
+      clear = back(latency[A_RX_HOLD] - 1);
+      flags = back(latency[A_RX_HOLD] - 4);
       checks[A_RX_HOLD]++;
-      a_rx_hold: assert (h_accumulator[back(0)] === h_accumulator[back(1)]) else begin
-        failed(A_RX_HOLD, $sformatf("an accumulator changed, and %0d cycles earlier the FIFO output register held no valid sample",
-                                    latency[A_RX_HOLD]));
+      for (int t = 0; t < CHANNELS; t++) begin
+        logic [167:0] previous;
+        logic [167:0] current;
+        bit           restarted;
+        previous = h_accumulator[back(1)][t * 168 +: 168];
+        current = h_accumulator[back(0)][t * 168 +: 168];
+
+        // A sample that restarts the tile or finds it disabled may clear its accumulators to 0 a cycle ahead of the add
+        restarted = h_rx_valid[clear] === 1'b1 && (h_enable[flags][t] & ~h_restart[flags][t]) === 1'b0;
+        a_rx_hold: assert (current === previous || (restarted && current === 168'd0)) else begin
+          if (restarted) begin
+            failed(A_RX_HOLD, $sformatf("tile %0d accumulators changed to other than 0 %0d cycles after a sample that restarts them",
+                                        t, latency[A_RX_HOLD] - 1));
+          end else begin
+            failed(A_RX_HOLD, $sformatf("tile %0d accumulators changed, and %0d cycles earlier the FIFO output register held no valid sample",
+                                        t, latency[A_RX_HOLD]));
+          end
+        end
       end
     end
   endfunction
