@@ -27,7 +27,7 @@ Open, and known weaknesses:
 
 - The chip's setup (-0.0036 ns), one SRAM pin's slew (+0.6 ps) and flat timing over both levels, above. A scripted ECO on this routed database, sizing the CORDIC's angle path and buffering the pin's driver, is the next job.
 - The tile's utilization, 70.77% against the project's 70% bound.
-- `make netlist-latency`: its checker fails `a_rx_hold` on the RTL and both netlists, since the accumulators now go to zero one cycle before a restarting sample's sum; the latencies themselves are unchanged (5, 18 and 5 cycles in sign-off's bench). The checker is to allow exactly that clear.
+- `make netlist-latency`: its checker fails `a_rx_hold` on the RTL and both netlists, since the accumulators now go to zero one cycle before a restarting sample's sum; the latencies themselves are unchanged (5, 18 and 5 cycles in sign-off's bench). Commit f28ab2b, after the release, lets the checker allow exactly that clear; with it the runs pass on this release's RTL and final netlists of both levels, outside the release run.
 - The chip's mutant check: this commit's testbench catches 23 of 30. Its changed steering phases let two mutants survive that release 1.4's bench caught; commit e47d4ec, after the release, chooses them again and catches 25 of 30 in `signoff run --only bench,mutants`, the figure of the `tool:` row in `signoff/pending`. It is not part of this release's run.
 - Three clock pins of release 1.4 over the 135 ps aim at the slow corner; not rechecked on this layout.
 - `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
