@@ -198,7 +198,8 @@ The latency runs fail with::
 
 The checker holds that no accumulator changes except five cycles after a sample at the FIFO output register.
 The tile now clears its accumulators four cycles after a restarting sample and adds its terms in the fifth, so the check fails on the clear; the three latencies, 5, 18 and 5 cycles, are unchanged in sign-off's bench, which measures them on the RTL.
-The change to the tile was judged on the tile's benches and its own assertions, and the latency runs were not run before the release; the checker is to allow exactly that clear.
+The change to the tile was judged on the tile's benches and its own assertions, and the latency runs were not run before the release.
+Commit ``f28ab2b``, after this record, lets the checker allow exactly that clear: with it ``make netlist-latency`` passes on this release's RTL and final netlists of both levels (``LATENCY PASS``, rx 5, steer 18 and tx 5 cycles), and ``netlist-latency-fault`` fails all nine assertions on their late events. That run is outside the release run.
 
 Not run or not met
 ------------------
