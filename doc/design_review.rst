@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic before any design work, and a second reading later added the cases S1 to S3.
-Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic.
+Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run.
 Each row gives the failing case, its severity, the fix that the design now carries, and the test or run that shows it.
 Testbench runs are named by their plusargs (``test=NAME``) and are listed in the verification page.
 A run marked planned has not been made yet.
@@ -388,3 +388,35 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - low
      - The middle sample and ``EPOCH_CYCLES`` follow the length used, and the register reads back as written.
      - ``test=ten_channels`` (``EPOCH_CYCLES`` reads 100 at ``EPOCH_LEN`` 20).
+
+Found in release 1.5's run
+--------------------------
+
+Release 1.5's chip missed sign-off by 3.6 ps of setup and 0.6 ps of slew at one SRAM pin after its ECO (``release_1.5.rst``).
+Its logs and the instance lists of its two ECO rounds gave the causes below.
+The ECO of the next flow was run on that release's routed chip before the next release run (``chip_eco_1.5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - E1
+     - The ECO took every net of a cell whose master, place or any pin's net had changed as touched, and took the wires off them all. One rewired SRAM input put all of that SRAM's nets into the reroute: the second round touched 1,019 nets for 14 cell edits (three SRAMs), and the reroute beside them lengthened the wires of the steering multiplexer's ``sg13g2_a221oi_1`` and ``sg13g2_nand3_1`` to 0.10 pF, so the round read -0.389 ns and was dropped.
+     - high
+     - A cell whose master and place stay counts only the nets that one of its pins left or joined; a new, moved or resized cell counts all of its nets (``flow/chip_eco.tcl``).
+     - ``chip_eco_1.5.rst``: on release 1.5's routed chip the first round touched 474 nets (1,886 before) and the second 23 (1,019 before).
+   * - E2
+     - The ECO buffered a slow-edged driver only on a path that read as failing after its sizing. The CORDIC's ``sg13g2_xnor2_1``, a cell with no larger size, drove 0.08 pF with a 0.99 ns edge on release 1.5's worst path, which read as met when the drivers were chosen and missed by 3.6 ps once routed.
+     - medium
+     - A driver with an edge over 0.8 ns is buffered when its path is within 0.10 ns of a miss, the setup margin of the flow's repairs (``eco_driver_margin``).
+     - ``chip_eco_1.5.rst``: release 1.5's routed chip meets setup by +0.067 ns after two rounds, hold by +0.053 ns and every slew, capacitance and fanout limit, as the flow times it.
+   * - E3
+     - The flow counted each antenna diode on a net as a load, so its reports listed three fanout misses (a register with seven loads and four diodes read 11 against 8) that sign-off's electrical check passed, and the ECO rounds went on while only these were left.
+     - low
+     - The flow's timing report counts a fanout without the diodes and notes those pins apart as ``diode_fanouts`` (``flow/chip_sta.tcl``).
+     - ``chip_eco_1.5.rst``: release 1.5's final chip reads one limit miss (the SRAM pin) and three diode fanouts, where the earlier count read four misses.

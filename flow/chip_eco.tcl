@@ -15,14 +15,25 @@ foreach corner {slow typ fast} {
   read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF_PATTERN)]
 }
 
-# Note every cell's master, place and nets, to find the nets that the repair touches
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-    {*}[lmap iterm [$inst getITerms] {$iterm getNet}]]
+# Note every cell's master and place, and the net on each of its pins, to find the nets that the repair touches.
+# The two are kept apart: a cell whose master and place stay is held in place, and of its nets only those whose pins
+# changed count as touched. Counting every net of a cell whose one pin was rewired took all of an SRAM's nets into
+# the reroute, 1,019 nets for 14 cell edits in release 1.5's second round, and the reroute beside them cost a steering
+# path 0.39 ns.
+proc cell_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc cell_nets {inst} {
+  return [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
 }
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+  dict set before [$inst getName] [cell_place $inst]
+  dict set before_nets [$inst getName] [cell_nets $inst]
 }
 
 # Note the SRAM inputs over their slew limit, and those short of hold, on the extracted wires
@@ -105,8 +116,9 @@ if {$clock_edits} {
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -skip_size_down
 
-# Put a buffer beside each gate that still drives a failing path's wire with a slow edge, since the multiplexer's
-# sg13g2_a221oi_1, sg13g2_o21ai_1 and sg13g2_nand3_1 have no larger size. Its new net is routed, not estimated.
+# Put a buffer beside each gate that still drives the wire of a path within eco_driver_margin of a miss with a slow
+# edge, since the multiplexer's sg13g2_a221oi_1, sg13g2_o21ai_1 and sg13g2_nand3_1 have no larger size, nor has the
+# CORDIC's sg13g2_xnor2_1. Its new net is routed, not estimated.
 # Buffer the drivers of pins over their slew limit too: a steering gate's routed wire, with an antenna diode on it,
 # reached 2.59 ns against 2.507 ns at the slow corner, which no repair after detailed routing had looked at.
 # An output over its capacitance limit, noted above, is buffered in the same way.
@@ -115,7 +127,10 @@ set buffer_master [[ord::get_db] findMaster $eco_driver_buffer]
 set drivers 0
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   set over_slew [expr {[get_full_name $pin] in $slew_drivers}]
-  if {!$over_slew && ([get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < $eco_driver_slew)} continue
+  if {!$over_slew && ([get_property $pin slack_max] >= $eco_driver_margin
+                      || [get_property $pin slew_max] < $eco_driver_slew)} {
+    continue
+  }
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set net [$iterm getNet]
@@ -260,7 +275,7 @@ utl::info FLW 174 "Delayed $index chain links short of hold with a 10% derate."
 # Legalize the new and resized cells only, with every other cell held where it is
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [cell_state $inst]} {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [cell_place $inst]} {
     lappend held $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -270,14 +285,39 @@ foreach {inst status} $held {
   $inst setPlacementStatus $status
 }
 
-# Take the wires off every net whose cells were added, moved, resized or rewired
+# Take the wires off every net of each cell that was added, moved or resized, and off each net that a pin left or
+# joined on a cell that stayed
 set touched [dict create]
+proc touch {name} {
+  global block touched
+  if {$name eq ""} return
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    dict set touched $name $net
+  }
+}
+set present [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [cell_state $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  set name [$inst getName]
+  dict set present $name 1
+  set nets [cell_nets $inst]
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_place $inst]} {
+    foreach net $nets {
+      touch $net
+    }
+    continue
+  }
+  foreach old [dict get $before_nets $name] new $nets {
+    if {$old ne $new} {
+      touch $old
+      touch $new
+    }
+  }
+}
+dict for {name nets} $before_nets {
+  if {![dict exists $present $name]} {
+    foreach net $nets {
+      touch $net
     }
   }
 }

@@ -41,15 +41,42 @@ puts $file [format "hold_wns %.4f" [expr {$hold * 1e9}]]
 puts $file [format "hold_tns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 
 # Count the pins over a slew, capacitance or fanout limit, leaving out the output pads' board side, whose limits lie
-# below any board load
+# below any board load. A fanout is counted without the antenna diodes on the net: the timer counts each diode as a
+# load, and four diodes took a register's seven loads to 11 in release 1.5, which sign-off's electrical check passed.
+# Those are noted apart.
 tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set misses 0
+set diode_fanouts 0
+set section ""
 foreach line [split $limits "\n"] {
-  if {[string match *VIOLATED* $line] && ![regexp {^u_pad_\S+/pad\s} $line]} {
-    incr misses
+  if {[regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> section]} continue
+  if {![string match *VIOLATED* $line] || [regexp {^u_pad_\S+/pad\s} $line]} continue
+  if {$section eq "fanout"} {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit fanout]} {
+      error "Unparsed fanout line: $line"
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "The pin $name over its fanout limit is not found."
+    }
+    set loads 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne $antenna_diode} {
+        incr loads
+      }
+    }
+    if {$loads <= $limit} {
+      incr diode_fanouts
+      continue
+    }
   }
+  incr misses
 }
 puts $file [format "limit_misses %d" $misses]
+puts $file [format "diode_fanouts %d" $diode_fanouts]
 close $file
 tee -quiet -file [file rootname $report]_limits.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -file [file rootname $report]_setup.txt {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}

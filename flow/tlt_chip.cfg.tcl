@@ -116,9 +116,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set sram_pin_buffer sg13g2_buf_4
 # and each SRAM input over this slew at the slow corner, 84% of the SRAMs' 0.595 ns limit there
 set eco_sram_slew 0.50
-# It buffers a gate that drives a failing path with an edge slower than this, in ns
+# It buffers a gate that drives a path within the margin of a miss with an edge slower than this, in ns. A margin of
+# 0 left release 1.5's CORDIC path at -0.0036 ns behind an sg13g2_xnor2_1 with a 0.99 ns edge on 0.08 pF, the
+# cell's only size, which read as met when the ECO chose its drivers.
 set eco_driver_buffer sg13g2_buf_4
 set eco_driver_slew 0.8
+set eco_driver_margin 0.10
 # and puts this one before an SRAM input short of hold, since a delay cell there broke the SRAM's slew limit
 set sram_hold_cell sg13g2_buf_4
 # It delays each chain link that holds by less than this margin with a 10% derate at any corner, by this cell
