@@ -483,3 +483,15 @@ check-utilization-fault: $(BUILD)/$(TILE)/final.odb
 
 # Checks kept in their own files
 include $(wildcard mk/*.mk)
+
+# Slew at the top's register clock pins at each corner on the final chip, one session a corner; a reading for the
+# 135 ps aim of review row T6, which sign-off's clocks check judges at the typical corner only against 150 ps
+.PHONY: clock-pin-slew
+clock-pin-slew: $(BUILD)/$(CHIP)/final.odb
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/clock_pin_slew.txt
+	@for corner in $(CORNERS); do \
+	  CORNER=$$corner $(CHIP_ENV) DATABASE=$(BUILD)/$(CHIP)/final.odb SPEF=$(BUILD)/$(CHIP)/final_$$corner.spef \
+	    $(OPENROAD) scripts/clock_pin_slew.tcl 2>&1 | grep '^clock_pin_slew:' | tee -a $(OWN)/clock_pin_slew.txt; \
+	  grep -q "^clock_pin_slew: $$corner corner" $(OWN)/clock_pin_slew.txt || exit 1; \
+	done

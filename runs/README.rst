@@ -660,6 +660,33 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - not read; sign-off's cell_area_um2 513,160
+   * - ``chip_eco_1.5.rst``
+     - chip, ECO rounds of commit ``b380178`` on release 1.5's routed database
+     - ECO, two rounds, flow's timing on the extracted chip; no sign-off
+     - +0.0674
+     - 0
+     - +0.0526
+     - n/a
+     - 0 (router)
+     - 2,031,252 (flow's design area)
+   * - ``release_1.6.rst``
+     - tile, release 1.6, clean checkout of ``b380178``: release 1.5's tile, the same final DEF
+     - whole sign-off run, SIGNOFF PASS, and its ``--release`` run; own utilization 70.77% over 70%
+     - +0.053
+     - 0
+     - +0.103
+     - 0
+     - clean
+     - 108,187
+   * - ``release_1.6.rst``
+     - chip, release 1.6, the same run: the ECO of ``chip_eco_1.5.rst``
+     - whole sign-off run, SIGNOFF OPEN on the mutant check alone (a ``tool:`` row), not signed off
+     - +0.0674
+     - 0
+     - +0.0526
+     - 0
+     - clean, density included
+     - not read; sign-off's cell_area_um2 513,360
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

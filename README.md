@@ -3,39 +3,40 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.5.png" width="480" alt="Release 1.5 of the chip, routed, with its pad ring and its spare clusters marked">
+<img src="runs/images/tlt_chip_release_1.6.png" width="480" alt="Release 1.6 of the chip, routed, with its pad ring and its spare clusters marked">
 
-## Release 1.5, not signed off
+## Release 1.6, not signed off
 
-Release 1.5 is the build of commit 224ac07 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 21:48 UTC on 2026-12-24; its record is [runs/release_1.5.rst](runs/release_1.5.rst).
-It mends two function faults, and lays both levels out again with release 1.4's flow:
+Release 1.6 is the build of commit b380178 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 03:26 UTC on 2026-12-25; its record is [runs/release_1.6.rst](runs/release_1.6.rst).
+It changes the chip's ECO stage and nothing else, so the RTL, the constraints and both levels' layouts up to the chip's detailed route are release 1.5's (the tile's final DEF and the chip's global route have the same sha256):
 
-- The steering angle between two channels on one signal read up to 21 degrees with still NCOs, because the tile's wipe-off took a sector's table angle while the loop's start angle carried the NCOs' phases. The wipe-off now carries its angle error from sample to sample, so the angle that it applies over an epoch is the NCO's mean phase whether the NCOs stand still, turn slowly or turn fast (Datapath page, Channel and Steering loop).
-- A core with more than six channels stopped its result collection for good at short epochs. It now takes an `EPOCH_LEN` below 2.5 x `CHANNELS` as that length; the six-channel chip keeps its least length of 16.
+- The ECO reroutes only the nets whose pins changed. It had rerouted every net of a cell with one rewired pin, all of an SRAM's nets for one buffered input, and release 1.5's second round lost 0.39 ns beside them (Design review, E1).
+- It buffers a slow-edged driver (over 0.8 ns) whose path is within 0.10 ns of a miss, not only on a failing path; release 1.5's worst path ran through such a cell, the CORDIC's `sg13g2_xnor2_1` (E2).
+- The flow's timing reports count a fanout without antenna diodes, as sign-off does, and note those pins apart (E3).
 
-It also writes down twelve rules of the specification that a reader had to guess or that said more than the design does (Interface, Specification and Integration pages).
-The testbench is the project's own from this release on; the specification's limits are unchanged. No ECO script or metal patch of an earlier layout is left outside the build: the flow's ECO stages run again on the new layout.
-Every figure of the targets table below comes from that run unless the row names another source.
+The ECO of this flow was first run on release 1.5's routed database, where it met timing and every limit in two rounds ([runs/chip_eco_1.5.rst](runs/chip_eco_1.5.rst)); the release run repeated those figures exactly.
+Every figure of the targets table below comes from the release run unless the row names another source.
 
-**Release 1.5 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`. The chip fails sign-off by a few picoseconds on two checks: `slack`, setup at the slow corner -0.0036 ns on one CORDIC endpoint, and `electrical`, one SRAM data pin's slew 0.6 ps over its limit; the mutant check stays open as a `tool:` row. The chip's ECO reached -0.004 ns in its first round and -0.389 ns in its second, so the flow kept the first.
-The chip's verdict is `SIGNOFF FAIL tlt_chip (not signed off): 27 passed; failed: slack, electrical; open: mutants` (the run ended at 01:36, exit status 2), so `make signoff` stopped there and ran no `--release` run or hand-off.
-The project's own checks ran in the same clone by `make -k`, as this README gives, from 00:21, beside the chip's sign-off: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script, current density, the spares and the bus plan pass at both levels, flat timing fails at the chip on the same -0.004 ns endpoint, `make netlist-latency` fails on its checker's hold rule (above), and the tile's utilization script reads 70.77% against its own bound of 70%, since the new registers grew the tile's cells inside its fixed outline. Each miss is a row in `signoff/pending`.
-
-Both faults have a test that fails on the earlier RTL and passes on this one: `test=steer_still` in the chip bench (20.0 degrees before, the wipe-offs' share 0.15 degrees at worst after) and `make bench-core`, a ten-channel core at `EPOCH_LEN` 20 (no `result_ready` before, collections every second epoch after), which runs in CI and in `make signoff`.
+**Release 1.6 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`, and its `--release` run passes. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught, which stays open as a `tool:` row. Setup is +0.067 ns and hold +0.053 ns, every pin meets its slew limit, DRC and LVS are clean, IR drop is 0.69% and power 62.9 mW.
+The project's own checks ran in the same command after the sign-off runs: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script, flat timing over both levels, current density, the spares, the bus plan, `make netlist-latency` on the RTL and both final netlists, `make flow-against-signoff` (all twelve slacks within 0.5 ps) and the ten-channel bench pass; the tile's utilization script reads 70.77% against its own bound of 70% and fails, which is the command's exit status 2. `make handoff` built its 25 views.
 
 Open, and known weaknesses:
 
-- The chip's setup (-0.0036 ns), one SRAM pin's slew (+0.6 ps) and flat timing over both levels, above. A scripted ECO on this routed database, sizing the CORDIC's angle path and buffering the pin's driver, is the next job.
-- The tile's utilization, 70.77% against the project's 70% bound.
-- `make netlist-latency`: its checker fails `a_rx_hold` on the RTL and both netlists, since the accumulators now go to zero one cycle before a restarting sample's sum; the latencies themselves are unchanged (5, 18 and 5 cycles in sign-off's bench). Commit f28ab2b, after the release, lets the checker allow exactly that clear; with it the runs pass on this release's RTL and final netlists of both levels, outside the release run.
-- The chip's mutant check: this commit's testbench catches 23 of 30. Its changed steering phases let two mutants survive that release 1.4's bench caught; commit e47d4ec, after the release, chooses them again and catches 25 of 30 in `signoff run --only bench,mutants`, the figure of the `tool:` row in `signoff/pending`. It is not part of this release's run.
-- Three clock pins of release 1.4 over the 135 ps aim at the slow corner; not rechecked on this layout.
+- The chip's mutant check (a `tool:` row in `signoff/pending`): sign-off's own proof of survivor 16 stops at its 20 s limit, while `make formal` proves 16 equivalent. It was tried again under signoff 1.6d in this job, with the same result.
+- The tile's utilization, 70.77% against the project's 70% bound: the tile's outline is fixed at RTL freeze, and release 1.5's new registers grew its cells inside it.
+- Three clock pins at the slow corner, 177.5 ps on `u_replica.request_index[0]` and two write data registers of a replica bank against the 135 ps aim (review row T6); sign-off's 150 ps limit at the typical corner is met (116.6 ps). `make clock-pin-slew` reads it.
 - `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
 - A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude, and an epoch in which a selected channel is enabled or its phase written gives a wrong angle that the loop does not hold (Design review, W6 and W7).
 - The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
 
 **Release 1.2 (commit 84a3699) is the last signed-off release.**
+
+## Release 1.5, not signed off
+
+Release 1.5 is the build of commit 224ac07 by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, 21:48 UTC on 2026-12-24 to 01:36 UTC; its record is [runs/release_1.5.rst](runs/release_1.5.rst).
+It mended two function faults: the steering angle between two channels on one signal with still NCOs (the tile's wipe-off now carries its angle error from sample to sample), and the result collection of a core with more than six channels at short epochs (the epoch counter takes a length below 2.5 x `CHANNELS` as that length), and wrote down twelve rules of the specification.
+The tile gave `SIGNOFF PASS tlt_channel: 27 passed` and the chip `SIGNOFF FAIL tlt_chip (not signed off): 27 passed; failed: slack, electrical; open: mutants`, by 3.6 ps of setup on one CORDIC endpoint and 0.6 ps of slew at one SRAM data pin after its ECO; the tile's utilization read 70.77% against the project's 70% bound, and `make netlist-latency` failed on its checker's hold rule, which commit f28ab2b mended after the release.
 
 ## Release 1.4, not signed off
 
@@ -57,34 +58,35 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Targets
 
-Release 1.5's figures, from its run (`release_1.5.rst`), of commit 224ac07; the chip is not signed off. Misses are in bold.
+Release 1.6's figures, from its run (`release_1.6.rst`), of commit b380178; the chip is not signed off. Misses are in bold.
 
 | Target | Limit | Tile | Chip |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | **-0.0036 ns** on 1 of 7,434 endpoints, `u_cordic.stage[3]` to `u_steering.theta_e[10]`; +0.716 ns typical, +0.792 ns fast |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.057 ns, fast corner, both modes (final summary and flat timing) |
-| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met in sign-off's slack check, whose one miss is the setup endpoint above |
-| Slew and capacitance | Liberty and SDC limits | met | **one pin over**: a replica bank's `A_DIN[1]` 0.5958 ns against 0.5952 ns at the slow corner, both modes; the 18 pad pins facing the board are held to their delay tables' range |
-| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 116.9 ps, typical (sign-off), on `u_replica.request_index[0]`; the slow-corner reading of release 1.4 (161 ps on three registers) was not repeated on this layout |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | +0.067 ns (`setup_slack_ns=0.067396`), inside the CORDIC; +0.712 ns typical, +0.790 ns fast |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.053 ns, fast corner, both modes (`hold_slack_ns=0.05261`) |
+| ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met in sign-off's slack check |
+| Slew, capacitance and fanout | Liberty and SDC limits | met | met in sign-off's electrical check, every mode and corner; the 18 pad pins facing the board are held to their delay tables' range |
+| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 116.6 ps, typical (sign-off), on `u_replica.request_index[0]`; **177.5 ps at the slow corner** on that register and two of `g_side[0].g_bank[0]`'s write data registers, over the aim (`make clock-pin-slew`) |
 | Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.108 ns, slow |
-| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.537 ns slow, 0.403 ns typical, 0.328 ns fast, over 8,275 clock pins |
-| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.537 ns slow, 0.403 ns typical, 0.328 ns fast, over 8,490 clock pins |
-| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.076 ns fast, +0.020 ns with a 10% derate |
-| Port-register spread from the mean | 0.3 ns | 0.064 ns (sign-off) | 27 ps (skew script); sign-off's clocks check passed |
+| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.537 ns slow, 0.403 ns typical, 0.329 ns fast, over 8,275 clock pins |
+| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.537 ns slow, 0.403 ns typical, 0.329 ns fast, over 8,490 clock pins |
+| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.076 ns fast, +0.023 ns with a 10% derate |
+| Port-register spread from the mean | 0.3 ns | 0.064 ns (sign-off) | 26 ps (skew script); sign-off's clocks check passed |
+| Flat timing over both levels | setup and hold met | +0.053 ns setup, +0.103 ns hold | +0.061 ns setup at the slow corner, +0.053 ns hold at the fast corner |
 | Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters | 39 clusters, 546 cells, 293.4 um |
 | Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 50.99%, core 1,995.84 um, die 2,721.60 um |
+| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.6595 of 680,406 segments |
+| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,118 to 2,122 |
+| Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; `make netlist-latency` passes on the RTL and both final netlists |
 | Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | passed in sign-off's routing check and the bus plan |
-| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.69% on `VDD` (8.28 mV), 0.55% on `VSS` (6.57 mV), fed at the supply pads |
-| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 62.9 mW (`power_mw=62.946`; release 1.4: 61.038), each tile counted at its own 3.95 mW |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.69% on `VDD` (8.26 mV), 0.55% on `VSS` (6.58 mV), fed at the supply pads |
+| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 62.9 mW (`power_mw=62.948`; release 1.5: 62.946), each tile counted at its own 3.95 mW |
 | LVS | clean | clean | clean |
 | DRC with the flow's fill | clean | clean | clean with the flow's fill; sign-off leaves out, as inside the kit's cells, the 843 markers where each bond pad meets its I/O cell |
-| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.659 of 680,211 segments |
-| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,118 to 2,122 |
-| Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; **`make netlist-latency` fails** on the RTL and both netlists, because its checker's hold rule does not allow the tile's new accumulator clear a cycle ahead of the add (record) |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | passed | **23 of 30, open** (a `tool:` row); 25 of 30 at commit e47d4ec |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | passed | **25 of 30, open** (a `tool:` row) |
 | Standard cells | 31,000 planned, corrected to about 58,000 | 5,160 (synthesis) | 27,088 at the top and 58,048 with six tiles (synthesis report) |
 
-The figures that moved from release 1.4, and their causes, are listed in the release record.
+The tile is release 1.5's (the same final DEF), so its figures are release 1.5's, repeated by this run's sign-off and own checks. The figures that moved from release 1.5, and their causes, are listed in the release record.
 
 ## Cell count
 
@@ -97,9 +99,16 @@ Sign-off's `synth_cells` counts every instance of the synthesized netlist except
 
 ## Status
 
-What release 1.5 closes and leaves open is listed under release 1.5 above, from its run, and the records of earlier releases give theirs.
+What release 1.6 closes and leaves open is listed under release 1.6 above, from its run, and the records of earlier releases give theirs. Release 1.6 changed no RTL.
 
 RTL freeze was declared at commit 28e5b0e. Since then the RTL has changed three times, each for a report or a failing test: the top's clock gating (commit cf80b5c), taken from the power measurement; and in release 1.5 the tile's wipe-off and the epoch counter's least length, for two function faults, and the tile's accumulator clear, for the tile's timing. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
+
+## Changes between release 1.5 and release 1.6
+
+- The chip's ECO (`flow/chip_eco.tcl`) keeps each cell's master and place apart from its pins' nets: a cell whose master and place stay is held in place and only the nets that one of its pins left or joined are rerouted (Design review, E1).
+- It buffers a driver with an edge over 0.8 ns on a path within `eco_driver_margin` (0.10 ns) of a miss (E2).
+- `flow/chip_sta.tcl`, which times the ECO rounds and both levels' final reports, counts a fanout without the antenna diodes on the net and writes those pins as `diode_fanouts` (E3).
+- `runs/chip_eco_1.5.rst` records the ECO of this flow on release 1.5's routed chip, and the Design review page gains rows E1 to E3.
 
 ## Changes between release 1.4 and release 1.5
 
@@ -183,9 +192,9 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, and 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run. It also runs the ten-channel core bench (`make bench-core`).
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run, and 31 min 37 s (1,897 s) on a clean checkout of b380178, the release 1.6 commit, beside the first half hour of its release run. It also runs the ten-channel core bench (`make bench-core`).
 
-- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (2 h 33 min on a clean checkout of the release 1.3 commit and 3 h 34 min on the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off that fails, after which `make -k own-checks own-checks-chip check-bus-plan-chip` runs every own check, and goes on past an open one, so that its exit status 0 does not by itself mean signed off
+- `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (2 h 33 min on a clean checkout of the release 1.3 commit and 3 h 34 min on the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off or own check that fails, and goes on past an open one, so that its exit status 0 does not by itself mean signed off; `make -k signoff` runs every target past a failing one, as release 1.6's run did, and `make -k own-checks own-checks-chip check-bus-plan-chip` runs every own check alone
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
 - `make signoff SIGNOFF_FLAGS=--record`: the same, with both sign-off runs writing their figures to `runs/signoff.csv`, as a release run does; commit the file after it
 - `make tile`, `make tile-final`, `make tile-gds`, `make tile-signoff`: the tile, stage by stage
@@ -194,6 +203,7 @@ It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,
 - `make handoff`: the hand-off views
 - `make netlist-latency`: the testbench's workload with the latency checks on the RTL and on the final netlists (4.5 min in the release 1.2 run); `make netlist-latency-fault` expects each assertion to fail on its late event
 - `make output-delay`: the status outputs' delay from the `clk` pin at 10 pF, three corners (about 15 s)
+- `make clock-pin-slew`: the slew at the top's register clock pins at each corner on the final chip, worst first, against the 135 ps aim of review row T6
 - `make formal`: the equivalence proofs of the chip's and the tile's surviving mutants
 - `make check-scan-sdf`, `make check-scan-sdf-chip`: the chains shifted with the layout's delays at the fast and slow corners (about 15 minutes at the chip, corners side by side), run by `make signoff`; `make check-scan-sdf-fault` and `make check-scan-latch` test the check
 - `make flow-against-signoff`: the flow's timing of the final chip, and the final stage's summary report, beside sign-off's in every mode and corner, run by `make signoff`; `make flow-against-signoff-fault` tests it
