@@ -66,6 +66,7 @@
       "+test=spi",
       "+test=steer",
       "+test=steer_still",
+      "+test=steer_disturb",
       "+test=channels",
       "+test=test_mode"
     ]

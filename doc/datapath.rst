@@ -248,7 +248,7 @@ Steering loop
 -------------
 
 At each epoch end the loop takes the prompts ``Pm`` and ``Po`` and the phases ``phi_m`` and ``phi_o`` of the master and own channels (``STEER_SELECT``).
-The loop holds, changing neither its state nor the transmit frequency, when ``CTRL.steer_enable`` is 0, when the epoch is incomplete, or when ``|Re P| + |Im P|`` of either prompt is below ``STEER_MIN_MAG``.
+The loop holds, changing neither its state nor the transmit frequency, when ``CTRL.steer_enable`` is 0, when the epoch is incomplete, when ``|Re P| + |Im P|`` of either prompt is below ``STEER_MIN_MAG``, or when a selected channel's NCO did not turn evenly through the epoch, as described below.
 
 .. code-block:: text
 
@@ -265,7 +265,16 @@ The loop holds, changing neither its state nor the transmit frequency, when ``CT
 with ``atan_i`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
 Each channel's wipe-off applies, over the epoch, the mean phase of its NCO, and a prompt gives the mean angle of its signal against it, so both refer to the middle of the epoch and ``phi`` stands for the NCO there.
 Starting the angle at ``phi_m - phi_o`` therefore removes the angle that the two wipe-offs applied, so the loop locks the real carriers, not the NCOs, whether the NCOs stand still, turn slowly or turn fast.
-An epoch in which a selected channel is enabled, or its ``CH_CARR_PHASE`` written, gives a wrong angle that the loop does not hold, so clear ``CTRL.steer_enable`` for such an epoch.
+This is true only of a prompt that the NCO wiped off along one even phase ramp.
+A phase write splits the prompt into two parts wiped off with phases that differ by the step, a channel that is disabled for part of the epoch holds its NCO there and leaves those samples out of the prompt, and a ``CTRL.run`` stop leaves the sums of the samples before it in the next epoch's prompt, because the tiles keep them while the epoch count starts again.
+The loop therefore holds an epoch in which the master or the own channel is disturbed (Specification, Hold rules): the channel was disabled at a sample of the epoch, or ``CH_CARR_PHASE`` was written to it, or ``CH_CTRL`` with ``enable`` 0, or ``CTRL.run`` was cleared, while the epoch was running.
+Such an epoch reads its angle in ``STEER_PHASE`` with bit 16 set and clears the lock count, as every held epoch does, so ``lock`` falls until the count has risen again.
+A write that takes effect between an epoch's last sample and the next epoch's first sample holds neither epoch.
+
+A ``CH_CARR_FCW`` write bends the ramp only a little, and the loop does not hold for it, so a host can track a channel's carrier with a frequency step in every epoch.
+A step of ``d`` after sample ``k`` of an ``L``-sample epoch moves the applied phase from the middle sample's by ``d * min(k, L - k)^2 / (2 L)`` in units of 2^-32 turn, and by ``d * L / 8`` at most.
+At an ``EPOCH_LEN`` of 2,048 that is 1 degree for a step of 46,600 (380 Hz), so make a larger step while ``CTRL.steer_enable`` is 0.
+A ``CH_CODE_SLEW`` write, or a ``CH_CTRL`` write that changes the taps or the sample source, moves the time at which the prompt is centred and adds the carrier offset between the signal and the NCO times that shift, which is small while the NCO tracks the signal; the loop does not hold for these either.
 For two channels on the same signal at an ``EPOCH_LEN`` of 2,048 or more, the wipe-offs leave less than 1 degree between the start angle and the prompts' angle difference, whatever the NCO phases.
 The reading adds the CORDIC's own error, which grows as the prompts shrink, because the product is shifted right by 12 bits before it.
 With both prompts of magnitude ``|P|`` and any angles, the reference model's CORDIC reads up to 4.5 degrees from the exact angle at ``|P|`` = 350, 3.0 degrees at 450, 1.5 degrees at 800 and 0.4 degrees at 1,500.

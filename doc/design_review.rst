@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic before any design work, and a second reading later added the cases S1 to S3.
-Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run.
+Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run, and D1 to D8 from a review of the fix of W6.
 Each row gives the failing case, its severity, the fix that the design now carries, and the test or run that shows it.
 Testbench runs are named by their plusargs (``test=NAME``) and are listed in the verification page.
 A run marked planned has not been made yet.
@@ -364,10 +364,10 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - ``e`` holds with the NCOs while ``enable`` is 0, and a ``CH_CARR_PHASE`` write leaves it.
      - ``make -C model test``, ``test_channel_disabled``; tile bench ``test=stopped_reset`` (a phase load between two enabled epochs).
    * - W6
-     - An epoch in which a selected channel is enabled after the middle sample, or its ``CH_CARR_PHASE`` written, reads a wrong angle (up to 162 degrees) that the loop does not hold.
-     - low
-     - No change to the design. The Datapath page asks the host to clear ``CTRL.steer_enable`` for such an epoch.
-     - Not covered by a test.
+     - An epoch in which a selected channel is enabled after the middle sample, or its ``CH_CARR_PHASE`` written, reads a wrong angle (up to 162 degrees) that the loop acts on. With the loop running on two channels of one signal, a 103-degree phase step at about sample 816 read 38.0 degrees and an enable at about sample 1,175 read 85.6 degrees, and ``STEER_FREQ`` moved with each.
+     - medium
+     - The core keeps a disturbed flag per channel, set by a sample at which the channel is disabled, or by a ``CH_CARR_PHASE`` write, a ``CH_CTRL`` write with ``enable`` 0 or a ``CTRL.run`` stop while the epoch runs, and the loop holds an epoch in which the master or the own channel is disturbed (Specification, Hold rules). The Datapath page no longer asks the host to clear ``CTRL.steer_enable``.
+     - ``test=steer_disturb``; ``make -C model test``, ``test_steering_disturbed_epochs`` (36.7 and 106.8 degrees without the hold).
    * - W7
      - A still NCO in two bands under a degree wide, at about 32.5 and 57.5 degrees in each quadrant, alternates between the entries below and above its nearest one, and the prompt's magnitude drops by up to 0.9 dB.
      - low
@@ -420,3 +420,58 @@ The ECO of the next flow was run on that release's routed chip before the next r
      - low
      - The flow's timing report counts a fanout without the diodes and notes those pins apart as ``diode_fanouts`` (``flow/chip_sta.tcl``).
      - ``chip_eco_1.5.rst``: release 1.5's final chip reads one limit miss (the SRAM pin) and three diode fanouts, where the earlier count read four misses.
+
+Found in the review of the steering loop's hold
+------------------------------------------------
+
+The hold of row W6 and the Datapath and Specification text for it were reviewed by reading and arithmetic, from the requirements and the changed pages alone, before the change was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - D1
+     - A ``CTRL.run`` stop inside an epoch leaves the tiles' sums of the samples before it in the next epoch, whose count starts again, so the middle sample's phase misses them: 9.0 degrees at an ``EPOCH_LEN`` of 2,048, a stop at sample 1,024 and NCOs 0.1 turn an epoch apart, with no write at all.
+     - high
+     - ``CTRL.run`` at 0 while an epoch runs sets every channel's disturbed flag, so the epoch that ends next is held.
+     - ``test=steer_disturb`` (a stop near the middle sample); ``test_steering_disturbed_epochs`` (the flag).
+   * - D2
+     - Holding on every ``CH_CARR_FCW`` write stops the loop for good under a host that tracks a channel with a frequency step in every epoch, while the error it avoids is small: ``d * min(k, L - k)^2 / (2 L)`` units of 2^-32 turn for a step ``d`` after sample ``k``, 1 degree at ``L`` = 2,048 only for ``d`` = 46,600 (380 Hz).
+     - high
+     - A frequency write does not hold. The Datapath page gives the bound and asks for a larger step while ``steer_enable`` is 0.
+     - ``test=steer_disturb`` (a step of the master's frequency, not held); ``test_steering_disturbed_epochs`` (a step of 4,096, within 0.09 degrees of the quiet reading plus the same-signal bound).
+   * - D3
+     - A held epoch clears the lock count, so one phase write to a locked master drops ``lock`` and raises ``lock_change`` though the carriers did not move.
+     - medium
+     - No change to the design. A held epoch gives no angle that confirms the lock, as with an incomplete epoch, and the Datapath page says that ``lock`` falls.
+     - Not covered by a test of its own.
+   * - D4
+     - A code slew or a tap or source change inside an epoch moves the time at which the prompt is centred and adds the carrier offset between signal and NCO times the shift: 5.3 degrees for a tap change at sample 1,024 with the signal 1 kHz off both NCOs.
+     - medium
+     - No change to the design. The Datapath page gives the error, which is small while the NCOs track the signal.
+     - ``test=steer_disturb`` (a code slew of the master, not held).
+   * - D5
+     - The text left open at which cycle a write counts. A write takes effect after the samples at the tiles' ports in its cycle, so one in the cycle of the epoch's first sample acts inside the epoch (up to 3.8 degrees at an ``EPOCH_LEN`` of 16) and one in the cycle of its last sample does not.
+     - medium
+     - The flag's window runs from the cycle of the epoch's first sample to the cycle before that of its last sample, at the tiles' ports, and the Hold rules say so, with the enable value that a sample meets.
+     - Not covered by a test: the testbench does not place a write on a given cycle.
+   * - D6
+     - A ``STEER_SELECT`` channel without a tile gives a prompt of 0, which reads about 100 degrees, and with ``STEER_MIN_MAG`` 0 the loop acts on it.
+     - low
+     - No change to the design. The Specification selects a prompt of 0 for such a channel, which is faint for any ``STEER_MIN_MAG`` above 0, and row W4 asks for at least 108.
+     - ``test=steer`` (master channel 7 with ``STEER_MIN_MAG`` 0).
+   * - D7
+     - The result bank did not say which epoch its word 2 belongs to, and ``STEER_PHASE`` bit 16 does not give the cause of a hold.
+     - low
+     - The Interface page gives word 2 as the loop left it after the bank's own epoch. No cause bit is added.
+     - ``test=steer_disturb`` and ``test=steer`` compare word 2 with the model in every epoch read.
+   * - D8
+     - A rewrite of an unchanged ``CH_CARR_FCW`` held the epoch.
+     - low
+     - Frequency writes no longer hold (D2).
+     - As D2.

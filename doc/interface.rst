@@ -562,7 +562,7 @@ Every word of a bank that has not held a complete epoch since reset also reads 0
    * - 1
      - bits 15:0 ``GAIN_CLIP``, bits 63:32 ``GAIN_MAG``
    * - 2
-     - bits 15:0 measured phase, bit 16 held, bits 63:32 ``STEER_FREQ``
+     - bits 15:0 measured phase, bit 16 held, bits 63:32 ``STEER_FREQ``, each as the steering loop left it after the bank's own epoch
    * - 3 to 7
      - 0
    * - ``8 + 8 * channel + k``

@@ -203,7 +203,7 @@ Every tile raises ``prm_valid`` in cycle 6.
      - Contents
    * - 7
      - input register
-     - master and own prompts and their carrier phases ``phi_m`` and ``phi_o``, chosen by ``STEER_SELECT`` before the register, ``CTRL.steer_enable`` and the incomplete flag; ``prm_seen`` is high
+     - master and own prompts and their carrier phases ``phi_m`` and ``phi_o``, chosen by ``STEER_SELECT`` before the register, ``CTRL.steer_enable``, the incomplete flag and the selected channels' disturbed flags; ``prm_seen`` is high
    * - 8
      - product register
      - three products in carry-save form, the faint flag and ``phi_m - phi_o``
@@ -245,6 +245,18 @@ The hold decision is made once per epoch, in cycle 9, from the values in the inp
      - the incomplete flag that the core latches with the epoch's last sample
    * - ``|Re P| + |Im P|`` of either prompt is below ``STEER_MIN_MAG``
      - both selected prompts, compared as 17-bit sums
+   * - the master or the own channel is disturbed
+     - one flag per channel, which the core latches with the epoch's last sample at the tiles' ports
+
+The core sets a channel's disturbed flag for an epoch when, with both counted at the tiles' ports:
+
+- a valid sample of the epoch meets the channel with ``CH_CTRL.enable`` at 0, the value from before any write in the sample's cycle, or
+- a ``CH_CARR_PHASE`` write, or a ``CH_CTRL`` write with ``enable`` 0, reaches the channel in a cycle from that of the epoch's first valid sample up to the one before that of its last valid sample, or
+- ``CTRL.run`` is 0 in such a cycle, which sets the flag of every channel.
+
+These are the cycles whose writes take effect inside the epoch, because a write takes effect after the samples at the tiles' ports in its own cycle (Interface, Channel registers).
+The core watches the configuration bus and the sample stream as the tiles' ports carry them, keeps a copy of each channel's ``CH_CTRL.enable``, and latches the flags with the epoch's last sample.
+Writes of ``CH_CARR_FCW``, ``CH_CODE_FCW`` and ``CH_CODE_SLEW``, and of ``CH_CTRL`` with ``enable`` 1, never set a flag.
 
 In a held epoch the CORDIC still runs and ``STEER_PHASE`` shows its angle with bit 16 set.
 ``integ``, ``STEER_FREQ`` and ``STEER_CODE`` keep their values, ``freq_valid`` and ``fcw_loaded`` stay low, and ``LAT_STEER`` is not updated.

@@ -131,6 +131,7 @@ It takes words from that word on, so the tail of a skipped epoch's stream is nev
      input  logic [CHANNELS*16-1:0]    prm_i, prm_q, prm_phase,
      input  logic        enable,                // CTRL.steer_enable
      input  logic        epoch_incomplete,      // latched at the epoch end
+     input  logic [CHANNELS-1:0]       prm_disturbed,   // per channel, latched at the epoch end
      input  logic [CHANNELS-1:0]       master_select, own_select,   // one-hot STEER_SELECT
      input  logic [3:0]  kp, ki, kc,
      input  logic [15:0] min_mag,

@@ -39,6 +39,8 @@ The last model test regenerates every file into a scratch folder and fails if a 
      - real carrier difference with NCO phases half a turn apart, every hold condition, the lock count, saturation, code-loop wrap
    * - ``test_channel_hand_step``, ``test_channel_tables_and_chip_indices``, ``test_channel_correlation_peak``, ``test_channel_slew_and_wrap``, ``test_channel_disabled``
      - hand-computed wipe-off and chips, the wipe-off tables against their formula, the early, prompt and late chip indices, the correlation peak, slew and the wrap of ``m`` at 2,046, a disabled channel
+   * - ``test_steering_same_signal``, ``test_steering_disturbed_epochs``
+     - two channels on one signal: the start angle within 1 degree of the prompts' angle difference for still, slow and 100 kHz NCOs at six phase pairs; a phase step of the master at sample 816 and its enable at sample 1,175 set its disturbed flag and hold the loop (36.7 and 106.8 degrees without the hold), a run stop sets the flag, and a frequency step of 4,096 at sample 1,024 neither sets it nor moves the angle by more than its 0.09-degree bound
    * - ``test_transmit_first_samples``
      - first transmit sample after enable (-254, 0, replica ``0C``), rounding of an exact half, the tables, the disabled output
    * - ``test_canceller_hand_update``, ``test_canceller_loopback_converges``, ``test_canceller_largest_step_diverges``
@@ -46,7 +48,7 @@ The last model test regenerates every file into a scratch folder and fails if a 
    * - ``test_vectors_are_current``
      - committed vectors equal freshly generated ones
 
-All 20 tests pass with ``make -C model test``.
+All 22 tests pass with ``make -C model test``.
 Every test was seen to fail on at least one broken copy of the model or of a vector file, among them a wrong G2 feedback tap, a tap range off by one, a wrong CORDIC or wipe-off table entry, the missing half-turn step of the CORDIC, a missing hold condition, a wrapping integrator, the lock count rule, the weight update shift, the sign of zero, the wipe-off sign, a late chip one half-chip off, rounding by 63 instead of 64, and one changed vector digit.
 
 File format
@@ -476,6 +478,9 @@ Chip runs
    * - ``test=steer_still``
      - ``adc_i`` and ``adc_q`` carry the chip's own transmission from the DAC pins, each component times 0.4, 40 samples late, plus -1, 0 or +1 at random, with ``TX_AMPLITUDE`` 300, ``TX_CARR_FCW`` 0, ``CANC_DELAY`` 40, 2,048-sample epochs and ``CTRL`` 3. Channels 0 and 1 are set alike (``CH_CTRL`` ``621``, carrier word 0), with ``STEER_SELECT`` ``10`` and ``STEER_MIN_MAG`` 0. The first valid sample is the one ADC edge whose 2,048 samples explain channel 0's first epoch, and one slew puts both channels on the received code. Four pairs of carrier phases follow (20 and 0 degrees, 47.0 and 18.5, 3 and 17 inside one sector, 300 and 123.4), each read two epochs after its writes, with ``STEER_PHASE`` read between two ``EPOCH_COUNT`` reads that must equal word 0 of the bank read next. Three checks are made for every pair. The wipe-offs' share, the exact angle of Pm conj(Po) from the two channels' full prompt sums (dump words 2 and 3) plus ``phi_m - phi_o`` (the written ``CH_CARR_PHASE``, because the carriers stand still), must be within 1 degree (182 units) of 0. ``STEER_PHASE`` and the bank's word 2 must equal the Datapath page's steering arithmetic on bits 27:12 of those sums and the same phases, bit for bit, with the held bit set. The angle of ``STEER_PHASE`` must be within 1 degree plus the Steering loop section's CORDIC error for the smaller prompt magnitude, which is 5.5 degrees (1,001 units) for the magnitudes of 375 to 384 seen here, well inside the default lock window of 11.25 degrees, and a magnitude below 350, for which the section gives no figure, fails. The two prompt sizes must also agree within 1/16, both above half of an aligned prompt. For the four pairs the wipe-offs' share reads -0.15, 0.15, 0.05 and -0.03 degrees, ``STEER_PHASE`` equals the arithmetic every time, and its angle reads 1.77, -0.45, -2.44 and 1.00 degrees, at least 3.05 degrees inside the bound.
      - wipe-off rounding error, the Steering loop section's bounds
+   * - ``test=steer_disturb``
+     - The loopback of ``test=steer_still`` with ``TX_CARR_FCW`` and the carrier words of channels 0, 1 and 2 at ``00800000``, code words of 0, ``CANC_DELAY`` 75, ``STEER_SELECT`` ``10``, ``STEER_MIN_MAG`` 128 and the loop enabled after the first result. The model takes the ADC samples that the loopback drove, so every ``STEER_PHASE``, ``STEER_FREQ``, bank word 2 and ``lock`` reading is compared exactly, and each write's landing sample is found from the dump words that it moves. In separate epochs: a 103-degree phase step of the master before the middle sample (38.1 degrees, held); the master disabled after the middle sample with ``STEER_MIN_MAG`` 0 (held by its flag alone), then enabled after the middle sample of the next epoch (127.7 degrees, held); a frequency step of ``4000`` of the master at the middle sample (not held, within its 0.35-degree bound); a phase step of the unselected channel 2 and a code slew of the master (neither held); and a ``CTRL.run`` stop near the middle of an epoch with a restart (held, ``lock`` low, ``STEER_FREQ`` unchanged). Every quiet epoch must read within 1 degree plus the CORDIC error for its smaller prompt, 5.5 degrees for the prompts of about 418 seen here.
+     - W6, D1, D2, D4
    * - ``test=channels``
      - All six channels run with their own Gold code (PRN 1 to 6), code words from slow to one half-chip a sample, carrier words, phase loads and slews, raw and clean, on 2,000-sample epochs, and every word of the bank must match. Writes to channels 6, 7 and 15 must reach no tile. Then ``adc_clk`` stops inside an epoch, and while no sample flows every channel is disabled and enabled again, and four channels get a slew, a phase load or a new frequency word. The input changes to a second constant, and ``GAIN_CLIP`` gives the split. That epoch is incomplete, and every channel's accumulators must hold only the samples after the stop, plus the one that the capture register still held. The next epoch is checked whole as well.
      - every tile's code, NCOs and restart
@@ -568,12 +573,14 @@ On the current RTL every run of the three testbenches passes.
 The chip runs simulate 13.8 ms of chip time together, ``test=steer`` the most at 2.0 ms, ``test=steer_still`` 1.2 ms and ``test=test_mode`` 18 us.
 With a load average of 3 to 7 on the machine's 15 cores they took 80 s one after another in ``tests/run_bench.sh``, ``test=steer`` 9.6 s and ``test=steer_still`` 8.2 s, and sign-off's bench check gave 80 s for all runs, over the 40 s that sign-off asks for.
 ``test=ten_channels`` simulates 0.4 ms in 1.6 s.
+``test=steer_disturb``, which came after those figures, took 7.0 s in ``tests/run_bench.sh``.
 
-The checks of ``test=steer_still``, ``test=ten_channels`` and the phase load of ``test=stopped_reset`` were seen to fail on copies of the RTL.
+The checks of ``test=steer_still``, ``test=steer_disturb``, ``test=ten_channels`` and the phase load of ``test=stopped_reset`` were seen to fail on copies of the RTL.
 With a wipe-off that takes ``p`` from ``theta[31:28]`` alone, ``test=steer_still`` reads ``wipe-off share 20.00 degrees with phases 20.0 and 0.0 degrees, more than 1 degree`` and fails that check for every pair, with shares of 20.00, -19.68, -14.00 and -3.40 degrees, and ``STEER_PHASE`` leaves its bound for the first three pairs (20.81, -18.36 and -13.18 degrees).
 With the CORDIC's last arctangent 6 instead of 5, ``STEER_PHASE`` and the bank's word 2 differ from the arithmetic by one unit for every pair (``STEER_PHASE with phases 20.0 and 0.0 degrees is 10144, expected 10143``), while the other two checks pass.
 With the earlier master and own phases of ``test=steer`` (``70000000`` and ``81000000``), whose angle the own Q's bit 0 does not move, that run reads ``no own phase gives a measured phase that bit 0 of the own Q prompt moves``.
 With a core whose epoch counter keeps 16 samples as its least length whatever the channel count, ``test=ten_channels`` reads ``round 1: STATUS 00001200 lacks result_ready with EPOCH_LEN 20``, ``irq`` stays low, the claimed bank stays at epoch 15 and ``EPOCH_CYCLES`` reads 80.
+On the RTL before the disturbed flag, ``test=steer_disturb`` fails with 32 errors, among them ``phase step: STEER_PHASE 00001b1d of epoch 4 is not held``, ``enabled master: STEER_PHASE 00005ac9 of epoch 8 is not held`` and ``run stop: bank word 2 0000023f0000ff91 of epoch 18 is not held``, and every later epoch's ``STEER_FREQ`` leaves the model.
 With a carrier phase load that clears the rounding error, the tile's ``test=stopped_reset`` fails at the first dump word after the load, and so do the four vector runs.
 The tile runs take under a second each, ``test=swing`` the longest at about 0.5 s.
 Building the chip testbench takes about two minutes, because Verilator copies the body of every task with a delay into each place that calls it; the RTL alone builds in under 20 s.

@@ -331,6 +331,65 @@ def test_canceller_largest_step_diverges():
     assert sum(i * i + q * q for i, q in errors[-500:]) > sum(i * i + q * q for i, q in samples[-500:])
 
 
+def test_steering_disturbed_epochs():
+    epoch_len = 2048
+    carr_fcw = 0x00800000
+    # Hold the code still, so that a disabled channel keeps its code phase
+    signal = spread_carrier(5 * epoch_len, (3, 7), 60.0, 0.0, carr_fcw / 2 ** 32, 0.1, half_chips_per_sample=0)
+    samples = add_noise_and_quantize(signal, 2.0, NoiseSource(37))
+    channels = []
+    for chan_id in range(2):
+        channel = Channel(chan_id)
+        channel.write(1, 0)
+        channel.write(2, carr_fcw)
+        channel.write(0, 0x731)
+        channels.append(channel)
+
+    # Step the master's phase by 103 degrees at sample 816 of epoch 1, its frequency by 4,096 at sample 1,024 of
+    # epoch 2, stop run at sample 1,024 of epoch 3 (as a flag only), and enable the master at sample 1,175 of epoch 4
+    writes = {epoch_len + 816: (4, None), 2 * epoch_len + 1024: (2, carr_fcw + 4096), 3 * epoch_len + 1024: (None, None),
+              4 * epoch_len: (0, 0x730), 4 * epoch_len + 1175: (0, 0x731)}
+    loop = SteeringLoop(min_mag=0)
+    for n, sample in enumerate(samples):
+        if n in writes:
+            register, data = writes[n]
+            if register is None:
+                for channel in channels:
+                    channel.stop()
+            else:
+                if data is None:
+                    data = channels[0].theta + round(103 / 360 * 2 ** 32)
+                channels[0].write(register, data)
+        position = n % epoch_len
+        for channel in channels:
+            channel.step(sample, (0, 0), position == epoch_len - 1, position == epoch_len // 2 - 1)
+        if position != epoch_len - 1:
+            continue
+
+        # Exact angle as in the same-signal test, then the loop's hold
+        master, own = (channel.prompt for channel in channels)
+        z = complex(*master[:2]) * complex(*own[:2]).conjugate()
+        angle = (cmath.phase(z) * 32768 / math.pi + master[2] - own[2] + 32768) % 65536 - 32768
+        disturbed = channels[0].prompt_disturbed or channels[1].prompt_disturbed
+        loop.update(True, False, master[:2], own[:2], master[2], own[2], disturbed=disturbed)
+        print("  epoch {}: {:.1f} units, prompts {} {}, disturbed {}, held {}".format(n // epoch_len, angle, master[:2], own[:2], disturbed, loop.held),
+              flush=True)
+        epoch = n // epoch_len
+        if epoch == 0:
+            assert abs(angle) < 182 and not disturbed and not loop.held
+            state = (loop.integ, loop.freq)
+        elif epoch in (1, 4):
+            assert abs(angle) > 1000 and disturbed and loop.held
+            assert loop.phase_field >> 16 == 1 and (loop.integ, loop.freq) == state
+        elif epoch == 3:
+            assert disturbed and loop.held and (loop.integ, loop.freq) == state
+
+        # The frequency step's bound, 4,096 x 2,048 / 8 units of 2^-32 turn, is 0.09 degrees
+        else:
+            assert abs(angle) < 182 + 4096 * epoch_len / 8 / 2 ** 16 and not disturbed and not loop.held
+            state = (loop.integ, loop.freq)
+
+
 def test_vectors_are_current():
     with tempfile.TemporaryDirectory(dir=os.environ.get("TMPDIR")) as directory:
         subprocess.run([sys.executable, os.path.join(MODEL, "make_vectors.py"), "--out", directory],

@@ -303,6 +303,58 @@ module tlt_core #(
     .claim_overrun    (claim_overrun)
   );
 
+  // Track carrier NCO disturbances, one cycle ahead of the tiles' input registers
+
+  // The loop holds an epoch whose prompt a selected channel did not wipe off along one even NCO ramp: a
+  // disabled sample, a phase write, a restart by a disable, or a run stop inside the epoch. A write acts after
+  // the samples at the tiles' ports in its cycle, so the window runs from the first sample's cycle up to the
+  // cycle before the last one's.
+  localparam logic [3:0] CH_CTRL = 4'd0;
+  localparam logic [3:0] CH_CARR_PHASE = 4'd4;
+
+  logic                epoch_open;
+  logic                epoch_window;
+  logic [CHANNELS-1:0] channel_enabled;
+  logic [CHANNELS-1:0] nco_write;
+  logic [CHANNELS-1:0] nco_event;
+  logic [CHANNELS-1:0] nco_disturbed;
+  logic [CHANNELS-1:0] prm_disturbed;
+
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      nco_write[ch] = cfg_valid && cfg_addr[7:4] == 4'(ch)
+                      && (cfg_addr[3:0] == CH_CARR_PHASE || (cfg_addr[3:0] == CH_CTRL && !cfg_wdata[0]));
+    end
+  end
+
+  assign epoch_window = (epoch_open || arr_valid) && !(arr_valid && arr_epoch);
+  assign nco_event = ((nco_write | {CHANNELS{!run}}) & {CHANNELS{epoch_window}}) | (~channel_enabled & {CHANNELS{arr_valid}});
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      epoch_open <= 1'b0;
+      channel_enabled <= '0;
+      nco_disturbed <= '0;
+      prm_disturbed <= '0;
+    end else begin
+      // Follow each tile's enable bit
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (cfg_valid && cfg_addr == {4'(ch), CH_CTRL}) begin
+          channel_enabled[ch] <= cfg_wdata[0];
+        end
+      end
+      if (arr_valid) begin
+        epoch_open <= !arr_epoch;
+      end
+      if (arr_valid && arr_epoch) begin
+        prm_disturbed <= nco_disturbed | nco_event;
+        nco_disturbed <= '0;
+      end else begin
+        nco_disturbed <= nco_disturbed | nco_event;
+      end
+    end
+  end
+
   // Steering loop
   logic epoch_incomplete;
   logic steer_freq_valid;
@@ -331,6 +383,7 @@ module tlt_core #(
     .prm_phase        (prm_phase),
     .enable           (steer_enable),
     .epoch_incomplete (epoch_incomplete),
+    .prm_disturbed    (prm_disturbed),
     .master_select    (master_select),
     .own_select       (own_select),
     .kp               (steer_kp),

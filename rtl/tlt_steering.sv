@@ -12,6 +12,7 @@ module tlt_steering #(
   input  logic [CHANNELS*16-1:0]   prm_phase,
   input  logic                     enable,
   input  logic                     epoch_incomplete,
+  input  logic [CHANNELS-1:0]      prm_disturbed,
   input  logic [CHANNELS-1:0]      master_select,
   input  logic [CHANNELS-1:0]      own_select,
   input  logic [3:0]               kp,
@@ -56,6 +57,7 @@ module tlt_steering #(
   logic        [15:0] own_phase;
   logic               enable_in;
   logic               incomplete_in;
+  logic               disturbed_in;
 
   logic signed [16:0] master_sum;
   logic signed [16:0] own_diff;
@@ -158,10 +160,12 @@ module tlt_steering #(
       prm_seen      <= 1'b0;
       enable_in     <= 1'b0;
       incomplete_in <= 1'b0;
+      disturbed_in  <= 1'b0;
     end else begin
       prm_seen      <= |prm_valid;
       enable_in     <= enable;
       incomplete_in <= epoch_incomplete;
+      disturbed_in  <= |(prm_disturbed & (master_select | own_select));
     end
   end
 
@@ -325,12 +329,12 @@ module tlt_steering #(
 
   assign start_angle = start_phase ^ {left_half, 15'd0};
 
-  // Hold on a faint prompt, a disabled loop or an incomplete epoch, from cycle 9
+  // Hold on a faint prompt, a disabled loop, an incomplete epoch or a disturbed NCO, from cycle 9
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
     end else if (product_valid) begin
-      held <= !enable_in || incomplete_in || faint;
+      held <= !enable_in || incomplete_in || disturbed_in || faint;
     end
   end
 

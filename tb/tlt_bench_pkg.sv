@@ -117,6 +117,9 @@ package tlt_bench_pkg;
     int            prompt_i;
     int            prompt_q;
     int            prompt_phase;
+    bit            sampled;
+    bit            disturbed;
+    bit            prompt_disturbed;
 
     function new(int number);
       id = number;
@@ -134,22 +137,38 @@ package tlt_bench_pkg;
       prompt_i = 0;
       prompt_q = 0;
       prompt_phase = 0;
+      sampled = 1'b0;
+      disturbed = 1'b0;
+      prompt_disturbed = 1'b0;
     endfunction
 
     // Apply a register write of this channel
+    // A phase write, or a disable, after the epoch's first sample disturbs the epoch's prompt. A frequency write
+    // does not, because it only bends the phase ramp.
     function void write(int register, logic [31:0] data);
       case (register)
         0: begin
           control = data[11:0] & 12'hFF3;
           chips = gold_code(int'(control[7:4]), int'(control[11:8]));
-          if (!control[0]) foreach (acc[k]) acc[k] = 0;
+          if (!control[0]) begin
+            foreach (acc[k]) acc[k] = 0;
+            disturbed |= sampled;
+          end
         end
         1: code_fcw = data;
         2: carr_fcw = data;
         3: slew = (slew + int'(data[10:0])) & 11'h7FF;
-        4: theta = data;
+        4: begin
+          theta = data;
+          disturbed |= sampled;
+        end
         default: ;
       endcase
+    endfunction
+
+    // Clear CTRL.run: the tiles keep the sums of the epoch's samples so far for the epoch that ends next
+    function void stop();
+      disturbed |= sampled;
     endfunction
 
     // Process one valid sample, then advance the NCOs while enabled
@@ -163,7 +182,11 @@ package tlt_bench_pkg;
       longint      value;
       logic [32:0] sum;
       if (mid) mid_theta = theta;
-      if (!control[0]) return;
+      sampled = 1'b1;
+      if (!control[0]) begin
+        disturbed = 1'b1;
+        return;
+      end
       s_re = control[1] ? clean_i : raw_i;
       s_im = control[1] ? clean_q : raw_q;
       p = wipe_sector(theta, wipe_error);
@@ -203,6 +226,9 @@ package tlt_bench_pkg;
       prompt_i = int'(wrap(acc[2] >>> 12, 16));
       prompt_q = int'(wrap(acc[3] >>> 12, 16));
       prompt_phase = int'(mid_theta[31:16]);
+      prompt_disturbed = disturbed;
+      disturbed = 1'b0;
+      sampled = 1'b0;
       foreach (acc[k]) acc[k] = 0;
     endfunction
   endclass
@@ -288,7 +314,8 @@ package tlt_bench_pkg;
     // One epoch, which measures theta_e even when held
     // The code loop runs only when both channels' code words reached the collector.
     function void update(bit enable, bit incomplete, int pm_re, int pm_im, int po_re, int po_im,
-                         int phi_m, int phi_o, logic [39:0] code_m, logic [39:0] code_o, bit code_ready);
+                         int phi_m, int phi_o, logic [39:0] code_m, logic [39:0] code_o, bit code_ready,
+                         bit disturbed = 1'b0);
       longint error;
       int     mag_m;
       int     mag_o;
@@ -298,7 +325,7 @@ package tlt_bench_pkg;
       mag_m = (pm_re < 0 ? -pm_re : pm_re) + (pm_im < 0 ? -pm_im : pm_im);
       mag_o = (po_re < 0 ? -po_re : po_re) + (po_im < 0 ? -po_im : po_im);
       too_small = mag_m < min_mag || mag_o < min_mag;
-      held = !enable || incomplete || too_small;
+      held = !enable || incomplete || disturbed || too_small;
       if (!held) begin
         error = longint'(theta_e) <<< 10;
         integ = saturate(integ + (error >>> ki), 32);

@@ -135,6 +135,7 @@ module tlt_chip_tb;
 
   // Register shadows
   logic [31:0] ctrl = 32'h0;
+  bit          run_stopped = 1'b0;
   int          epoch_len = 35000;
   int          steer_master = 0;
   int          steer_own = 1;
@@ -200,6 +201,7 @@ module tlt_chip_tb;
   // Keep the model in step with a register write
   function automatic void note_write(input logic [14:0] address, input logic [31:0] data);
     if (address == CTRL && data[1]) u_dac.enable_written = 1'b1;
+    if (address == CTRL && ctrl[0] && !data[0]) run_stopped = 1'b1;
     if (address == CTRL) ctrl = data & 32'h0F;
     if (address == EPOCH_LEN) epoch_len = int'(data[15:0]);
     if (address == STEER_SELECT) begin
@@ -313,6 +315,7 @@ module tlt_chip_tb;
     if (first_rise != 3) fail($sformatf("dac_clk rose first at clk edge %0d after rst_n, expected 3", first_rise));
     u_dac.rearm();
     ctrl = 32'h0;
+    run_stopped = 1'b0;
     epoch_len = 35000;
     steer_master = 0;
     steer_own = 1;
@@ -350,10 +353,16 @@ module tlt_chip_tb;
   endtask
 
   // Start a run: snapshot the channel models and note the epoch number
+  // A run stop before is taken to fall inside an epoch, which disturbs every channel in the first epoch. The
+  // fresh models hold no sums, so a caller restarts each enabled channel after such a stop.
   task automatic start_run(input logic [31:0] control);
     logic [31:0] data;
     reg_write(CTRL, control | RUN);
-    for (int k = 0; k < CHANNELS; k++) predicted[k] = new channels[k];
+    for (int k = 0; k < CHANNELS; k++) begin
+      predicted[k] = new channels[k];
+      predicted[k].disturbed = run_stopped;
+    end
+    run_stopped = 1'b0;
     predicted_epoch = 0;
     reg_read(EPOCH_COUNT, data);
     epoch_base = int'(data);
@@ -378,10 +387,19 @@ module tlt_chip_tb;
     return predicted[number].prompt_phase;
   endfunction
 
+  // Disturbed flag of a selected channel, never set for a number without a channel
+  function automatic bit selected_disturbed(input int number);
+    if (number >= CHANNELS) return 1'b0;
+    return predicted[number].prompt_disturbed;
+  endfunction
+
   function automatic logic [39:0] code_field(input int number);
     if (number >= CHANNELS) return 40'h0;
     return expect_dump[number][6][39:0];
   endfunction
+
+  // ADC edge of the first valid sample while the model takes its samples from the loopback, else -1
+  longint loopback_first = -1;
 
   // Channel writes made while no sample flowed, applied to the model between the two segments below
   logic [14:0] split_address [$];
@@ -413,6 +431,10 @@ module tlt_chip_tb;
       if (n == (writes_after < 0 ? count_a : writes_after) + 1) apply_split_writes();
       s_i = sample_i(n <= count_a ? sample_a : sample_b);
       s_q = sample_q(n <= count_a ? sample_a : sample_b);
+      if (loopback_first >= 0) begin
+        s_i = sample_i(loopback_sample[(loopback_first + longint'(predicted_epoch) * epoch_len + n - 1) % 65536]);
+        s_q = sample_q(loopback_sample[(loopback_first + longint'(predicted_epoch) * epoch_len + n - 1) % 65536]);
+      end
       if (s_i == -128 || s_i == 127 || s_q == -128 || s_q == 127) clip++;
       mag += (s_i < 0 ? -s_i : s_i) + (s_q < 0 ? -s_q : s_q);
       for (int k = 0; k < CHANNELS; k++) predicted[k].step(s_i, s_q, s_i, s_q, n == epoch_len / 2);
@@ -427,7 +449,8 @@ module tlt_chip_tb;
     loop_model.update(ctrl[3], incomplete_epoch.exists(predicted_epoch), prompt_field(steer_master, 0),
                       prompt_field(steer_master, 1), prompt_field(steer_own, 0), prompt_field(steer_own, 1),
                       prompt_field(steer_master, 2), prompt_field(steer_own, 2), code_field(steer_master),
-                      code_field(steer_own), steer_master < CHANNELS && steer_own < CHANNELS);
+                      code_field(steer_own), steer_master < CHANNELS && steer_own < CHANNELS,
+                      selected_disturbed(steer_master) || selected_disturbed(steer_own));
   endfunction
 
   // Advance the expected state through constant epochs
@@ -830,6 +853,7 @@ module tlt_chip_tb;
     reg_expect(SCRATCH, 32'hFFFFFFFF, 32'h0000_600D, "write frame 50 ns after the chip reset");
     u_dac.rearm();
     ctrl = 32'h0;
+    run_stopped = 1'b0;
     for (int k = 0; k < CHANNELS; k++) channels[k] = new(k);
     loop_model = new();
 
@@ -1317,9 +1341,14 @@ module tlt_chip_tb;
   // Carrier phase on the angle of sector 0's table entry, where the wipe-off stays in that sector with an error of 0
   localparam logic [31:0] ENTRY_PHASE = 32'h05C8_0000;
 
-  // Find the ADC edge of the first valid sample: the one whose epoch explains channel 0's words 0 to 5 in bank[0:5]
+  // Dump words of one channel, read for the searches below
+  logic [39:0] channel_words [8];
+
+  // Find the ADC edge of the first valid sample: the one whose epoch, from channel 0's start state, explains the
+  // words of channel_words chosen by compare
   // The run takes effect before the end of the write frame that sets it, about 40 edges before near.
-  function automatic longint first_loopback_edge(input longint near, input int length, output int explained);
+  function automatic longint first_loopback_edge(input longint near, input int length, input channel_model start,
+                                                 input logic [7:0] compare, output int explained);
     channel_model trial;
     logic [15:0]  sample;
     logic [47:0]  word;
@@ -1328,18 +1357,15 @@ module tlt_chip_tb;
     found = -1;
     explained = 0;
     for (longint first = near - 96; first <= near + 32; first++) begin
-      trial = new(0);
-      trial.write(1, 32'h0EF7_0C1D);
-      trial.write(4, ENTRY_PHASE);
-      trial.write(0, 32'h621);
+      trial = new start;
       for (int n = 0; n < length; n++) begin
         sample = loopback_sample[(first + n) % 65536];
         trial.step(sample_i(sample), sample_q(sample), sample_i(sample), sample_q(sample), 1'b0);
       end
       agree = 1'b1;
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 8; k++) begin
         word = trial.word(k);
-        if (word[39:0] != bank[k][39:0]) agree = 1'b0;
+        if (compare[k] && word[39:0] != channel_words[k]) agree = 1'b0;
       end
       if (agree) begin
         explained++;
@@ -1409,8 +1435,8 @@ module tlt_chip_tb;
     // The entry phase keeps the wipe-off in one sector for the whole epoch, so the search needs no rounding error.
     wait_result("first epoch of the loopback");
     u_spi.read_burst(RESULTS + 15'd16, 12);
-    for (int w = 0; w < 6; w++) bank[w] = {u_spi.burst[2 * w + 1], u_spi.burst[2 * w]};
-    first = first_loopback_edge(near, 2048, explained);
+    for (int w = 0; w < 6; w++) channel_words[w] = {u_spi.burst[2 * w + 1][7:0], u_spi.burst[2 * w]};
+    first = first_loopback_edge(near, 2048, channels[0], 8'h3F, explained);
     if (explained != 1) begin
       fail($sformatf("%0d first samples explain channel 0's first epoch", explained));
       loopback = 1'b0;
@@ -1515,6 +1541,479 @@ module tlt_chip_tb;
     note($sformatf("largest wipe-off share %0.2f degrees, largest STEER_PHASE angle %0.2f degrees, least margin %0.2f",
                    worst_share, worst, worst_margin));
     loopback = 1'b0;
+  endtask
+
+  // Steer_disturb run: channel NCOs moved inside an epoch, and the run stopped inside one, on the looped-back
+  // transmission. The model takes the ADC samples that the loopback drove, so every reading is compared exactly. A
+  // write's landing sample is found from the dump words that it moves, inside a window of 240 samples around the
+  // write frame's end. A carrier phase word fixes it modulo 512 samples at this frequency word.
+  localparam logic [31:0] DISTURB_FCW = 32'h0080_0000;
+  localparam logic [31:0] FCW_STEP = 32'h0000_4000;
+  longint      write_edges = 0;
+  int          write_lead = 0;
+  logic [31:0] last_freq = 32'h0;
+
+  // Wait for a position inside a loopback epoch, counted in ADC edges from its first valid sample
+  task automatic wait_position(input int relative, input int position);
+    while (u_adc.edges < loopback_first + longint'(relative - 1) * epoch_len + position) @(posedge clk);
+  endtask
+
+  function automatic int position_in(input int relative);
+    return int'(u_adc.edges - loopback_first - longint'(relative - 1) * epoch_len);
+  endfunction
+
+  // Check a quiet epoch's reading: not held, and within 1 degree plus the Steering loop section's CORDIC error for
+  // the smaller predicted prompt, plus a margin in units of pi/32768. Return the exact angle and the limit.
+  function automatic string check_quiet(input int relative, input logic [31:0] phase, input int margin = 0);
+    real magnitude [2];
+    real product_re;
+    real product_im;
+    real exact;
+    real bound;
+    int  angle;
+    int  limit;
+    int  number [2];
+    number = '{steer_master, steer_own};
+    foreach (number[c]) begin
+      magnitude[c] = $sqrt(real'(prompt_field(number[c], 0)) * real'(prompt_field(number[c], 0))
+                           + real'(prompt_field(number[c], 1)) * real'(prompt_field(number[c], 1)));
+    end
+    product_re = real'(prompt_field(number[0], 0)) * real'(prompt_field(number[1], 0))
+                 + real'(prompt_field(number[0], 1)) * real'(prompt_field(number[1], 1));
+    product_im = real'(prompt_field(number[0], 1)) * real'(prompt_field(number[1], 0))
+                 - real'(prompt_field(number[0], 0)) * real'(prompt_field(number[1], 1));
+    exact = $atan2(product_im, product_re) * 32768.0 / 3.141592653589793
+            + real'(int'($signed(16'(prompt_field(number[0], 2) - prompt_field(number[1], 2)))));
+    while (exact >= 32768.0) exact -= 65536.0;
+    while (exact < -32768.0) exact += 65536.0;
+    bound = cordic_error_bound(magnitude[0] < magnitude[1] ? magnitude[0] : magnitude[1]);
+    limit = int'($floor((1.0 + bound) * 32768.0 / 180.0)) + margin;
+    angle = int'($signed(phase[15:0]));
+    if (phase[16]) fail($sformatf("quiet epoch %0d held, STEER_PHASE %h", relative, phase));
+    if (bound < 0.0) begin
+      fail($sformatf("quiet epoch %0d: prompt magnitudes %0.0f and %0.0f, below the least one with a CORDIC bound (350)",
+                     relative, magnitude[0], magnitude[1]));
+    end else if (angle > limit || angle < -limit) begin
+      fail($sformatf("quiet epoch %0d reads %0.2f degrees, more than %0.2f", relative, real'(angle) * 180.0 / 32768.0,
+                     real'(limit) * 180.0 / 32768.0));
+    end
+    return $sformatf("|P| %0.0f and %0.0f, exact %0.2f degrees, limit %0.2f", magnitude[0], magnitude[1],
+                     exact * 180.0 / 32768.0, real'(limit) * 180.0 / 32768.0);
+  endfunction
+
+  // Compare STEER_PHASE, STEER_FREQ and the lock pin with the model of an epoch
+  function automatic void check_loop_state(input int relative, input logic [31:0] phase, input string what);
+    expect_equal($sformatf("%s: STEER_PHASE of epoch %0d", what, relative), phase[16:0], loop_model.phase_field());
+    if (lock !== loop_model.lock) fail($sformatf("%s: lock pin %b, expected %b", what, lock, loop_model.lock));
+  endfunction
+
+  // Read STEER_PHASE and STEER_FREQ of the last epoch, early in the next one
+  task automatic light_observe(input int relative, input string what);
+    logic [31:0] phase;
+    wait_position(relative + 1, 64);
+    reg_read(STEER_PHASE, phase);
+    reg_read(STEER_FREQ, last_freq);
+    if (position_in(relative + 1) >= epoch_len) fail($sformatf("%s: registers of epoch %0d read too late", what, relative));
+    predict_to(relative);
+    check_loop_state(relative, phase, what);
+    expect_equal($sformatf("%s: STEER_FREQ of epoch %0d", what, relative), last_freq, loop_model.freq[31:0]);
+    note($sformatf("%s: epoch %0d STEER_PHASE %h (%0.2f degrees) STEER_FREQ %0d, %s", what, relative, phase,
+                   real'(int'($signed(phase[15:0]))) * 180.0 / 32768.0, $signed(last_freq), check_quiet(relative, phase)));
+  endtask
+
+  // Read the header words 0 to 2 of the last epoch's bank
+  task automatic read_header(input int relative, input string what);
+    u_spi.read_burst(RESULTS, 6);
+    for (int w = 0; w < 3; w++) bank[w] = {u_spi.burst[2 * w + 1], u_spi.burst[2 * w]};
+    bank_epoch = int'(bank[0][31:0]);
+    expect_equal({what, ": bank epoch"}, bank_epoch, epoch_base + relative);
+    expect_equal({what, ": incomplete flag"}, bank[0][32], 0);
+  endtask
+
+  // Compare the header words with the model of an epoch
+  function automatic void check_header(input int relative, input string what);
+    expect_equal($sformatf("%s: GAIN_CLIP of epoch %0d", what, relative), bank[1][31:0], expect_clip);
+    expect_equal($sformatf("%s: GAIN_MAG of epoch %0d", what, relative), bank[1][63:32], expect_mag);
+    expect_equal($sformatf("%s: bank word 2 of epoch %0d", what, relative), bank[2],
+                 {loop_model.freq[31:0], loop_model.phase_field()});
+  endfunction
+
+  // Read and check a quiet epoch's bank header and STEER_PHASE
+  task automatic full_observe(input int relative, input string what);
+    logic [31:0] phase;
+    wait_position(relative + 1, 64);
+    read_header(relative, what);
+    reg_read(STEER_PHASE, phase);
+    if (position_in(relative + 1) >= epoch_len) fail($sformatf("%s: STEER_PHASE of epoch %0d read too late", what, relative));
+    predict_to(relative);
+    check_header(relative, what);
+    check_loop_state(relative, phase, what);
+    last_freq = bank[2][63:32];
+    note($sformatf("%s: epoch %0d STEER_PHASE %h (%0.2f degrees), bank word 2 %h, %s", what, relative, phase,
+                   real'(int'($signed(phase[15:0]))) * 180.0 / 32768.0, bank[2], check_quiet(relative, phase)));
+  endtask
+
+  // Write a register so that the write lands near a position of an epoch, and return where the frame ended
+  // The lead of a landing before its frame's end is taken from the first write whose landing was found.
+  task automatic disturb_write(input int relative, input int position, input logic [14:0] address,
+                               input logic [31:0] data, output int ended);
+    longint start;
+    wait_position(relative, position + write_lead - int'(write_edges));
+    start = u_adc.edges;
+    reg_write(address, data);
+    write_edges = u_adc.edges - start;
+    ended = position_in(relative);
+    note($sformatf("epoch %0d: register %h written with %h, frame ended at sample %0d", relative, address, data,
+                   ended));
+  endtask
+
+  // Read dump words of a channel from the newest bank, and check their headers
+  task automatic read_channel_words(input int number, input int first, input int count, input string what);
+    u_spi.read_burst(RESULTS + 15'(16 + 16 * number + 2 * first), 2 * count);
+    for (int w = 0; w < count; w++) begin
+      channel_words[first + w] = {u_spi.burst[2 * w + 1][7:0], u_spi.burst[2 * w]};
+      expect_equal($sformatf("%s: channel %0d word %0d bits 63:40", what, number, first + w),
+                   u_spi.burst[2 * w + 1][31:8], {16'h0, 4'(number), 3'(first + w), 1'b0});
+    end
+  endtask
+
+  // Read a channel's carrier phase word of the last epoch
+  task automatic read_theta(input int relative, input int number, input string what, output logic [31:0] theta);
+    if (position_in(relative + 1) >= epoch_len - 32) fail($sformatf("%s: word 7 of epoch %0d read too late", what, relative));
+    read_channel_words(number, 7, 1, what);
+    theta = channel_words[7][31:0];
+  endtask
+
+  // Find the sample count after which a write landed, from the chosen dump words of a channel at the epoch end
+  function automatic int landing_sample(input int relative, input int number, input logic [14:0] address,
+                                        input logic [31:0] data, input int ended, input logic [7:0] compare,
+                                        output int found);
+    channel_model trial;
+    logic [15:0]  sample;
+    logic [47:0]  word;
+    int           landing;
+    bit           agree;
+    predict_to(relative - 1);
+    found = 0;
+    landing = -1;
+    for (int after = ended - 120; after <= ended + 120; after++) begin
+      if (after < 1 || after >= epoch_len) continue;
+      trial = new predicted[number];
+      for (int n = 1; n <= epoch_len; n++) begin
+        if (n == after + 1) trial.write(int'(address[3:0]), data);
+        sample = loopback_sample[(loopback_first + longint'(relative - 1) * epoch_len + n - 1) % 65536];
+        trial.step(sample_i(sample), sample_q(sample), sample_i(sample), sample_q(sample), n == epoch_len / 2);
+      end
+      agree = 1'b1;
+      for (int w = 0; w < 8; w++) begin
+        word = trial.word(w);
+        if (compare[w] && word[39:0] != channel_words[w]) agree = 1'b0;
+      end
+      if (agree) begin
+        found++;
+        landing = after;
+      end
+    end
+    return landing;
+  endfunction
+
+  // Sum of a predicted prompt's magnitudes, as the loop compares it with STEER_MIN_MAG
+  function automatic int prompt_size(input int number);
+    return (prompt_field(number, 0) < 0 ? -prompt_field(number, 0) : prompt_field(number, 0))
+           + (prompt_field(number, 1) < 0 ? -prompt_field(number, 1) : prompt_field(number, 1));
+  endfunction
+
+  // Predict an epoch with a channel write at the landing sample, and check its bank header and STEER_PHASE
+  // A held epoch must be held for a disturbed selected channel. With expect_large, a hold for a faint prompt or
+  // an angle within 10 degrees fails, because the reading would then show nothing of the rule.
+  function automatic void check_written(input int relative, input int number, input logic [14:0] address,
+                                        input logic [31:0] data, input int ended, input logic [7:0] compare,
+                                        input logic [31:0] phase, input logic [31:0] freq_before,
+                                        input bit expect_held, input bit expect_large, input string what,
+                                        output int landing);
+    int found;
+    int angle;
+    bit faint;
+    bit disturbed;
+    landing = landing_sample(relative, number, address, data, ended, compare, found);
+    if (found != 1) begin
+      fail($sformatf("%s: %0d landing samples explain channel %0d's dump words", what, found, number));
+      return;
+    end
+    split_address.push_back(address);
+    split_data.push_back(data);
+    predict_epoch(epoch_len, 16'h0, 0, 16'h0, landing);
+    if (predicted_epoch != relative) fail($sformatf("%s: model at epoch %0d, expected %0d", what, predicted_epoch, relative));
+    check_header(relative, what);
+    check_loop_state(relative, phase, what);
+    angle = int'($signed(phase[15:0]));
+    disturbed = selected_disturbed(steer_master) || selected_disturbed(steer_own);
+    note($sformatf("%s: write landed after sample %0d, STEER_PHASE %h, angle %0.2f degrees, bank word 2 %h", what,
+                   landing, phase, real'(angle) * 180.0 / 32768.0, bank[2]));
+    note($sformatf("%s: master prompt (%0d, %0d), own prompt (%0d, %0d), STEER_MIN_MAG %0d, disturbed flags %0d%0d%0d",
+                   what, prompt_field(0, 0), prompt_field(0, 1), prompt_field(1, 0), prompt_field(1, 1),
+                   loop_model.min_mag, predicted[0].prompt_disturbed, predicted[1].prompt_disturbed,
+                   predicted[2].prompt_disturbed));
+    faint = prompt_size(steer_master) < loop_model.min_mag || prompt_size(steer_own) < loop_model.min_mag;
+    if (expect_held) begin
+      if (!loop_model.held || !disturbed) fail($sformatf("%s: the model did not hold epoch %0d", what, relative));
+      if (!phase[16]) fail($sformatf("%s: STEER_PHASE %h of epoch %0d is not held", what, phase, relative));
+      expect_equal({what, ": STEER_FREQ across the held epoch"}, bank[2][63:32], freq_before);
+    end else begin
+      if (loop_model.held || disturbed) fail($sformatf("%s: the model held epoch %0d", what, relative));
+      if (phase[16]) fail($sformatf("%s: STEER_PHASE %h of epoch %0d is held", what, phase, relative));
+    end
+    if (faint) note($sformatf("%s: a prompt is below STEER_MIN_MAG, so the epoch is held by its magnitude too", what));
+    if (expect_large && faint) fail($sformatf("%s: epoch %0d is held by its magnitude, which hides the rule", what, relative));
+    if (expect_large && angle <= 10 * 182 && angle >= -10 * 182) begin
+      fail($sformatf("%s: the unmended loop would act on %0.2f degrees only, so the run shows no hold", what,
+                     real'(angle) * 180.0 / 32768.0));
+    end
+    last_freq = bank[2][63:32];
+  endfunction
+
+  // Advance the expected state by the samples of an epoch before a run stop, whose sums the tiles keep
+  function automatic void predict_stop(input int count);
+    logic [15:0] sample;
+    for (int n = 1; n <= count; n++) begin
+      sample = loopback_sample[(loopback_first + longint'(predicted_epoch) * epoch_len + n - 1) % 65536];
+      for (int k = 0; k < CHANNELS; k++) begin
+        predicted[k].step(sample_i(sample), sample_q(sample), sample_i(sample), sample_q(sample), n == epoch_len / 2);
+      end
+    end
+    for (int k = 0; k < CHANNELS; k++) predicted[k].stop();
+  endfunction
+
+  // Stop the run near a position of an epoch and restart it at once, then check the epoch that ends next
+  // The count of samples before the stop comes from the master's carrier phase word, since the NCO holds while the
+  // run is stopped, and the first sample after the restart from the master's prompt sums.
+  task automatic stop_and_restart(input int relative, input int position, input string what);
+    logic [31:0] theta;
+    logic [31:0] start_theta;
+    logic [31:0] fcw;
+    longint      near;
+    longint      stop_edge;
+    longint      restart_first;
+    int          ended;
+    int          count;
+    int          found;
+    int          explained;
+    int          angle;
+    predict_to(relative - 1);
+    start_theta = predicted[0].theta;
+    fcw = predicted[0].carr_fcw;
+    disturb_write(relative, position, CTRL, TX_ENABLE | STEER_ENABLE, ended);
+    reg_write(CTRL, TX_ENABLE | RUN | STEER_ENABLE);
+    near = u_adc.edges;
+    note($sformatf("%s: CTRL %h written, frame ended at sample %0d", what, ctrl, position_in(relative)));
+
+    // Read the epoch that ends next: header, master prompt sums and carrier phase
+    while (u_adc.edges < near + epoch_len + 64) @(posedge clk);
+    read_header(relative, what);
+    read_channel_words(0, 2, 2, what);
+    read_channel_words(0, 7, 1, what);
+    theta = channel_words[7][31:0];
+
+    // Count the samples before the stop, each of which turned the master's NCO once
+    found = 0;
+    count = -1;
+    for (int k = ended - 120; k <= ended + 120; k++) begin
+      if (k < 1 || k >= epoch_len) continue;
+      if (start_theta + 32'(k + epoch_len) * fcw == theta) begin
+        found++;
+        count = k;
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("%s: %0d sample counts before the stop explain the master's carrier phase %h", what, found, theta));
+      return;
+    end
+    stop_edge = loopback_first + longint'(relative - 1) * epoch_len + count;
+    predict_stop(count);
+
+    // Find the first sample after the restart from the master's prompt sums, then number the epoch from it
+    restart_first = first_loopback_edge(near, epoch_len, predicted[0], 8'h0C, explained);
+    if (explained != 1) begin
+      fail($sformatf("%s: %0d first samples after the restart explain the master's prompt", what, explained));
+      return;
+    end
+    loopback_first = restart_first - longint'(relative - 1) * epoch_len;
+    if (position_in(relative + 1) >= epoch_len - 32) fail($sformatf("%s: words of epoch %0d read too late", what, relative));
+    note($sformatf("%s: %0d samples before the stop, first sample after the restart %0d edges after the last one",
+                   what, count, restart_first - stop_edge));
+
+    // Predict the epoch from the kept sums and check it held
+    predict_epoch(epoch_len, 16'h0, 0, 16'h0);
+    check_header(relative, what);
+    check_loop_state(relative, bank[2][31:0], what);
+    angle = int'($signed(bank[2][15:0]));
+    note($sformatf("%s: epoch %0d of %0d + %0d samples, bank word 2 %h, angle %0.2f degrees", what, relative, count,
+                   epoch_len, bank[2], real'(angle) * 180.0 / 32768.0));
+    note($sformatf("%s: master prompt (%0d, %0d), own prompt (%0d, %0d), disturbed flags %0d%0d%0d", what,
+                   prompt_field(0, 0), prompt_field(0, 1), prompt_field(1, 0), prompt_field(1, 1),
+                   predicted[0].prompt_disturbed, predicted[1].prompt_disturbed, predicted[2].prompt_disturbed));
+    if (!loop_model.held || !predicted[0].prompt_disturbed || !predicted[1].prompt_disturbed) begin
+      fail($sformatf("%s: the model did not hold epoch %0d for the stop", what, relative));
+    end
+    if (!bank[2][16]) fail($sformatf("%s: bank word 2 %h of epoch %0d is not held", what, bank[2], relative));
+    expect_equal({what, ": STEER_FREQ across the held epoch"}, bank[2][63:32], last_freq);
+    if (prompt_size(0) < loop_model.min_mag || prompt_size(1) < loop_model.min_mag) begin
+      fail($sformatf("%s: epoch %0d is held by its magnitude, which hides the rule", what, relative));
+    end
+  endtask
+
+  task automatic run_steer_disturb();
+    logic [31:0] data;
+    logic [31:0] phase;
+    logic [31:0] theta;
+    logic [31:0] step_data;
+    longint      near;
+    longint      start;
+    int          explained;
+    int          ended;
+    int          enable_ended;
+    int          enabled_at;
+    int          landed;
+    int          nearest;
+    int          bound;
+    watchdog_ns = 2.0e6;
+    basic_setup(2048, 16'h0000);
+    loopback_delay = 75;
+    loopback = 1'b1;
+
+    // Transmit, loop and channel settings, with channel 2 on the same signal but not selected
+    tx_setup(DISTURB_FCW, 32'h0, 8'h62, 300, 1'b1);
+    reg_write(CANC_DELAY, 32'(loopback_delay));
+    reg_write(IRQ_MASK, 32'h1 << RESULT_READY);
+    reg_write(STEER_SELECT, 32'h10);
+    reg_write(STEER_MIN_MAG, 32'd128);
+    for (int k = 0; k < 3; k++) begin
+      reg_write(15'h100 + 15'(16 * k), 32'h621);
+      reg_write(15'h101 + 15'(16 * k), 32'h0);
+      reg_write(15'h102 + 15'(16 * k), DISTURB_FCW);
+    end
+    reg_write(CTRL, TX_ENABLE);
+    reg_write(CTRL, TX_ENABLE | RUN);
+    near = u_adc.edges;
+    for (int k = 0; k < CHANNELS; k++) predicted[k] = new channels[k];
+    predicted_epoch = 0;
+    reg_read(EPOCH_COUNT, data);
+    epoch_base = int'(data);
+
+    // Run the loop from epoch 2, and stop the transmit checker before its frequency moves
+    wait_result("first epoch of the loopback");
+    start = u_adc.edges;
+    reg_write(CTRL, TX_ENABLE | RUN | STEER_ENABLE);
+    write_edges = u_adc.edges - start;
+    u_dac.tracking = 1'b0;
+
+    // Find the first valid sample from the master's first epoch
+    read_channel_words(0, 0, 6, "first epoch of the loopback");
+    loopback_first = first_loopback_edge(near, 2048, predicted[0], 8'h3F, explained);
+    if (explained != 1) begin
+      fail($sformatf("%0d first samples explain channel 0's first epoch", explained));
+      loopback = 1'b0;
+      loopback_first = -1;
+      return;
+    end
+    enabled_at = int'(start + write_edges - loopback_first - epoch_len);
+    note($sformatf("first valid sample at ADC edge %0d, loop enabled at sample %0d of epoch 2", loopback_first,
+                   enabled_at));
+    note($sformatf("write frames last %0d samples, %0d DAC samples checked before the loop ran", write_edges,
+                   u_dac.checked));
+    if (enabled_at < 0 || enabled_at >= epoch_len - 64) fail("loop not enabled inside epoch 2");
+
+    // Predict epoch 1 with the loop still disabled, because the enable landed in epoch 2
+    ctrl = ctrl & ~STEER_ENABLE;
+    predict_to(1);
+    ctrl = ctrl | STEER_ENABLE;
+    full_observe(2, "first loop epoch");
+    light_observe(3, "before the phase step");
+
+    // Case A: master phase stepped by about 103 degrees before the middle sample
+    step_data = predicted[0].theta + 32'(816) * DISTURB_FCW + phase_word(103.0);
+    disturb_write(4, 816, 15'h104, step_data, ended);
+    wait_position(5, 64);
+    read_header(4, "phase step");
+    read_theta(4, 0, "phase step", theta);
+    reg_read(STEER_PHASE, phase);
+    check_written(4, 0, 15'h104, step_data, ended, 8'h80, phase, last_freq, 1'b1, 1'b1, "phase step", landed);
+    write_lead = ended - landed;
+    full_observe(5, "after the phase step");
+    light_observe(6, "before the disable");
+
+    // Case B: master disabled after the middle sample of one epoch and enabled near the same place in the next
+    // STEER_MIN_MAG is 0 for the disabling epoch, whose master prompt is 0, so that only the disturbed flag holds it.
+    // The model keeps 0 until that epoch is predicted, although the chip takes 128 before the enable.
+    reg_write(STEER_MIN_MAG, 32'd0);
+    disturb_write(7, 1175, 15'h100, 32'h620, ended);
+    wait_position(8, 64);
+    read_header(7, "disabled master");
+    u_spi.write(STEER_MIN_MAG, 32'd128);
+    disturb_write(8, 1175, 15'h100, 32'h621, enable_ended);
+    read_theta(7, 0, "disabled master", theta);
+    reg_read(STEER_PHASE, phase);
+    check_written(7, 0, 15'h100, 32'h620, ended, 8'h80, phase, last_freq, 1'b1, 1'b1, "disabled master", landed);
+    loop_model.min_mag = 128;
+    wait_position(9, 64);
+    read_header(8, "enabled master");
+    read_theta(8, 0, "enabled master", theta);
+    reg_read(STEER_PHASE, phase);
+    check_written(8, 0, 15'h100, 32'h621, enable_ended, 8'h80, phase, last_freq, 1'b1, 1'b1, "enabled master",
+                  landed);
+    full_observe(9, "after the enable");
+    full_observe(10, "second epoch after the enable");
+    light_observe(11, "before the frequency step");
+
+    // Frequency step of the master at the middle sample, which bends its phase ramp by at most 0.35 degrees
+    disturb_write(12, 1024, 15'h102, DISTURB_FCW + FCW_STEP, ended);
+    wait_position(13, 64);
+    read_header(12, "frequency step");
+    read_theta(12, 0, "frequency step", theta);
+    reg_read(STEER_PHASE, phase);
+    check_written(12, 0, 15'h102, DISTURB_FCW + FCW_STEP, ended, 8'h80, phase, last_freq, 1'b0, 1'b0,
+                  "frequency step", landed);
+    if (landed > 0) begin
+      nearest = landed < epoch_len - landed ? landed : epoch_len - landed;
+      bound = int'((longint'(FCW_STEP) * nearest * nearest / (2 * epoch_len) + 65535) / 65536);
+      note($sformatf("frequency step: bound %0.2f degrees after sample %0d, %s", real'(bound) * 180.0 / 32768.0, landed,
+                     check_quiet(12, phase, bound)));
+    end
+    light_observe(13, "after the frequency step");
+
+    // Carrier phase of channel 2, which is not selected, stepped by about 137 degrees
+    step_data = predicted[2].theta + 32'(1024) * DISTURB_FCW + phase_word(137.0);
+    disturb_write(14, 1024, 15'h124, step_data, ended);
+    wait_position(15, 64);
+    read_header(14, "unselected phase step");
+    read_theta(14, 2, "unselected phase step", theta);
+    reg_read(STEER_PHASE, phase);
+    check_written(14, 2, 15'h124, step_data, ended, 8'h80, phase, last_freq, 1'b0, 1'b0, "unselected phase step",
+                  landed);
+    if (!predicted[2].prompt_disturbed) fail("unselected phase step: channel 2 is not disturbed in the model");
+    note({"unselected phase step: ", check_quiet(14, phase)});
+    light_observe(15, "after the unselected phase step");
+
+    // Code slew of the master by one chip, onto a chip equal to the prompt's, found from its late sums
+    if (predicted[0].chips[predicted[0].half_chip / 2] != predicted[0].chips[(predicted[0].half_chip + 2) % 2046 / 2]) begin
+      fail("code slew: the master's prompt chip changes with a slew of one chip");
+    end
+    disturb_write(16, 1024, 15'h103, 32'd2, ended);
+    wait_position(17, 64);
+    read_header(16, "code slew");
+    read_channel_words(0, 4, 2, "code slew");
+    reg_read(STEER_PHASE, phase);
+    if (position_in(17) >= epoch_len) fail("code slew: STEER_PHASE of epoch 16 read too late");
+    check_written(16, 0, 15'h103, 32'd2, ended, 8'h30, phase, last_freq, 1'b0, 1'b0, "code slew", landed);
+    note({"code slew: ", check_quiet(16, phase)});
+    light_observe(17, "after the code slew");
+
+    // Run stopped near the middle sample and set again at once
+    stop_and_restart(18, 1024, "run stop");
+    full_observe(19, "after the run stop");
+    full_observe(20, "second epoch after the run stop");
+    loopback = 1'b0;
+    loopback_first = -1;
   endtask
 
   // Transmit tone for the delay run: 65/4096 turn a sample, so every replica index holds its own phase
@@ -2061,8 +2560,8 @@ module tlt_chip_tb;
              4.0 * period_ns);
 
     case (test_name)
-      "workload", "resets", "fifo", "adc_stop", "delay", "claim", "spi", "steer", "steer_still", "channels",
-      "test_mode": ;
+      "workload", "resets", "fifo", "adc_stop", "delay", "claim", "spi", "steer", "steer_still", "steer_disturb",
+      "channels", "test_mode": ;
       default: fail({"unknown test ", test_name});
     endcase
     if (errors != 0) run_done = 1'b1;
@@ -2137,6 +2636,14 @@ module tlt_chip_tb;
     wait (clock_ready);
     if (test_name == "steer_still") begin
       run_steer_still();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (clock_ready);
+    if (test_name == "steer_disturb") begin
+      run_steer_disturb();
       run_done = 1'b1;
     end
   end

@@ -12,7 +12,7 @@ WHICH=${1:-all}
 shift || true
 SELECTED=("$@")
 
-CHIP_RUNS=(workload resets fifo adc_stop delay claim spi steer steer_still channels test_mode)
+CHIP_RUNS=(workload resets fifo adc_stop delay claim spi steer steer_still steer_disturb channels test_mode)
 CHANNEL_RUNS=(workload track_id7 wrap wrap_id13 swing resets stopped_reset)
 CORE_RUNS=(ten_channels)
 

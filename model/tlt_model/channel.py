@@ -82,6 +82,9 @@ class Channel:
         self.accumulators = [0] * 6
         self.mid_theta = 0
         self.prompt = (0, 0, 0)
+        self.sampled = False
+        self.disturbed = False
+        self.prompt_disturbed = False
 
     @property
     def enabled(self):
@@ -101,6 +104,7 @@ class Channel:
             self.control = data & 0xFF3
             if not self.enabled:
                 self.accumulators = [0] * 6
+                self.disturbed |= self.sampled
         elif register == CH_CODE_FCW:
             self.code_nco.code_fcw = data
         elif register == CH_CARR_FCW:
@@ -109,14 +113,22 @@ class Channel:
             self.code_nco.add_slew(data)
         elif register == CH_CARR_PHASE:
             self.theta = data
+            self.disturbed |= self.sampled
+
+    def stop(self):
+        """Clear CTRL.run, which leaves the running epoch's sums to the next epoch."""
+        self.disturbed |= self.sampled
 
     def step(self, raw, clean, epoch=False, mid=False):
         """Process one valid sample, return the 8 dump words at an epoch end."""
         if mid:
             self.mid_theta = self.theta
+        self.sampled = not epoch
 
         # Accumulate and advance only while enabled
-        if self.enabled:
+        if not self.enabled:
+            self.disturbed = True
+        else:
             sample = clean if self.control & 2 else raw
             p, self.rounding_error = carrier_sector(self.theta, self.rounding_error)
             b_re, b_im = wipe_off(sample, p)
@@ -138,5 +150,7 @@ class Channel:
         prompt_i = wrap(self.accumulators[2] >> 12, 16)
         prompt_q = wrap(self.accumulators[3] >> 12, 16)
         self.prompt = (prompt_i, prompt_q, self.mid_theta >> 16)
+        self.prompt_disturbed = self.disturbed
+        self.disturbed = False
         self.accumulators = [0] * 6
         return words

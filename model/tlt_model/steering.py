@@ -62,11 +62,11 @@ class SteeringLoop:
         self.lock = False
 
     def update(self, enable, incomplete, prompt_master, prompt_own, phase_master, phase_own,
-               code_master=0, code_own=0):
+               code_master=0, code_own=0, disturbed=False):
         """Run one epoch. Every epoch measures theta_e, and a held epoch changes no state."""
         self.theta_e = phase_error(prompt_master, prompt_own, phase_master, phase_own)
         weak = magnitude(prompt_master) < self.min_mag or magnitude(prompt_own) < self.min_mag
-        self.held = (not enable) or incomplete or weak
+        self.held = (not enable) or incomplete or disturbed or weak
 
         # Filter and code loop
         if not self.held:

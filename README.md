@@ -5,6 +5,13 @@ It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and s
 
 <img src="runs/images/tlt_chip_release_1.6.png" width="480" alt="Release 1.6 of the chip, routed, with its pad ring and its spare clusters marked">
 
+## After release 1.6
+
+The steering loop now holds an epoch in which the master or the own channel was disabled at a sample, had its carrier phase written or its accumulators restarted by a disable, or in which `CTRL.run` was cleared, while the epoch ran (Design review, W6 and D1 to D8).
+Such an epoch's prompt was not wiped off along one even NCO ramp, so the middle sample's phase did not remove the wipe-off's angle: a 103-degree phase step read 38 degrees and a late enable 86 degrees, and the loop acted on them.
+The change is in the top's RTL (`tlt_core`, `tlt_steering`); the tile is unchanged.
+Its layout and sign-off have not been rebuilt yet, so every figure below is release 1.6's, of the RTL before this change.
+
 ## Release 1.6, not signed off
 
 Release 1.6 is the build of commit b380178 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 03:26 UTC on 2026-12-25; its record is [runs/release_1.6.rst](runs/release_1.6.rst).
@@ -26,7 +33,7 @@ Open, and known weaknesses:
 - The tile's utilization, 70.77% against the project's 70% bound: the tile's outline is fixed at RTL freeze, and release 1.5's new registers grew its cells inside it.
 - Three clock pins at the slow corner, 177.5 ps on `u_replica.request_index[0]` and two write data registers of a replica bank against the 135 ps aim (review row T6); sign-off's 150 ps limit at the typical corner is met (116.6 ps). `make clock-pin-slew` reads it.
 - `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
-- A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude, and an epoch in which a selected channel is enabled or its phase written gives a wrong angle that the loop does not hold (Design review, W6 and W7).
+- A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude (Design review, W7). Release 1.6 also gives a wrong angle, which the loop does not hold, in an epoch in which a selected channel is enabled or its phase written (W6); the RTL after it holds such an epoch.
 - The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
 
