@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic before any design work, and a second reading later added the cases S1 to S3.
-Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run, and D1 to D8 from a review of the fix of W6.
+Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run and E4 from the log of a development run of the chip, and D1 to D8 from a review of the fix of W6.
 Each row gives the failing case, its severity, the fix that the design now carries, and the test or run that shows it.
 Testbench runs are named by their plusargs (``test=NAME``) and are listed in the verification page.
 A run marked planned has not been made yet.
@@ -420,6 +420,11 @@ The ECO of the next flow was run on that release's routed chip before the next r
      - low
      - The flow's timing report counts a fanout without the diodes and notes those pins apart as ``diode_fanouts`` (``flow/chip_sta.tcl``).
      - ``chip_eco_1.5.rst``: release 1.5's final chip reads one limit miss (the SRAM pin) and three diode fanouts, where the earlier count read four misses.
+   * - E4
+     - The ECO rounds kept a round by its timing alone and did not read the router's remaining violations. On the RTL with the steering loop's hold, a second round's detailed route kept one Metal5 short for 58 iterations before it cleared; a round left with such a short, and better timing, would have been kept and failed the layout checks.
+     - medium
+     - A round whose route summary counts a router violation is not kept, and the rounds stop at the best one before it; a summary without the count stops the stage (``flow/chip_eco_rounds.py``).
+     - Its reader returned 1 on a summary with one violation and stopped the stage on a summary without the count; the release run's ECO summary shows the rounds that it kept.
 
 Found in the review of the steering loop's hold
 ------------------------------------------------

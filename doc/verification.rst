@@ -647,13 +647,14 @@ That is sign-off's own rule for replacing a mutant: it changes no output under a
 So sign-off's proof of 16 cannot decide on the whole chip at any patience, and the chip's row in ``signoff/pending`` starts with ``tool:``.
 The other four, 8, 14, 23 and 24, are proved only under the chip's legal use (loads 7 cycles apart, outputs compared while valid, ``test_mode`` held, reads compared while acknowledged), which is not that rule, and they would stay survivors if sign-off could decide them.
 Had sign-off replaced 16, the draw over all modules would hold 25 caught of 29 and one new mutant, and would pass only if the bench caught that one; no run shows which mutant it would be.
+The numbers in this paragraph are release 1.6's draw; in the current draw the five are 8, 15, 17, 24 and 25, and sign-off's proof of 17 stops at the same 20 s limit.
 
 Mutant proofs
 ~~~~~~~~~~~~~
 
-Eight of the chip's drawn mutants survive every bench run of the current draw: 8, 14, 16, 23 and 24 of the draw over all modules, and 92, 102 and 108 of the control draw.
+Eight of the chip's drawn mutants survive every bench run of the current draw: 8, 15, 17, 24 and 25 of the draw over all modules, and 92, 102 and 108 of the control draw. The disturbed flags of the top added mutation sites, so release 1.6's draw gave the first five the numbers 8, 14, 16, 23 and 24.
 No legal use of the chip reaches any of them, so each is proved equivalent instead of tested, and none of them is caught by a test.
-The table gives each proof with the number that its mutant had when the proof was written: 15 of the earlier draw is 16 now, 98 is 102, 106 is 108, and 23 and 92 keep their numbers.
+The table gives each proof with the number that its mutant had when the proof was written: 15 of the earlier draw is 17 now, 23 is 24, 98 is 102, 106 is 108, and 92 keeps its number.
 Mutant 28 of the earlier draw, a tile's NCO clock gate, is not drawn now, and its proof stays.
 Two of the tile's drawn mutants survive every tile run for the same reason, 0 of the draw over all modules and 99 of the control draw.
 A proof holds the original RTL and a mutated copy side by side in a harness (``tests/formal/*_miter.sv``), feeds both the same free inputs, and raises ``bad`` on any difference in what leaves the harness.

@@ -76,6 +76,17 @@ def measure(stage):
     return result
 
 
+# Read the router's remaining violations from a round's route summary
+def route_violations(output):
+    text = os.path.join(REPORTS, f"{output}_route.txt")
+    with open(text) as lines:
+        for entry in lines:
+            fields = entry.split()
+            if len(fields) == 3 and fields[:2] == ["router", "violations"]:
+                return int(fields[2])
+    fail(f"{text} has no router violations count")
+
+
 def line(stage, figures):
     return (f"{stage:16s} setup {figures['setup']:8.3f} ns (TNS {figures['setup_tns']:8.3f})  hold {figures['hold']:7.3f} ns"
             f"  limit misses {figures['misses']:4d}")
@@ -99,6 +110,12 @@ for round_number in range(1, ROUNDS + 1):
                SPEF_PATTERN=os.path.join(BUILD, f"{stage}_CORNER.spef")):
         summary.append(f"{output:16s} failed, see {output}.log")
         report(f"round {round_number} failed, keeping {best_stage}")
+        break
+    # A round whose routing is left with a short or a spacing fault would fail the layout checks, so it is not kept
+    violations = route_violations(output)
+    if violations:
+        summary.append(f"{output:16s} left {violations} router violations, see reports/{output}_route.txt")
+        report(f"round {round_number} left {violations} router violations, keeping {best_stage}")
         break
     figures = measure(output)
     summary.append(line(output, figures))
