@@ -307,7 +307,7 @@ The work on row H1 for release 1.2 found the following, each shown on the develo
      - Sign-off's clock pin slew on the release 1.2 chip is 145.7 ps at the typical corner against its 150 ps limit, on ``u_cordic.stage[4]``. The tree builder hung that register straight on the branch net ``clknet_7_104__leaf_clk_centre_regs``, 541 um by Manhattan distance from its ``sg13g2_buf_8`` with 0.151 pF of wire. The clock stage gives such a register a buffer of its own only beyond 600 um, so this one was left on the branch. Release 1.1.1's worst was 105.2 ps.
      - low
      - None in release 1.2: the limit is met and the flow's rule is unchanged for this release. A later job can choose the registers to separate by the branch net's slew at the typical corner, or lower the distance, and judge it at clock tree synthesis.
-     - ``release_1.2.rst``: sign-off's clocks check (145.7 ps, 0 of 3,096 pins over), and the net's report on the final database. ``chip_gating.rst``: the gated chip's clock stage mends every register clock pin over 100 ps of slew on the placement's estimate, by the slew and not by distance alone, and sign-off's clocks check on its routed development build gives 83.5 ps at worst. ``release_1.3.rst``: sign-off's clocks check gives 90.3 ps at the typical corner (0 of 3,100 pins over 150 ps), and a reading of all 3,116 clock pins of the top, one OpenSTA session a corner, gives 132.5 ps at the slow corner and 66.6 ps at the fast corner, so no pin is over 135 ps; closed. ``release_1.4.rst``: the same reading gives 161.0 ps at the slow corner on three ``u_replica.request_index`` registers, on a leaf net whose buffer stands about 570 um from them. ``release_1.6.rst``: ``make clock-pin-slew`` gives 177.5 ps at the slow corner on ``u_replica.request_index[0]`` and two write data registers of ``g_side[0].g_bank[0]`` (116.6 ps typical, 78.1 ps fast), with every other pin under 131 ps. The aim is not met again, and the row is open.
+     - ``release_1.2.rst``: sign-off's clocks check (145.7 ps, 0 of 3,096 pins over), and the net's report on the final database. ``chip_gating.rst``: the gated chip's clock stage mends every register clock pin over 100 ps of slew on the placement's estimate, by the slew and not by distance alone, and sign-off's clocks check on its routed development build gives 83.5 ps at worst. ``release_1.3.rst``: sign-off's clocks check gives 90.3 ps at the typical corner (0 of 3,100 pins over 150 ps), and a reading of all 3,116 clock pins of the top, one OpenSTA session a corner, gives 132.5 ps at the slow corner and 66.6 ps at the fast corner, so no pin is over 135 ps; closed. ``release_1.4.rst``: the same reading gives 161.0 ps at the slow corner on three ``u_replica.request_index`` registers, on a leaf net whose buffer stands about 570 um from them. ``release_1.6.rst``: ``make clock-pin-slew`` gives 177.5 ps at the slow corner on ``u_replica.request_index[0]`` and two write data registers of ``g_side[0].g_bank[0]`` (116.6 ps typical, 78.1 ps fast), with every other pin under 131 ps. The aim is not met again, and the row is open. ``release_1.7.rst``: on that release's new layout, with the clock stage unchanged, the same reading gives 128.8 ps at the slow corner on ``u_cordic.u_y_even.a[19]`` (88.2 ps typical, 64.7 ps fast), so no pin is over 135 ps; the aim is met on that layout, by its placement and not by a change to the rule, so the rule stays as it is.
    * - G1
      - The top's clock gating plan kept each gate open for the first edge after the core reset's release, as the tile does, with the hold multiplexers removed. At that edge the Gold code would step one chip ahead, the PPS period counter would count one code period, the replica's written count would take a phantom write, LAT_RX would read 0xFFFE, and the register file's read data and acknowledge toggle would load, so a core reset in the middle of a read frame would show the host a valid word in place of the late word.
      - high

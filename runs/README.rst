@@ -687,6 +687,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - not read; sign-off's cell_area_um2 513,360
+   * - ``release_1.7.rst``
+     - tile, release 1.7, clean checkout of ``fb25407``: release 1.5's tile, the same final DEF
+     - whole sign-off run, SIGNOFF PASS, and its ``--release`` run; own utilization 70.77% over 70%
+     - +0.053
+     - 0
+     - +0.103
+     - 0
+     - clean
+     - 108,187
+   * - ``release_1.7.rst``
+     - chip, release 1.7, the same run: the top's steering hold, a new layout
+     - whole sign-off run, SIGNOFF OPEN on the mutant check alone (a ``tool:`` row), not signed off; own skew script fails on the shift-mode skew, 0.647 ns over 0.6 ns
+     - +0.1014
+     - 0
+     - +0.0501
+     - 0
+     - clean, density included
+     - not read; sign-off's cell_area_um2 518,639
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

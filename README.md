@@ -3,41 +3,39 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.6.png" width="480" alt="Release 1.6 of the chip, routed, with its pad ring and its spare clusters marked">
+<img src="runs/images/tlt_chip_release_1.7.png" width="480" alt="Release 1.7 of the chip, routed, with its pad ring and its spare clusters marked">
 
-## After release 1.6
+## Release 1.7, not signed off
 
-The steering loop now holds an epoch in which the master or the own channel was disabled at a sample, had its carrier phase written or its accumulators restarted by a disable, or in which `CTRL.run` was cleared, while the epoch ran (Design review, W6 and D1 to D8).
-Such an epoch's prompt was not wiped off along one even NCO ramp, so the middle sample's phase did not remove the wipe-off's angle: a 103-degree phase step read 38 degrees and a late enable 86 degrees, and the loop acted on them.
-The change is in the top's RTL (`tlt_core`, `tlt_steering`); the tile is unchanged.
-Its layout and sign-off have not been rebuilt yet, so every figure below is release 1.6's, of the RTL before this change.
+Release 1.7 is the build of commit fb25407 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 12:43 UTC on 2026-12-25 and ended at 15:20 UTC, 2 h 37 min later; its record is [runs/release_1.7.rst](runs/release_1.7.rst).
+It changes the top's RTL and the chip's ECO stage:
 
-## Release 1.6, not signed off
+- The steering loop holds an epoch in which the master or the own channel met a sample disabled, had its carrier phase written or its accumulators restarted by a disable, or in which `CTRL.run` was cleared, while the epoch ran (Design review, W6 and D1 to D8). Such an epoch's prompt is not wiped off along one even NCO ramp, so the middle sample's phase does not remove the wipe-off's angle; on the RTL before, a 103-degree phase step read 38 degrees and a late enable 86 degrees, and the loop acted on them. The change is in `tlt_core` and `tlt_steering`; the tile is unchanged.
+- The ECO rounds keep no round whose detailed route the router left with a violation (E4).
 
-Release 1.6 is the build of commit b380178 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 03:26 UTC on 2026-12-25; its record is [runs/release_1.6.rst](runs/release_1.6.rst).
-It changes the chip's ECO stage and nothing else, so the RTL, the constraints and both levels' layouts up to the chip's detailed route are release 1.5's (the tile's final DEF and the chip's global route have the same sha256):
-
-- The ECO reroutes only the nets whose pins changed. It had rerouted every net of a cell with one rewired pin, all of an SRAM's nets for one buffered input, and release 1.5's second round lost 0.39 ns beside them (Design review, E1).
-- It buffers a slow-edged driver (over 0.8 ns) whose path is within 0.10 ns of a miss, not only on a failing path; release 1.5's worst path ran through such a cell, the CORDIC's `sg13g2_xnor2_1` (E2).
-- The flow's timing reports count a fanout without antenna diodes, as sign-off does, and note those pins apart (E3).
-
-The ECO of this flow was first run on release 1.5's routed database, where it met timing and every limit in two rounds ([runs/chip_eco_1.5.rst](runs/chip_eco_1.5.rst)); the release run repeated those figures exactly.
 Every figure of the targets table below comes from the release run unless the row names another source.
 
-**Release 1.6 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`, and its `--release` run passes. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught, which stays open as a `tool:` row. Setup is +0.067 ns and hold +0.053 ns, every pin meets its slew limit, DRC and LVS are clean, IR drop is 0.69% and power 62.9 mW.
-The project's own checks ran in the same command after the sign-off runs: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script, flat timing over both levels, current density, the spares, the bus plan, `make netlist-latency` on the RTL and both final netlists, `make flow-against-signoff` (all twelve slacks within 0.5 ps) and the ten-channel bench pass; the tile's utilization script reads 70.77% against its own bound of 70% and fails, which is the command's exit status 2. `make handoff` built its 25 views.
+**Release 1.7 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`, and its `--release` run passes. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught, which stays open as a `tool:` row. Setup is +0.101 ns and hold +0.050 ns, every pin meets its slew limit, DRC and LVS are clean, IR drop is 0.72% and power 63.9 mW.
+The project's own checks ran in the same command after the sign-off runs: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, flat timing over both levels, current density, the spares, the bus plan, `make netlist-latency` on the RTL and both final netlists, `make flow-against-signoff` (all twelve slacks within 0.5 ps) and the ten-channel bench pass. Two fail, which is the command's exit status 2: the chip's skew script, on the shift mode's clock skew at the slow corner, 0.647 ns against 0.6 ns, and the tile's utilization script, 70.77% against its own bound of 70%. `make handoff` built its 25 views.
 
 Open, and known weaknesses:
 
-- The chip's mutant check (a `tool:` row in `signoff/pending`): sign-off's own proof of survivor 16 stops at its 20 s limit, while `make formal` proves 16 equivalent. It was tried again under signoff 1.6d in this job, with the same result.
+- The chip's mutant check (a `tool:` row in `signoff/pending`): sign-off's own proof of survivor 17 stops at its 20 s limit, while `make formal` proves 17 equivalent. It was tried again under signoff 1.6d in this job, before the run and inside it, with the same result.
+- The chip's clock skew in the shift mode at the slow corner, 0.647 ns against 0.6 ns, from the core tree's latest register (3.262 ns) to the ADC tree, which the core clock reaches through its test multiplexer (2.615 ns). The ECO's clock trim leaves the ADC and SPI trees out; the functional mode's skew, 0.570 ns, is met, no chain link is short of hold, and the scan shift with the slow corner's SDF passes.
 - The tile's utilization, 70.77% against the project's 70% bound: the tile's outline is fixed at RTL freeze, and release 1.5's new registers grew its cells inside it.
-- Three clock pins at the slow corner, 177.5 ps on `u_replica.request_index[0]` and two write data registers of a replica bank against the 135 ps aim (review row T6); sign-off's 150 ps limit at the typical corner is met (116.6 ps). `make clock-pin-slew` reads it.
 - `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
-- A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude (Design review, W7). Release 1.6 also gives a wrong angle, which the loop does not hold, in an epoch in which a selected channel is enabled or its phase written (W6); the RTL after it holds such an epoch.
+- A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude (W7).
+- A held epoch clears the lock count, so one carrier phase write to a locked master drops `lock` and raises `lock_change` though the carriers did not move (D3). A code slew or a tap or source change inside an epoch is not held and moves the angle by the carrier offset times the shift, 5.3 degrees for a tap change at the middle sample with the signal 1 kHz off both NCOs (D4). A `CH_CARR_FCW` step is not held either; it moves the angle by at most `d * L / 8` units of 2^-32 turn (D2). The cycle at which a write starts and stops counting at the epoch's edges (D5) is not covered by a test, since the testbench does not place a write on a given cycle.
 - The SDF shift runs leave out conditional IOPATHs and the SRAMs' bus pins (Scan page), and the chip's equivalence checks cover the functional mode only.
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
 
 **Release 1.2 (commit 84a3699) is the last signed-off release.**
+
+## Release 1.6, not signed off
+
+Release 1.6 is the build of commit b380178 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, 03:26 to 07:40 UTC on 2026-12-25; its record is [runs/release_1.6.rst](runs/release_1.6.rst).
+It changed the chip's ECO stage alone: the ECO rerouted only the nets whose pins changed, buffered slow-edged drivers within 0.10 ns of a miss, and the flow's reports counted fanout without antenna diodes (E1 to E3).
+The tile gave `SIGNOFF PASS tlt_channel: 27 passed` and the chip `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`, with setup +0.067 ns and hold +0.053 ns; the tile's utilization read 70.77% against the project's 70% bound, and three clock pins read 177.5 ps at the slow corner against the 135 ps aim.
 
 ## Release 1.5, not signed off
 
@@ -65,50 +63,57 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Targets
 
-Release 1.6's figures, from its run (`release_1.6.rst`), of commit b380178; the chip is not signed off. Misses are in bold.
+Release 1.7's figures, from its run (`release_1.7.rst`), of commit fb25407; the chip is not signed off. Misses are in bold.
 
 | Target | Limit | Tile | Chip |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | +0.067 ns (`setup_slack_ns=0.067396`), inside the CORDIC; +0.712 ns typical, +0.790 ns fast |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.053 ns, fast corner, both modes (`hold_slack_ns=0.05261`) |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | +0.101 ns (`setup_slack_ns=0.10136`), a register read and the CORDIC; +0.723 ns typical, +0.802 ns fast |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.050 ns, fast corner, both modes (`hold_slack_ns=0.050068`) |
 | ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met in sign-off's slack check |
 | Slew, capacitance and fanout | Liberty and SDC limits | met | met in sign-off's electrical check, every mode and corner; the 18 pad pins facing the board are held to their delay tables' range |
-| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 116.6 ps, typical (sign-off), on `u_replica.request_index[0]`; **177.5 ps at the slow corner** on that register and two of `g_side[0].g_bank[0]`'s write data registers, over the aim (`make clock-pin-slew`) |
-| Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.108 ns, slow |
-| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.537 ns slow, 0.403 ns typical, 0.329 ns fast, over 8,275 clock pins |
-| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.537 ns slow, 0.403 ns typical, 0.329 ns fast, over 8,490 clock pins |
-| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.076 ns fast, +0.023 ns with a 10% derate |
-| Port-register spread from the mean | 0.3 ns | 0.064 ns (sign-off) | 26 ps (skew script); sign-off's clocks check passed |
-| Flat timing over both levels | setup and hold met | +0.053 ns setup, +0.103 ns hold | +0.061 ns setup at the slow corner, +0.053 ns hold at the fast corner |
-| Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters | 39 clusters, 546 cells, 293.4 um |
-| Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 50.99%, core 1,995.84 um, die 2,721.60 um |
-| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.6595 of 680,406 segments |
-| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,118 to 2,122 |
+| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 88.2 ps, typical (sign-off), on `u_cordic.u_y_even.a[19]`; 128.8 ps at the slow corner on the same register, within the aim (`scripts/clock_pin_slew.tcl`, run by hand on the release's final chip) |
+| Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.262 ns, slow |
+| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.570 ns slow, 0.443 ns typical, 0.349 ns fast, over 8,295 clock pins |
+| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | **0.647 ns slow**, 0.499 ns typical, 0.382 ns fast, over 8,510 clock pins |
+| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.081 ns fast, +0.014 ns with a 10% derate |
+| Port-register spread from the mean | 0.3 ns | 0.064 ns (sign-off) | 22 ps (skew script); sign-off's clocks check passed |
+| Flat timing over both levels | setup and hold met | +0.053 ns setup, +0.103 ns hold | +0.062 ns setup at the slow corner, +0.050 ns hold at the fast corner |
+| Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters | 38 clusters, 532 cells, 293.4 um |
+| Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 51.13%, core 1,995.84 um, die 2,721.60 um |
+| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.7037 of 682,788 segments |
+| Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,123 to 2,127 |
 | Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; `make netlist-latency` passes on the RTL and both final netlists |
 | Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | passed in sign-off's routing check and the bus plan |
-| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.69% on `VDD` (8.26 mV), 0.55% on `VSS` (6.58 mV), fed at the supply pads |
-| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 62.9 mW (`power_mw=62.948`; release 1.5: 62.946), each tile counted at its own 3.95 mW |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.72% on `VDD` (8.69 mV), 0.58% on `VSS` (6.96 mV), fed at the supply pads |
+| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 63.9 mW (`power_mw=63.946`; release 1.6: 62.948), each tile counted at its own 3.95 mW |
 | LVS | clean | clean | clean |
 | DRC with the flow's fill | clean | clean | clean with the flow's fill; sign-off leaves out, as inside the kit's cells, the 843 markers where each bond pad meets its I/O cell |
 | Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | passed | **25 of 30, open** (a `tool:` row) |
-| Standard cells | 31,000 planned, corrected to about 58,000 | 5,160 (synthesis) | 27,088 at the top and 58,048 with six tiles (synthesis report) |
+| Standard cells | 31,000 planned, corrected to about 58,000 | 5,160 (synthesis) | 27,095 at the top and 58,055 with six tiles (synthesis report) |
 
-The tile is release 1.5's (the same final DEF), so its figures are release 1.5's, repeated by this run's sign-off and own checks. The figures that moved from release 1.5, and their causes, are listed in the release record.
+The tile is release 1.5's (the same final DEF), so its figures are release 1.5's, repeated by this run's sign-off and own checks. The chip's layout is new, since its synthesis changed; the figures that moved from release 1.6, and their causes, are listed in the release record.
 
 ## Cell count
 
 The plan estimated 31,000 standard cells; the chip has about 58,000 with `CHANNELS = 6`, and that figure is the corrected estimate.
 `CHANNELS = 6` is the value in the accepted range of 6 to 10 that comes nearest the plan, and no function was added or left out to meet it.
-In release 1.5 synthesis counts 5,160 cells in a tile (917 flip-flops), six times over, and 27,088 at the top (3,098 flip-flops): the steering loop 12,467, the canceller 6,356, the transmit generator 3,137, the registers 1,922, the receive interface 1,801, the dump collector 946, the SPI port 338 and 121 in the rest, 58,048 in all.
+In release 1.7 synthesis counts 5,160 cells in a tile (917 flip-flops), six times over, and 27,095 at the top (3,118 flip-flops): the steering loop 12,372, the canceller 6,356, the transmit generator 3,141, the registers 1,922, the receive interface 1,801, the dump collector 946, the SPI port 338 and 219 in the rest, 58,055 in all.
 The steering loop is four times the plan's 3,500, for its CORDIC, its three loop filters and the prompt multiplexers of six channels. The tile holds six 28-bit accumulators with their epoch copies for the dump chain, two 32-bit NCOs with the wipe-off's error and phase, the code generators and the configuration.
 Placement, the clock trees and repair add buffers on top of these counts.
-Sign-off's `synth_cells` counts every instance of the synthesized netlist except the SRAMs, the tiles and the supply pads, so it adds the signal pads and tie cells that the synthesis report leaves out: in release 1.5, 5,033 for the tile and the chip's figure in `runs/signoff.csv` for the chip.
+Sign-off's `synth_cells` counts every instance of the synthesized netlist except the SRAMs, the tiles and the supply pads, so it adds the signal pads and tie cells that the synthesis report leaves out: in release 1.7, 5,033 for the tile and the chip's figure in `runs/signoff.csv` for the chip.
 
 ## Status
 
-What release 1.6 closes and leaves open is listed under release 1.6 above, from its run, and the records of earlier releases give theirs. Release 1.6 changed no RTL.
+What release 1.7 closes and leaves open is listed under release 1.7 above, from its run, and the records of earlier releases give theirs.
 
-RTL freeze was declared at commit 28e5b0e. Since then the RTL has changed three times, each for a report or a failing test: the top's clock gating (commit cf80b5c), taken from the power measurement; and in release 1.5 the tile's wipe-off and the epoch counter's least length, for two function faults, and the tile's accumulator clear, for the tile's timing. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
+RTL freeze was declared at commit 28e5b0e. Since then the RTL has changed four times, each for a report or a failing test: the top's clock gating (commit cf80b5c), taken from the power measurement; in release 1.5 the tile's wipe-off and the epoch counter's least length, for two function faults, and the tile's accumulator clear, for the tile's timing; and in release 1.7 the steering loop's hold of a disturbed epoch (commit a6bfe0f, top only), for a function fault with a failing test. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
+
+## Changes between release 1.6 and release 1.7
+
+- `tlt_core` watches the configuration bus and the sample stream at the tiles' ports, keeps a copy of each channel's enable bit, and sets a channel's disturbed flag for an epoch on a sample that meets it disabled, or, from the cycle of the epoch's first sample to the cycle before its last one's, on a `CH_CARR_PHASE` write, a `CH_CTRL` write with enable 0, or `CTRL.run` at 0. `tlt_steering` holds an epoch in which the master or the own channel is disturbed, as it holds an incomplete one: `STEER_PHASE` bit 16 set, the loop's state and the transmit frequency unchanged, the lock count cleared (Design review, W6 and D1 to D8). A `CH_CARR_FCW` write does not hold.
+- The testbench: the bench models follow the rule, and `test=steer_disturb` in the chip bench holds a phase step, a disable, a late enable and a run stop, and not a frequency step, an unselected channel's phase step or a code slew; it fails with 32 errors on the RTL of release 1.6. The reference model has the disturbed flag and `test_steering_disturbed_epochs`.
+- The documents: the Datapath page's Steering loop (the hold, the frequency-step bound, the code and tap shift, the lock on a held epoch), the Specification's Hold rules, the Interface page's result bank word 2, the Units and Verification pages, and rows W6, D1 to D8 and E4 of the Design review page. The Datapath page no longer asks the host to clear `CTRL.steer_enable` for such an epoch.
+- The chip's ECO rounds (`flow/chip_eco_rounds.py`) keep no round whose route summary counts a router violation (E4).
 
 ## Changes between release 1.5 and release 1.6
 
@@ -199,7 +204,7 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run, and 31 min 37 s (1,897 s) on a clean checkout of b380178, the release 1.6 commit, beside the first half hour of its release run. It also runs the ten-channel core bench (`make bench-core`).
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run, 31 min 37 s (1,897 s) on a clean checkout of b380178, the release 1.6 commit, beside the first half hour of its release run, and 17 min 45 s (1,065 s) on a clean checkout of fb25407, the release 1.7 commit, on a new machine beside the first 18 minutes of its release run. It also runs the ten-channel core bench (`make bench-core`).
 
 - `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (2 h 33 min on a clean checkout of the release 1.3 commit and 3 h 34 min on the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off or own check that fails, and goes on past an open one, so that its exit status 0 does not by itself mean signed off; `make -k signoff` runs every target past a failing one, as release 1.6's run did, and `make -k own-checks own-checks-chip check-bus-plan-chip` runs every own check alone
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
