@@ -54,7 +54,7 @@ A leaf net over that slew takes the largest buffer as its driver instead, which 
 The tree is built without the tree builder's dummy loads, since the balance above evens the branches.
 The balance on global routes reads estimates, and a few pins at either end of the spread come out of it late or early once the wires are extracted.
 The ECO therefore trims the extremes on the extracted wires at the slow corner: an SRAM clocked later than the latest register takes its own clock buffer's input from one level nearer the tap, and registers clocked more than 0.55 ns before the latest register take one buffer ahead of their clock pins.
-It leaves out the ADC and SPI trees, which the core clock reaches only through their test multiplexers.
+It leaves the ADC and SPI trees' registers out of that count, since the functional mode clocks them apart; but in the shift mode the core clock reaches them through their test multiplexers, so where a tree's earliest register is then clocked more than 0.55 ns before the latest register, one more buffer goes ahead of its multiplexer's test input, which the functional mode never uses.
 
 .. list-table:: Insertion delay budget at the slow corner
    :header-rows: 1

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic before any design work, and a second reading later added the cases S1 to S3.
-Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run and E4 from the log of a development run of the chip, and D1 to D8 from a review of the fix of W6.
+Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run, E4 from the log of a development run of the chip and E5 from a release run's own checks, and D1 to D8 from a review of the fix of W6.
 Each row gives the failing case, its severity, the fix that the design now carries, and the test or run that shows it.
 Testbench runs are named by their plusargs (``test=NAME``) and are listed in the verification page.
 A run marked planned has not been made yet.
@@ -425,6 +425,11 @@ The ECO of the next flow was run on that release's routed chip before the next r
      - medium
      - A round whose route summary counts a router violation is not kept, and the rounds stop at the best one before it; a summary without the count stops the stage (``flow/chip_eco_rounds.py``).
      - Its reader returned 1 on a summary with one violation and stopped the stage on a summary without the count; the release run's ECO summary shows the rounds that it kept.
+   * - E5
+     - The ECO's clock trim raised the core tree's early registers to within 0.55 ns of its latest, but left out the ADC and SPI trees, which the functional mode clocks apart and the shift mode reaches through their test multiplexers. Release 1.7's latest register came out at 3.262 ns at the slow corner and the ADC tree's earliest at 2.615 ns in the shift mode, so the shift mode's skew read 0.647 ns against its 0.6 ns limit.
+     - medium
+     - Each round times the shift mode too, and where a multiplexed tree's earliest register is clocked more than ``eco_clock_skew`` before the latest register, one more buffer goes ahead of its multiplexer's test input, which the functional mode never uses (``flow/chip_eco_clock.tcl``). The multiplexer's lookup skips the antenna diode that repair hangs on its functional input.
+     - ``chip_eco_1.7.rst``: the ECO of this flow on release 1.7's routed chip puts one buffer ahead of each multiplexer in its first round, and the shift mode then reads the ADC tree's earliest register at 2.753 ns and the SPI tree's at 2.777 ns at the slow corner, against the core tree's 2.692 to 3.263 ns.
 
 Found in the review of the steering loop's hold
 ------------------------------------------------

@@ -100,4 +100,52 @@ dict for {name loads} $early {
   incr index
   incr clock_edits
 }
+# In the shift mode the core clock reaches the ADC and SPI trees through their test multiplexers. The clock stage
+# balanced each tree's middle arrival with the core tree's on estimates, and the trim above leaves these trees out,
+# since the functional mode clocks them apart; but on the extracted wires the core tree's latest register can end
+# further than eco_clock_skew past a multiplexed tree's earliest register (3.262 ns against the ADC tree's 2.615 ns
+# at the slow corner, 0.647 ns of shift-mode skew). Put one more buffer ahead of such a multiplexer's clk input, which
+# the functional mode never uses.
+shift_case 1
+set muxed_earliest [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set tree [feeding_tree [$iterm getNet]]
+  if {$tree eq "clk"} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} {
+    utl::error FLW 175 "No shift-mode clock arrival at [get_full_name $pin]."
+  }
+  if {![dict exists $muxed_earliest $tree] || $arrival < [dict get $muxed_earliest $tree]} {
+    dict set muxed_earliest $tree $arrival
+  }
+}
+shift_case 0
+foreach port {adc_clk spi_sclk} {
+  if {![dict exists $muxed_earliest $port]} {
+    utl::error FLW 176 "No register of the $port tree is clocked in the shift mode."
+  }
+  set arrival [dict get $muxed_earliest $port]
+  if {$arrival >= $threshold} {
+    utl::info FLW 177 [format "The %s tree's earliest register is clocked at %.3f ns in the shift mode." $port $arrival]
+    continue
+  }
+  set mux NULL
+  foreach iterm [[core_net $port] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A0"} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq "NULL"} {
+    utl::error FLW 179 "The $port test multiplexer is not found."
+  }
+  set input [$mux findITerm A1]
+  set feed [$input getNet]
+  delay_ahead $input ${port}_shift_$::env(ECO_OUTPUT)
+  lappend clock_nets $feed [$input getNet]
+  incr clock_edits
+  utl::info FLW 178 [format "The %s tree's earliest register is clocked at %.3f ns in the shift mode, before %.3f ns:\
+    one buffer put ahead of %s/A1." $port $arrival $threshold [$mux getName]]
+}
 utl::info FLW 171 "Trimmed the clock with $clock_edits edits."

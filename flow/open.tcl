@@ -136,8 +136,9 @@ proc feeding_tree {net} {
   if {![info exists ::muxed_trees]} {
     set ::muxed_trees [dict create]
     foreach port {adc_clk spi_sclk} {
+      # The multiplexer is the core net's load with an output; after antenna repair a diode hangs there too
       foreach iterm [[core_net $port] getITerms] {
-        if {![[[$iterm getInst] getMaster] isPad]} {
+        if {![[[$iterm getInst] getMaster] isPad] && [[$iterm getInst] findITerm X] ne "NULL"} {
           dict set ::muxed_trees [[[$iterm getInst] findITerm X] getNet] $port
         }
       }

@@ -5,6 +5,12 @@ It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and s
 
 <img src="runs/images/tlt_chip_release_1.7.png" width="480" alt="Release 1.7 of the chip, routed, with its pad ring and its spare clusters marked">
 
+## After release 1.7
+
+The chip's ECO now trims the shift mode's clock skew too: where a test-multiplexed tree's earliest register is clocked more than 0.55 ns before the latest register, one more buffer goes ahead of its multiplexer's test input (Design review, E5).
+On release 1.7's routed chip it puts one buffer ahead of each multiplexer in the first round, and the ADC tree's earliest register then reads 2.753 ns against the core tree's 2.692 to 3.263 ns at the slow corner.
+The flow changes and the RTL does not; until this flow's release run ends, every figure below is release 1.7's.
+
 ## Release 1.7, not signed off
 
 Release 1.7 is the build of commit fb25407 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 12:43 UTC on 2026-12-25 and ended at 15:20 UTC, 2 h 37 min later; its record is [runs/release_1.7.rst](runs/release_1.7.rst).
