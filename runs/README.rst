@@ -705,6 +705,15 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - not read; sign-off's cell_area_um2 518,639
+   * - ``chip_eco_1.7.rst``
+     - chip, development: the ECO of ``5ad986e`` on release 1.7's routed chip
+     - ECO, final stage and own skew script; shift-mode skew 0.569 ns, the script passes; no sign-off run
+     - +0.1027
+     - 0
+     - +0.0505
+     - 0
+     - router 0
+     - not read
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

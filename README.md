@@ -8,8 +8,8 @@ It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and s
 ## After release 1.7
 
 The chip's ECO now trims the shift mode's clock skew too: where a test-multiplexed tree's earliest register is clocked more than 0.55 ns before the latest register, one more buffer goes ahead of its multiplexer's test input (Design review, E5).
-On release 1.7's routed chip it puts one buffer ahead of each multiplexer in the first round, and the ADC tree's earliest register then reads 2.753 ns against the core tree's 2.692 to 3.263 ns at the slow corner.
-The flow changes and the RTL does not; until this flow's release run ends, every figure below is release 1.7's.
+On release 1.7's routed chip it put one buffer ahead of each multiplexer in the first round; the skew script then read the shift mode's skew at the slow corner as 0.569 ns and passed, with setup and hold within 1.3 ps of release 1.7's ([runs/chip_eco_1.7.rst](runs/chip_eco_1.7.rst)).
+The flow changes and the RTL does not; its release run, from a clean checkout of commit 5ad986e, has not ended, so every figure below is release 1.7's.
 
 ## Release 1.7, not signed off
 
