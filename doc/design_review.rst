@@ -429,7 +429,7 @@ The ECO of the next flow was run on that release's routed chip before the next r
      - The ECO's clock trim raised the core tree's early registers to within 0.55 ns of its latest, but left out the ADC and SPI trees, which the functional mode clocks apart and the shift mode reaches through their test multiplexers. Release 1.7's latest register came out at 3.262 ns at the slow corner and the ADC tree's earliest at 2.615 ns in the shift mode, so the shift mode's skew read 0.647 ns against its 0.6 ns limit.
      - medium
      - Each round times the shift mode too, and where a multiplexed tree's earliest register is clocked more than ``eco_clock_skew`` before the latest register, one more buffer goes ahead of its multiplexer's test input, which the functional mode never uses (``flow/chip_eco_clock.tcl``). The multiplexer's lookup skips the antenna diode that repair hangs on its functional input.
-     - ``chip_eco_1.7.rst``: the ECO of this flow on release 1.7's routed chip puts one buffer ahead of each multiplexer in its first round, and the shift mode then reads the ADC tree's earliest register at 2.753 ns and the SPI tree's at 2.777 ns at the slow corner, against the core tree's 2.692 to 3.263 ns.
+     - ``chip_eco_1.7.rst``: the ECO of this flow on release 1.7's routed chip puts one buffer ahead of each multiplexer in its first round, and the shift mode then reads the ADC tree's earliest register at 2.753 ns and the SPI tree's at 2.777 ns at the slow corner, against the core tree's 2.692 to 3.263 ns. ``release_1.7.1.rst``: the release run repeats that ECO exactly, and the chip's skew script passes with 0.569 ns in both modes at the slow corner.
 
 Found in the review of the steering loop's hold
 ------------------------------------------------

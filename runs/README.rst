@@ -714,6 +714,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - router 0
      - not read
+   * - ``release_1.7.1.rst``
+     - tile, release 1.7.1, clean checkout of ``5ad986e``: release 1.5's tile, the same final DEF
+     - whole sign-off run, SIGNOFF PASS, and its ``--release`` run; own utilization 70.77% over 70%
+     - +0.053
+     - 0
+     - +0.103
+     - 0
+     - clean
+     - 108,187
+   * - ``release_1.7.1.rst``
+     - chip, release 1.7.1, the same run: the ECO of ``chip_eco_1.7.rst``, the same kept database
+     - whole sign-off run, SIGNOFF OPEN on the mutant check alone (a ``tool:`` row), not signed off; own skew script passes, 0.569 ns
+     - +0.1027
+     - 0
+     - +0.0505
+     - 0
+     - clean, density included
+     - not read; sign-off's cell_area_um2 518,480
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

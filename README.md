@@ -3,31 +3,24 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.7.png" width="480" alt="Release 1.7 of the chip, routed, with its pad ring and its spare clusters marked">
+<img src="runs/images/tlt_chip_release_1.7.1.png" width="480" alt="Release 1.7.1 of the chip, routed, with its pad ring and its spare clusters marked">
 
-## After release 1.7
+## Release 1.7.1, not signed off
 
-The chip's ECO now trims the shift mode's clock skew too: where a test-multiplexed tree's earliest register is clocked more than 0.55 ns before the latest register, one more buffer goes ahead of its multiplexer's test input (Design review, E5).
-On release 1.7's routed chip it put one buffer ahead of each multiplexer in the first round; the skew script then read the shift mode's skew at the slow corner as 0.569 ns and passed, with setup and hold within 1.3 ps of release 1.7's ([runs/chip_eco_1.7.rst](runs/chip_eco_1.7.rst)).
-The flow changes and the RTL does not; its release run, from a clean checkout of commit 5ad986e, has not ended, so every figure below is release 1.7's.
+Release 1.7.1 is the build of commit 5ad986e by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 15:53 UTC on 2026-12-25 and ended at 19:00 UTC, 3 h 7 min later; its record is [runs/release_1.7.1.rst](runs/release_1.7.1.rst).
+It changes the chip's ECO stage and nothing else, so the RTL, the constraints and both levels' layouts up to the chip's detailed route are release 1.7's (the tile's final DEF and the chip's global route have the same sha256):
 
-## Release 1.7, not signed off
+- The ECO's clock trim times the shift mode too, and puts one more buffer ahead of a test multiplexer's `clk` input where its tree's earliest register is clocked more than 0.55 ns before the latest register (Design review, E5). Release 1.7's shift-mode skew read 0.647 ns against the 0.6 ns limit, since the trim had left these trees out.
 
-Release 1.7 is the build of commit fb25407 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 12:43 UTC on 2026-12-25 and ended at 15:20 UTC, 2 h 37 min later; its record is [runs/release_1.7.rst](runs/release_1.7.rst).
-It changes the top's RTL and the chip's ECO stage:
-
-- The steering loop holds an epoch in which the master or the own channel met a sample disabled, had its carrier phase written or its accumulators restarted by a disable, or in which `CTRL.run` was cleared, while the epoch ran (Design review, W6 and D1 to D8). Such an epoch's prompt is not wiped off along one even NCO ramp, so the middle sample's phase does not remove the wipe-off's angle; on the RTL before, a 103-degree phase step read 38 degrees and a late enable 86 degrees, and the loop acted on them. The change is in `tlt_core` and `tlt_steering`; the tile is unchanged.
-- The ECO rounds keep no round whose detailed route the router left with a violation (E4).
-
+The ECO of this flow was first run on release 1.7's routed database ([runs/chip_eco_1.7.rst](runs/chip_eco_1.7.rst)); the release run repeated it exactly (the same kept database and final DEF).
 Every figure of the targets table below comes from the release run unless the row names another source.
 
-**Release 1.7 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`, and its `--release` run passes. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught, which stays open as a `tool:` row. Setup is +0.101 ns and hold +0.050 ns, every pin meets its slew limit, DRC and LVS are clean, IR drop is 0.72% and power 63.9 mW.
-The project's own checks ran in the same command after the sign-off runs: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, flat timing over both levels, current density, the spares, the bus plan, `make netlist-latency` on the RTL and both final netlists, `make flow-against-signoff` (all twelve slacks within 0.5 ps) and the ten-channel bench pass. Two fail, which is the command's exit status 2: the chip's skew script, on the shift mode's clock skew at the slow corner, 0.647 ns against 0.6 ns, and the tile's utilization script, 70.77% against its own bound of 70%. `make handoff` built its 25 views.
+**Release 1.7.1 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`, and its `--release` run passes. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught, which stays open as a `tool:` row. Setup is +0.103 ns and hold +0.050 ns, every pin meets its slew limit, DRC and LVS are clean, IR drop is 0.72% and power 64.0 mW.
+The project's own checks ran in the same command after the sign-off runs: the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script (shift-mode skew 0.569 ns, where release 1.7 failed at 0.647 ns), flat timing over both levels, current density, the spares, the bus plan, `make netlist-latency` on the RTL and both final netlists, `make flow-against-signoff` (all twelve slacks within 0.1 ps) and the ten-channel bench pass; the tile's utilization script reads 70.77% against its own bound of 70% and fails, which is the command's exit status 2. `make handoff` built its 25 views.
 
 Open, and known weaknesses:
 
-- The chip's mutant check (a `tool:` row in `signoff/pending`): sign-off's own proof of survivor 17 stops at its 20 s limit, while `make formal` proves 17 equivalent. It was tried again under signoff 1.6d in this job, before the run and inside it, with the same result.
-- The chip's clock skew in the shift mode at the slow corner, 0.647 ns against 0.6 ns, from the core tree's latest register (3.262 ns) to the ADC tree, which the core clock reaches through its test multiplexer (2.615 ns). The ECO's clock trim leaves the ADC and SPI trees out; the functional mode's skew, 0.570 ns, is met, no chain link is short of hold, and the scan shift with the slow corner's SDF passes.
+- The chip's mutant check (a `tool:` row in `signoff/pending`): sign-off's own proof of survivor 17 stops at its 20 s limit, while `make formal` proves 17 equivalent. It was tried again under signoff 1.6d in releases 1.7 and 1.7.1, with the same result.
 - The tile's utilization, 70.77% against the project's 70% bound: the tile's outline is fixed at RTL freeze, and release 1.5's new registers grew its cells inside it.
 - `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
 - A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude (W7).
@@ -36,6 +29,12 @@ Open, and known weaknesses:
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
 
 **Release 1.2 (commit 84a3699) is the last signed-off release.**
+
+## Release 1.7, not signed off
+
+Release 1.7 is the build of commit fb25407 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, 12:43 to 15:20 UTC on 2026-12-25; its record is [runs/release_1.7.rst](runs/release_1.7.rst).
+It laid out the steering loop's hold of a disturbed epoch (the top's RTL; Design review, W6 and D1 to D8) and made the ECO rounds keep no round with router violations (E4).
+The tile gave `SIGNOFF PASS tlt_channel: 27 passed` and the chip `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`, with setup +0.101 ns and hold +0.050 ns; the chip's own skew script failed on the shift mode's skew, 0.647 ns against 0.6 ns, and the tile's utilization read 70.77% against the project's 70% bound.
 
 ## Release 1.6, not signed off
 
@@ -69,35 +68,35 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Targets
 
-Release 1.7's figures, from its run (`release_1.7.rst`), of commit fb25407; the chip is not signed off. Misses are in bold.
+Release 1.7.1's figures, from its run (`release_1.7.1.rst`), of commit 5ad986e; the chip is not signed off. Misses are in bold.
 
 | Target | Limit | Tile | Chip |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | +0.101 ns (`setup_slack_ns=0.10136`), a register read and the CORDIC; +0.723 ns typical, +0.802 ns fast |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.050 ns, fast corner, both modes (`hold_slack_ns=0.050068`) |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | +0.103 ns (`setup_slack_ns=0.10273`), a register read and the CORDIC; +0.723 ns typical, +0.802 ns fast |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.050 ns, fast corner, both modes (`hold_slack_ns=0.050463`) |
 | ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met in sign-off's slack check |
 | Slew, capacitance and fanout | Liberty and SDC limits | met | met in sign-off's electrical check, every mode and corner; the 18 pad pins facing the board are held to their delay tables' range |
-| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 88.2 ps, typical (sign-off), on `u_cordic.u_y_even.a[19]`; 128.8 ps at the slow corner on the same register, within the aim (`scripts/clock_pin_slew.tcl`, run by hand on the release's final chip) |
-| Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.262 ns, slow |
-| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.570 ns slow, 0.443 ns typical, 0.349 ns fast, over 8,295 clock pins |
-| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | **0.647 ns slow**, 0.499 ns typical, 0.382 ns fast, over 8,510 clock pins |
-| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.081 ns fast, +0.014 ns with a 10% derate |
+| Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 88.1 ps, typical (sign-off), on `u_cordic.u_y_even.a[19]`; 128.7 ps at the slow corner on the same register, within the aim (`scripts/clock_pin_slew.tcl`, run by hand on the release's final chip) |
+| Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.261 ns, slow |
+| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.569 ns slow, 0.442 ns typical, 0.349 ns fast, over 8,295 clock pins |
+| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.569 ns slow, 0.442 ns typical, 0.349 ns fast, over 8,510 clock pins |
+| Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.080 ns fast, +0.014 ns with a 10% derate |
 | Port-register spread from the mean | 0.3 ns | 0.064 ns (sign-off) | 22 ps (skew script); sign-off's clocks check passed |
-| Flat timing over both levels | setup and hold met | +0.053 ns setup, +0.103 ns hold | +0.062 ns setup at the slow corner, +0.050 ns hold at the fast corner |
+| Flat timing over both levels | setup and hold met | +0.053 ns setup, +0.103 ns hold | +0.062 ns setup at the slow corner, +0.051 ns hold at the fast corner |
 | Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters | 38 clusters, 532 cells, 293.4 um |
-| Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 51.13%, core 1,995.84 um, die 2,721.60 um |
-| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.7037 of 682,788 segments |
+| Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 51.12%, core 1,995.84 um, die 2,721.60 um |
+| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.7037 of 682,741 segments |
 | Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,123 to 2,127 |
 | Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; `make netlist-latency` passes on the RTL and both final netlists |
 | Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | passed in sign-off's routing check and the bus plan |
 | Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.72% on `VDD` (8.69 mV), 0.58% on `VSS` (6.96 mV), fed at the supply pads |
-| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 63.9 mW (`power_mw=63.946`; release 1.6: 62.948), each tile counted at its own 3.95 mW |
+| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 64.0 mW (`power_mw=63.952`; release 1.7: 63.946), each tile counted at its own 3.95 mW |
 | LVS | clean | clean | clean |
 | DRC with the flow's fill | clean | clean | clean with the flow's fill; sign-off leaves out, as inside the kit's cells, the 843 markers where each bond pad meets its I/O cell |
 | Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | passed | **25 of 30, open** (a `tool:` row) |
 | Standard cells | 31,000 planned, corrected to about 58,000 | 5,160 (synthesis) | 27,095 at the top and 58,055 with six tiles (synthesis report) |
 
-The tile is release 1.5's (the same final DEF), so its figures are release 1.5's, repeated by this run's sign-off and own checks. The chip's layout is new, since its synthesis changed; the figures that moved from release 1.6, and their causes, are listed in the release record.
+The tile is release 1.5's (the same final DEF), so its figures are release 1.5's, repeated by this run's sign-off and own checks. The chip is release 1.7's up to its detailed route; the figures that moved from release 1.7, and their causes, are listed in the release record.
 
 ## Cell count
 
@@ -110,9 +109,15 @@ Sign-off's `synth_cells` counts every instance of the synthesized netlist except
 
 ## Status
 
-What release 1.7 closes and leaves open is listed under release 1.7 above, from its run, and the records of earlier releases give theirs.
+What release 1.7.1 closes and leaves open is listed under release 1.7.1 above, from its run, and the records of earlier releases give theirs.
 
 RTL freeze was declared at commit 28e5b0e. Since then the RTL has changed four times, each for a report or a failing test: the top's clock gating (commit cf80b5c), taken from the power measurement; in release 1.5 the tile's wipe-off and the epoch counter's least length, for two function faults, and the tile's accumulator clear, for the tile's timing; and in release 1.7 the steering loop's hold of a disturbed epoch (commit a6bfe0f, top only), for a function fault with a failing test. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
+
+## Changes between release 1.7 and release 1.7.1
+
+- The chip's ECO clock trim (`flow/chip_eco_clock.tcl`) times the shift mode, and puts one more buffer ahead of a test multiplexer's `clk` input where its tree's earliest register is clocked more than `eco_clock_skew` (0.55 ns) before the latest register (Design review, E5).
+- `feeding_tree` (`flow/open.tcl`) and the multiplexer's lookup skip the antenna diode that repair hangs on the multiplexer's functional input.
+- `runs/chip_eco_1.7.rst` records this ECO on release 1.7's routed chip, and the Clocking page describes the trim.
 
 ## Changes between release 1.6 and release 1.7
 
@@ -210,7 +215,7 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, and `scripts/check_floorplan` at both levels with its fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run, 31 min 37 s (1,897 s) on a clean checkout of b380178, the release 1.6 commit, beside the first half hour of its release run, and 17 min 45 s (1,065 s) on a clean checkout of fb25407, the release 1.7 commit, on a new machine beside the first 18 minutes of its release run. It also runs the ten-channel core bench (`make bench-core`).
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run, 31 min 37 s (1,897 s) on a clean checkout of b380178, the release 1.6 commit, beside the first half hour of its release run, 17 min 45 s (1,065 s) on a clean checkout of fb25407, the release 1.7 commit, on a new machine beside the first 18 minutes of its release run, and 23 min 33 s (1,413 s) on a clean checkout of 5ad986e, the release 1.7.1 commit, beside the first 24 minutes of its release run. It also runs the ten-channel core bench (`make bench-core`).
 
 - `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (2 h 33 min on a clean checkout of the release 1.3 commit and 3 h 34 min on the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off or own check that fails, and goes on past an open one, so that its exit status 0 does not by itself mean signed off; `make -k signoff` runs every target past a failing one, as release 1.6's run did, and `make -k own-checks own-checks-chip check-bus-plan-chip` runs every own check alone
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
