@@ -285,7 +285,7 @@ bench-core:
 	BUILD=$(BUILD)/tb tests/run_bench.sh core
 
 ci: design-checks bench-core tile-global-place chip-global-place early check-floorplan check-floorplan-chip check-floorplan-fault \
-  check-floorplan-chip-fault
+  check-floorplan-chip-fault check-layout-rules-fault
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(CHIP)
@@ -310,7 +310,23 @@ CHIP_TIMING_INPUTS := $(TILE_TIMING_INPUTS) --chip-netlist $(BUILD)/$(CHIP)/fina
 own-checks: check-scan check-scan-sdf check-four-state check-skew check-flat-timing check-current check-utilization \
   check-spares
 own-checks-chip: check-scan-chip check-scan-sdf-chip check-skew-chip check-flat-timing-chip check-current-chip \
-  check-utilization-chip check-spares-chip
+  check-utilization-chip check-spares-chip check-layout-rules-chip
+
+# Two of the kit's layout rules that sign-off does not report, on the chip's GDS with the macros' own layout: the
+# antenna ratios with a diode counted only from the level that joins it, and the space beside a wide TopMetal2 line
+.PHONY: check-layout-rules-chip check-layout-rules-fault
+check-layout-rules-chip: $(BUILD)/$(CHIP)/final.gds
+	@mkdir -p $(OWN)
+	python3 scripts/layout_rules.py $< --top $(CHIP) --work $(OWN)/layout_rules/chip | tee $(OWN)/layout_rules_chip.txt
+check-layout-rules-fault:
+	@mkdir -p $(OWN)/layout_rules
+	$(PYTHON_EXE) tests/cases/layout_rules_bad.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(OWN)/layout_rules/bad.gds
+	! python3 scripts/layout_rules.py $(OWN)/layout_rules/bad.gds --top layout_rules_bad --work $(OWN)/layout_rules/bad \
+	  | tee $(OWN)/layout_rules/bad.txt
+	grep -q "layout_rules: TM2.bR: 1 markers" $(OWN)/layout_rules/bad.txt
+	grep -q "layout_rules: antenna over the limit: gate at .*: Ant.b_Metal2 720.0" $(OWN)/layout_rules/bad.txt
+	@echo "layout_rules: the long input wire and the close wide lines failed as they should"
 
 # Spare cells on the final databases: whole, held, tied, and near every row site
 .PHONY: check-spares check-spares-chip spare-map

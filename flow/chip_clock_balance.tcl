@@ -104,6 +104,28 @@ foreach name [instances_of tlt_channel] {
   }
 }
 utl::info FLW 98 "Placed $count diodes at the tiles' pins and the gates they drive."
+
+# Put a diode beside each SRAM input as well, its clock and tied pins included. The SRAM's own Metal2 to the gate
+# takes up to 41% of the technology LEF's cumulative ratio of 200 (81.5 on a replica bank's address pins, by the
+# LEF's partial metal area and gate area), the chip's wire joins it at the pin, and the driver, a tie cell among
+# them, may join that wire only through a higher metal. Each diode goes down at its pin, and the legalization
+# moves it to the nearest free site outside the bank's halo.
+set count 0
+foreach master $sram_macros {
+  foreach name [instances_of $master] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      set inst [odb::dbInst_create $block $diode "sram_diode_$count"]
+      [$inst findITerm A] connect $net
+      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+}
+utl::info FLW 189 "Placed $count diodes at the SRAMs' inputs."
 global_connect
 detailed_placement
 check_placement -verbose

@@ -65,9 +65,10 @@ set port_gap 4.8
 set steering_band_gap 60.0
 set steering_band_height 900.0
 
-# Power grid
+# Power grid. The core ring's lines stand 5 um apart, the space that the layout rules recommend beside a TopMetal2
+# line wider than 5 um over a run of more than 50 um (TM2.bR, section 5.25).
 set ring_width 10.0
-set ring_spacing 2.0
+set ring_spacing 5.0
 set strap_width 6.0
 set strap_pitch 90.72
 set strap_offset 20.0
