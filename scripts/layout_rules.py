@@ -87,6 +87,9 @@ def strict_deck(path):
 def run_deck(deck, gds, top, report, log, threads):
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",
                "-rd", f"report={report}", "-rd", f"threads={threads}"]
+    # KLayout ends with status 0 where it cannot write its report, so no report of an earlier run may stand
+    if os.path.exists(report):
+        os.remove(report)
     with open(log, "w") as file:
         result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -202,6 +205,9 @@ def main():
     args = parser.parse_args()
     if not os.path.isfile(args.gds):
         fail(f"missing input {args.gds}")
+    # KLayout takes a relative report path from the layout's folder, so every path goes in whole
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     passed = check_topmetal2(args.gds, args.top, args.work)
     passed = check_antenna(args.gds, args.top, args.work, args.threads) and passed
