@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic before any design work, and a second reading later added the cases S1 to S3.
-Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run, E4 from the log of a development run of the chip and E5 from a release run's own checks, and D1 to D8 from a review of the fix of W6.
+Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run, E4 from the log of a development run of the chip, E5 from a release run's own checks and E6 and E7 from a measurement of release 1.7.1's GDS against two of the kit's layout rules, which sign-off's checks did not show, and D1 to D8 from a review of the fix of W6.
 Each row gives the failing case, its severity, the fix that the design now carries, and the test or run that shows it.
 Testbench runs are named by their plusargs (``test=NAME``) and are listed in the verification page.
 A run marked planned has not been made yet.
@@ -430,6 +430,16 @@ The ECO of the next flow was run on that release's routed chip before the next r
      - medium
      - Each round times the shift mode too, and where a multiplexed tree's earliest register is clocked more than ``eco_clock_skew`` before the latest register, one more buffer goes ahead of its multiplexer's test input, which the functional mode never uses (``flow/chip_eco_clock.tcl``). The multiplexer's lookup skips the antenna diode that repair hangs on its functional input.
      - ``chip_eco_1.7.rst``: the ECO of this flow on release 1.7's routed chip puts one buffer ahead of each multiplexer in its first round, and the shift mode then reads the ADC tree's earliest register at 2.753 ns and the SPI tree's at 2.777 ns at the slow corner, against the core tree's 2.692 to 3.263 ns. ``release_1.7.1.rst``: the release run repeats that ECO exactly, and the chip's skew script passes with 0.569 ns in both modes at the slow corner.
+   * - E6
+     - The chip's flow put an antenna diode beside each tile pin and each gate that a tile drives, and none at the SRAMs' inputs. An SRAM's own Metal2 to its input gate takes up to 81.5 of the technology LEF's cumulative ratio of 200 (a replica bank's address pins, by the LEF's partial metal area over its gate area), and the chip's wire adds to it where no diode or driver joins the net below the level measured. Release 1.7.1's GDS, measured with the macros' own layout and with a diode or driver counted only from the level that joins it, had one such net, to a result bank's ``A_BIST_ADDR[5]``, at 248 on Metal2 against 200.
+     - medium
+     - A diode beside each SRAM input, its clock and tied pins included, placed with the tiles' diodes before global routing (``flow/chip_clock_balance.tcl``, 1,796 diodes). ``scripts/layout_rules.py`` measures every gate of the chip's GDS in this way, in ``make signoff``; ``make check-layout-rules-fault`` gives it an inverter on a 600 um Metal2 wire.
+     - ``release_1.7.2.rst``: ``scripts/layout_rules.py`` on the release's GDS finds no gate over 200 (no marker at all); with the limit lowered to 50 in a probe on the same GDS it marks 2,755 gates, the worst at 198.1 on a standard cell, and the 224 of them inside an SRAM's outline reach at most 115.1.
+   * - E7
+     - The core ring's two TopMetal2 lines along the north and south sides, 10 um wide, stood 2 um apart over 2,025 um, where the layout rules recommend 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR). Sign-off's DRC runs the kit's deck, which measures the rule as a separation between TopMetal2 and its own wide part; KLayout leaves out such a separation where the two overlap, so the deck did not mark the ring, and it passed two 10 um lines 2 um apart over 100 um in the fault test's layout.
+     - low
+     - The ring's lines stand 5 um apart (``ring_spacing``, ``flow/tlt_chip.cfg.tcl``). ``scripts/layout_rules.py`` measures the rule as the space between TopMetal2 edges beside a wide part, in ``make signoff``, and the fault test's two close lines fail it.
+     - ``release_1.7.2.rst``: no TM2.bR marker on the release's GDS; a probe with the threshold at 5.5 um marks the ring's two 5 um gaps, so the measure reads the ring.
 
 Found in the review of the steering loop's hold
 ------------------------------------------------

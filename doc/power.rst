@@ -50,7 +50,7 @@ Ring and straps
 ---------------
 
 The core ring sits inside the pad ring, on TopMetal1 along the east and west sides and on TopMetal2 along the north and south sides.
-Each side has a ``VDD`` and a ``VSS`` line 10 um wide, 5 um apart: the kit's layout rules recommend 5 um of space beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (TM2.bR, section 5.25), and sign-off's DRC does not report that rule, so ``scripts/layout_rules.py`` measures it on the chip's GDS (Design review, E7).
+Each side has a ``VDD`` and a ``VSS`` line 10 um wide, 5 um apart: the kit's layout rules recommend 5 um of space beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (TM2.bR, section 5.25), and the kit's deck, which sign-off runs, did not mark the ring's 2 um gap of earlier releases, so ``scripts/layout_rules.py`` measures the rule on the chip's GDS (Design review, E7).
 Every core supply pad is joined to it.
 TopMetal1 straps run north to south and TopMetal2 straps east to west across the core.
 The standard-cell rows have ``VDD`` and ``VSS`` rails on Metal1, reached from the TopMetal1 straps through via stacks.

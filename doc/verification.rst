@@ -860,6 +860,10 @@ The shift with the layout's delays runs apart from these, with ``make check-scan
      - Counts the top's standard cells, the SRAMs and each tile's whole outline over the core area, leaving out fill.
      - the upper bound of the level's ``utilization_window``, 52% at the chip
      - ``release_1.2.rst``: tile passed (67.59% against 70%), chip passed (51.33% on its final database)
+   * - ``layout_rules.py``
+     - Two of the kit's layout rules, measured where sign-off's checks did not show their faults, on the chip's GDS with the SRAMs', pads' and tiles' own layout. Antenna: the kit's antenna deck with three edits made at run time, so that a diode or a driver's diffusion protects a gate only from the metal level at which it joins the gate's net, read as each gate's cumulative metal and via ratios. TopMetal2: the space between TopMetal2 edges under 5 um over a parallel run of more than 50 um, kept where an edge bounds a part wider than 5 um (TM2.bR, layout rules section 5.25).
+     - a cumulative metal ratio of at most 220, which sign-off's help (closing, ihp-sg13g2) lets stand on this stricter measure against the kit's 200, with each gate over 200 listed; a cumulative via ratio of at most the kit's 20; no TM2.bR marker
+     - ``release_1.7.2.rst``: chip passed (no gate over either limit, no TM2.bR marker; 31 min). ``make check-layout-rules-fault`` (in ``make ci``) fails it on an inverter with a 600 um Metal2 wire on its input (720) and two 10 um TopMetal2 lines 2 um apart over 100 um.
 
 Note these points when you read the figures.
 
@@ -868,6 +872,7 @@ Note these points when you read the figures.
 * With ``--sdf`` Icarus annotates only the cells and wires that a chain bit or a chain clock passes, and rewrites or leaves out what it cannot take, as the Scan page lists. The functional logic that feeds only ``D`` pins keeps zero delay, and the probes check no ``D`` pin, clock gate or SRAM.
 * The skew figures are late rising arrivals with the 5% derate of the SDC, counted for each clock over the register clock pins that the clock reaches with the mode's case analysis. Port registers are those that capture a data input, found by its timing paths, or launch a data output, found by walking back from the port through its pad and logic, so that the status outputs with their false paths count too. The clock, reset, test and scan ports are left out.
 * The chip's SDC disables an arc of each tile's timing view (``clk`` to ``scan_in``). The flat session reads it as a false path through the tile's ``scan_in`` pin, and says so.
+* ``layout_rules.py`` reads the antenna deck's markers, one for each gate over a limit at a level, and gives one line a gate, so a net appears once for each of its gates. The kit's own measure of TM2.bR, a separation between TopMetal2 and its own wide part, is not used, since KLayout leaves out such a separation where the two layers overlap and it passed the fault case's two close lines. Two probes on release 1.7.2's GDS show that the measures read the chip: with the TopMetal2 threshold at 5.5 um the check marks the core ring's two 5 um gaps and 56 gaps of 5 um inside the pad cells, and with the metal limit at 50 the antenna deck marks 2,755 gates (worst 198.1).
 * ``current_density.py`` takes a via's current as shared evenly by its cuts, over each group of vias and cuts within a node pitch of the segments' ends, as the Power page describes. It matches segments to metal by position alone, so a segment moved onto other metal of the same rail would still be judged. Its fault twin runs three cases on the tile's files: every current times ten, a Metal1 and a Via1 segment of each rail moved 1,000 um east, off the layout, and the tile's DEF with one Via1 array stripped of its ``CUTSIZE`` or given a cut of zero width (``tests/cases/current_density_no_cut.py``).
 
 Gate-level simulation

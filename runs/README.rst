@@ -732,6 +732,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - not read; sign-off's cell_area_um2 518,480
+   * - ``release_1.7.2.rst``
+     - tile, release 1.7.2, clean checkout of ``68a78f6``: release 1.5's tile, the same final DEF
+     - whole sign-off run, SIGNOFF PASS, and its ``--release`` run; own utilization 70.77% over 70%
+     - +0.053
+     - 0
+     - +0.103
+     - 0
+     - clean
+     - 108,187
+   * - ``release_1.7.2.rst``
+     - chip, release 1.7.2, the same run: a diode beside each SRAM input and the core ring's lines 5 um apart, a new layout; a development run of ``118fbbe`` gave the same databases
+     - whole sign-off run, SIGNOFF OPEN on the mutant check alone (a ``tool:`` row), not signed off; own layout rules check passes (no antenna gate over 200, no TM2.bR marker); own bus plan fails, two prompt ways with 8 repeaters over 6
+     - +0.0965
+     - 0
+     - +0.0528
+     - 0
+     - clean, density included
+     - not read; sign-off's cell_area_um2 530,780
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.
