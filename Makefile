@@ -42,6 +42,10 @@ $(TILE)_PDN :=
 $(CHIP)_PDN := flow/chip_supplies.tcl flow/chip_grid.tcl
 $(TILE)_GLOBAL_PLACE :=
 $(CHIP)_GLOBAL_PLACE := flow/chip_steering.tcl flow/chip_spine.tcl flow/chip_banks.tcl flow/chip_chains.tcl flow/macro_check.tcl $(ABSTRACT)/$(TILE).scan
+# The repeater guard of the chip's planned buses, with the plan that bounds them, in every stage that buffers
+BUS_GUARD := flow/bus_guard.tcl scripts/bus_ways.tcl scripts/bus_plan.py doc/bus_plan.rst
+$(TILE)_PLACE :=
+$(CHIP)_PLACE := $(BUS_GUARD)
 
 # Run a tool into a log, and show the log's end when it fails
 define run
@@ -79,7 +83,7 @@ $(BUILD)/%/4_pdn.key: $(BUILD)/%/3_scan.odb flow/pdn.tcl $$($$*_PDN) $$(call SES
 $(BUILD)/%/5_global_place.key: $(BUILD)/%/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_lib.tcl \
     $$($$*_GLOBAL_PLACE) $$(call SESSION,$$*) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
-$(BUILD)/%/6_place.key: $(BUILD)/%/5_global_place.odb flow/place.tcl $$(call SESSION,$$*) FORCE
+$(BUILD)/%/6_place.key: $(BUILD)/%/5_global_place.odb flow/place.tcl $$($$*_PLACE) $$(call SESSION,$$*) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/%/7_cts.key: $(BUILD)/%/6_place.odb flow/cts.tcl $$(call SESSION,$$*) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
@@ -150,7 +154,7 @@ $(ABSTRACT_VIEWS): $(ABSTRACT)/views.done ;
 CHIP_ENV := LEVEL_CFG=flow/$(CHIP).cfg.tcl BUILD_DIR=$(BUILD)/$(CHIP) TILE_LEF=$(ABSTRACT)/$(TILE).lef \
   TILE_LIB=$(ABSTRACT)/$(TILE)_slow.lib TILE_LIB_PATTERN=$(ABSTRACT)/$(TILE)_CORNER.lib TILE_SCAN=$(ABSTRACT)/$(TILE).scan
 $(BUILD)/$(CHIP)/7_cts.key: $(BUILD)/$(CHIP)/6_place.odb flow/chip_clock.tcl flow/chip_clock_balance.tcl flow/chip_gates.tcl \
-    flow/chip_skew.tcl flow/chip_shift_clock.tcl \
+    flow/chip_skew.tcl flow/chip_shift_clock.tcl $(BUS_GUARD) \
     $(ABSTRACT)/$(TILE)_slow.lib $(ABSTRACT)/$(TILE)_fast.lib $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/7_cts.odb: $(BUILD)/$(CHIP)/7_cts.key
@@ -161,7 +165,7 @@ chip-cts: $(BUILD)/$(CHIP)/7_cts.odb
 
 # Chip global route, by its own script, which lets the router see the tiles' obstructions shape by shape
 $(BUILD)/$(CHIP)/8_global_route.key: $(BUILD)/$(CHIP)/7_cts.odb flow/chip_global_route.tcl flow/chip_gate_reset.tcl \
-    flow/chip_access.tcl \
+    flow/chip_access.tcl $(BUS_GUARD) \
     flow/chip_balance.tcl flow/chip_skew.tcl $(ABSTRACT)/$(TILE)_slow.lib $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/8_global_route.odb: $(BUILD)/$(CHIP)/8_global_route.key
@@ -173,7 +177,7 @@ chip-global-route: $(BUILD)/$(CHIP)/8_global_route.odb
 # sign-off does, and repairs and routes again, while the figures improve. The routed database stays as 9_routed.odb.
 $(BUILD)/$(CHIP)/9_detail_route.key: $(BUILD)/$(CHIP)/8_global_route.odb flow/detail_route.tcl flow/chip_extract.tcl \
     flow/chip_eco.tcl flow/chip_eco_clock.tcl flow/chip_skew.tcl flow/chip_eco_rounds.py flow/chip_sta.tcl \
-    flow/chip_access.tcl $(call SESSION,$(CHIP)) FORCE
+    flow/chip_access.tcl $(BUS_GUARD) $(call SESSION,$(CHIP)) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 $(BUILD)/$(CHIP)/9_detail_route.odb: $(BUILD)/$(CHIP)/9_detail_route.key
 	$(call run,9_detail_route,$(CHIP_ENV) $(OPENROAD) flow/detail_route.tcl)
@@ -285,7 +289,7 @@ bench-core:
 	BUILD=$(BUILD)/tb tests/run_bench.sh core
 
 ci: design-checks bench-core tile-global-place chip-global-place early check-floorplan check-floorplan-chip check-floorplan-fault \
-  check-floorplan-chip-fault check-layout-rules-fault
+  check-floorplan-chip-fault check-layout-rules-fault check-bus-guard-fault
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(CHIP)

@@ -515,6 +515,19 @@ A bus net without a routed wire or without a routed way between the two pins of 
 The first is a copy of the routed chip from ``tests/cases/bus_plan_bad.tcl``, with one ADC wire moved from Metal5 to Metal3 where it crosses a replica bank and one DAC wire given a 2 x 1,000 um detour.
 The second is a copy of this page from ``tests/cases/bus_plan_bad_plan.py``, with the Metal5 delay of the wire table lowered by a quarter.
 
+Holding the plan in the flow
+----------------------------
+
+Every stage of the chip's flow that adds buffers holds the ways of these buses to the Repeaters column (``flow/bus_guard.tcl``): the placement, the clock tree stage's repair, both repairs of the global route stage, and each ECO round.
+The guard reads the bounds from this page by ``scripts/bus_plan.py --bounds``, and traces the ways with ``scripts/bus_ways.tcl``, the trace of the check above, so it counts the repeaters and delay cells of each register stage of each way as the check counts them.
+A way stage's room is its bound less its count, and a net's room is the least room of the way stages through it.
+
+- Before each resizer repair, the nets with no room left are marked do-not-touch, so that the resizer buffers none of them, and the marks are taken off after the repair.
+- The ECO's own buffering asks for room before it puts a buffer behind a slow driver. Where the driver's net has none, a driver that is itself a buffer takes one size larger, at least ``eco_driver_buffer`` and at most ``sg13g2_buf_8``; a gate whose one load is a buffer takes that buffer beside it, one size larger, so that the gate drives a short wire; any other driver is left as it is and named in the log (FLW-0196). An SRAM pin that needs a buffer on a way with no room stops the round (FLW-0197).
+- Each of these stages ends with a trace of every way. It writes each bus's fullest way stage and its room to ``reports/STAGE_bus_repeaters.txt``, and stops the stage where a way stage carries more than its bound (FLW-0194). An ECO round that stops so is not kept, and the rounds keep the best database before it.
+
+``make check-bus-guard-fault``, in ``make ci``, runs the guard on the chip after global placement, where it passes and holds no net, then on the same chip with seven buffers added in a row behind the first tile's ``prm_q[0]`` pin, where it must stop and name a prompt way stage over the plan's six.
+
 Result on the routed chip
 -------------------------
 

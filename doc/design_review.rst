@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic before any design work, and a second reading later added the cases S1 to S3.
-Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run, E4 from the log of a development run of the chip, E5 from a release run's own checks and E6 and E7 from a measurement of release 1.7.1's GDS against two of the kit's layout rules, which sign-off's checks did not show, and D1 to D8 from a review of the fix of W6.
+Rows W1 and W2 are function faults found after layout, and W3 to W10 come from a review of their fixes by reading and arithmetic. Rows E1 to E3 come from the logs of a release run, E4 from the log of a development run of the chip, E5 from a release run's own checks and E6 and E7 from a measurement of release 1.7.1's GDS against two of the kit's layout rules, which sign-off's checks did not show, E8 from the bus plan check of release 1.7.2's routed chip, and D1 to D8 from a review of the fix of W6.
 Each row gives the failing case, its severity, the fix that the design now carries, and the test or run that shows it.
 Testbench runs are named by their plusargs (``test=NAME``) and are listed in the verification page.
 A run marked planned has not been made yet.
@@ -440,6 +440,11 @@ The ECO of the next flow was run on that release's routed chip before the next r
      - low
      - The ring's lines stand 5 um apart (``ring_spacing``, ``flow/tlt_chip.cfg.tcl``). ``scripts/layout_rules.py`` measures the rule as the space between TopMetal2 edges beside a wide part, in ``make signoff``, and the fault test's two close lines fail it.
      - ``release_1.7.2.rst``: no TM2.bR marker on the release's GDS; a probe with the threshold at 5.5 um marks the ring's two 5 um gaps, so the measure reads the ring.
+   * - E8
+     - No stage of the chip's flow held the planned buses to the bus plan's repeaters, and the ECO put a buffer behind a slow driver without counting the repeaters already on its ways. On release 1.7.2's placement the routed chip carried five repeaters on its fullest prompt ways, and the ECO's first round put three more on one way through the steering multiplexer's gates (``driver_buffer_9_eco_1_8``, ``_19`` and ``_9``), so two prompt ways (``u_core.prm_q[18]`` first) carried eight against the plan's six and ``make check-bus-plan-chip`` failed.
+     - medium
+     - A repeater guard in every stage that buffers (``flow/bus_guard.tcl``, Bus plan page, Holding the plan in the flow): it traces the ways as the check does, keeps the resizer off the nets of way stages with no room, lets the ECO buffer a driver only where its ways have room and otherwise upsize the driving buffer or move the gate's one load buffer beside it, and stops a stage that leaves a way over its bound. ``make check-bus-guard-fault``, in ``make ci``, gives it seven buffers in a row on one prompt bit.
+     - The ECO of this flow on release 1.7.2's routed chip: its first round buffered 18 drivers (20 before), upsized one buffer and moved one beside its gate where a prompt way had no room, and left every way within the plan.
 
 Found in the review of the steering loop's hold
 ------------------------------------------------

@@ -824,6 +824,7 @@ Each prints its progress and ends with a PASS or FAIL line, and it fails on a mi
 Run them with ``make own-checks`` on the tile and ``make own-checks-chip`` on the chip, one at a time with ``make check-NAME`` or ``make check-NAME-chip``.
 Each has a twin, ``make check-NAME-fault``, that writes a bad input from the tile's build with a generator in ``tests/cases/`` and expects the check to fail on it.
 The shift with the layout's delays runs apart from these, with ``make check-scan-sdf`` on the tile and ``make check-scan-sdf-chip`` on the chip, and its twins are ``make check-scan-sdf-fault`` and ``make check-scan-latch``.
+The bus plan check (``make check-bus-plan-chip``, in ``make signoff``) and the flow's repeater guard of the planned buses are described on the Bus plan page; the guard's twin, ``make check-bus-guard-fault``, runs in ``make ci`` on the chip after global placement.
 
 .. list-table::
    :header-rows: 1

@@ -70,11 +70,17 @@ tee -quiet -append -file $reports/cts_before_repair.txt {report_tns -min}
 # Leave the DAC outputs out of repair. With both corners loaded, dac_clk takes the fast corner's latency against the
 # slow corner's data, and the repair upsized the DAC pads' drivers until they overflowed the port registers' fence.
 set_false_path -to [get_ports dac_data*]
+source flow/bus_guard.tcl
+bus_guard_load
+bus_guard_trace
+bus_guard_hold
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 shift_case 1
 repair_timing -hold -hold_margin $hold_margin
 shift_case 0
+bus_guard_release
+bus_guard_check 7_cts
 
 # Put a diode beside each tile input and each gate that a tile drives, ahead of global routing, because the
 # tile's abstract carries no antenna figures

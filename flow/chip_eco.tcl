@@ -9,6 +9,9 @@ set reports $build/reports
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster tlt_channel]
 source flow/chip_access.tcl
+source flow/bus_guard.tcl
+bus_guard_load
+bus_guard_trace
 
 # Read the routed wires' parasitics for every corner, since the SRAMs' slew limits are tighter at the typical one
 foreach corner {slow typ fast} {
@@ -122,9 +125,26 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 # Buffer the drivers of pins over their slew limit too: a steering gate's routed wire, with an antenna diode on it,
 # reached 2.59 ns against 2.507 ns at the slow corner, which no repair after detailed routing had looked at.
 # An output over its capacitance limit, noted above, is buffered in the same way.
+# A new buffer is one more repeater on every planned way through the net, which the bus plan bounds (Bus plan page,
+# Holding the plan in the flow). Where a way stage through the net has no room left, a driver that is itself a
+# buffer takes a larger size instead, and a gate whose one load is a buffer takes that buffer beside it, a size
+# larger, so that the gate drives a short wire and the way keeps its count.
 set micron [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $eco_driver_buffer]
+set driver_size [regsub {^sg13g2_buf_} $eco_driver_buffer {}]
+proc larger_buffer {inst} {
+  set size [regsub {^sg13g2_buf_} [[$inst getMaster] getName] {}]
+  foreach larger {2 4 8} {
+    if {$larger > $size && $larger >= $::driver_size} {
+      return [[ord::get_db] findMaster sg13g2_buf_$larger]
+    }
+  }
+  return NULL
+}
 set drivers 0
+set upsized 0
+set moved 0
+set left {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   set over_slew [expr {[get_full_name $pin] in $slew_drivers}]
   if {!$over_slew && ([get_property $pin slack_max] >= $eco_driver_margin
@@ -138,6 +158,28 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
     continue
   }
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  if {[bus_guard_room [$net getName]] < 1} {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [[[$load getInst] getMaster] getName] ne $antenna_diode} {
+        lappend loads [$load getInst]
+      }
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [larger_buffer $inst] ne "NULL"} {
+      $inst swapMaster [larger_buffer $inst]
+      incr upsized
+    } elseif {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]
+              && [larger_buffer [lindex $loads 0]] ne "NULL"} {
+      set load [lindex $loads 0]
+      $load swapMaster [larger_buffer $load]
+      $load setLocation {*}[$inst getLocation]
+      $load setPlacementStatus PLACED
+      incr moved
+    } else {
+      lappend left [get_full_name $pin]
+    }
+    continue
+  }
   set buffer [odb::dbInst_create $block $buffer_master driver_buffer_$::env(ECO_OUTPUT)_$drivers]
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
@@ -150,15 +192,22 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
+  bus_guard_add [$net getName]
   incr drivers
 }
 utl::info FLW 118 "Buffered $drivers gates that drive a failing path with a slow edge or a pin over its slew limit."
+utl::info FLW 196 "On planned ways at their repeater bound: upsized $upsized buffers, moved $moved buffers beside\
+  their driving gates, and left [llength $left] drivers as they were[expr {[llength $left] ? " ([join $left {, }])" : ""}]."
 
 # Put a buffer on an SRAM pin's net beside the pin, outside the bank's halo: ahead of an input, or behind an output
 proc buffer_sram_pin {pin master name} {
   global block macro_halo
   set micron [$block getDbUnitsPerMicron]
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {[bus_guard_room [[$iterm getNet] getName]] < 1} {
+    utl::error FLW 197 "The SRAM pin $pin needs a buffer, and a planned way through it is at its repeater bound."
+  }
+  bus_guard_add [[$iterm getNet] getName]
   set box [[$iterm getInst] getBBox]
   lassign [$iterm getAvgXY] found x y
   set offset [expr {round(($macro_halo + 5.0) * $micron)}]
@@ -212,10 +261,12 @@ utl::info FLW 120 "Delayed $index SRAM inputs short of hold."
 # Repair hold only where the extracted wires show a miss. The slew repair is left out: it builds its buffer trees
 # from global routes, which the sized cells' nets no longer reach (RSZ-0074).
 if {$hold_misses} {
+  bus_guard_hold
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
   shift_case 1
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
   shift_case 0
+  bus_guard_release
 }
 utl::info FLW 121 [format "Worst hold after repair, as the repair reads it: %.4f ns." [note_hold after]]
 
@@ -271,6 +322,7 @@ foreach item [lsort -real -index 1 $short_links] {
   incr index
 }
 utl::info FLW 174 "Delayed $index chain links short of hold with a 10% derate."
+bus_guard_check $::env(ECO_OUTPUT)
 
 # Legalize the new and resized cells only, with every other cell held where it is
 set held {}

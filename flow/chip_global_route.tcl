@@ -59,6 +59,10 @@ tee -quiet -append -file $reports/global_route_before_repair.txt {report_worst_s
 # Leave the DAC outputs out of repair. With both corners loaded, dac_clk takes the fast corner's latency against
 # the slow corner's data and reads -4.5 ns, where a session of one corner gives +0.96 ns or more.
 set_false_path -to [get_ports dac_data*]
+source flow/bus_guard.tcl
+bus_guard_load
+bus_guard_trace
+bus_guard_hold
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
@@ -68,6 +72,8 @@ repair_timing -hold -hold_margin $hold_margin
 shift_case 1
 repair_timing -hold -hold_margin $hold_margin
 shift_case 0
+bus_guard_release
+bus_guard_check 8_global_route_repair
 # Route the repaired nets, and repair antennas with diodes, with the tiles as core cells, or the router closes Metal5
 # over them to the rerouted nets
 global_route -start_incremental
@@ -81,9 +87,12 @@ repair_antennas $antenna_diode -iterations $antenna_iterations
 # corner after it, and one buffer halfway along mends it. The few new nets are then routed, and checked for
 # antennas again.
 estimate_parasitics -global_routing
+bus_guard_hold
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+bus_guard_release
+bus_guard_check 8_global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

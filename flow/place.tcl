@@ -5,6 +5,14 @@ set_thread_count $place_threads
 set_dont_use $dont_use
 set reports $build/reports
 
+# Hold the chip's planned buses to the bus plan's repeaters through the repairs
+if {$level eq "chip"} {
+  source flow/bus_guard.tcl
+  bus_guard_load
+  bus_guard_trace
+  bus_guard_hold
+}
+
 # Repair slew, capacitance and fanout, with test_mode free, because repair_design skips a net under case analysis
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
@@ -20,6 +28,10 @@ estimate_parasitics -placement
 
 # Repair setup with a margin for the clock tree and routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+if {$level eq "chip"} {
+  bus_guard_release
+  bus_guard_check 6_place
+}
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -1,5 +1,5 @@
 # Bus plan checks
-.PHONY: check-bus-plan-chip check-bus-plan-fault
+.PHONY: check-bus-plan-chip check-bus-plan-fault check-bus-guard-fault
 BUS_PLAN_DB ?= $(BUILD)/$(CHIP)/final.odb
 BUS_PLAN_WORK ?= $(BUILD)/own_checks/bus_plan
 BUS_PLAN := python3 scripts/bus_plan.py --timeout 1800
@@ -27,3 +27,16 @@ check-bus-plan-fault:
 	  | tee $(BUS_PLAN_WORK)/plan_bad.txt
 	grep -q "derivation: Metal5 plan" $(BUS_PLAN_WORK)/plan_bad.txt
 	@echo "bus_plan: the plan with a wrong Metal5 delay failed as it should"
+
+# The flow's repeater guard on the placed chip, which it passes, then with seven buffers in a row on one prompt bit,
+# where it must stop and name the prompt bus's way stage over the plan's six repeaters
+check-bus-guard-fault: $(BUILD)/$(CHIP)/5_global_place.odb
+	@mkdir -p $(BUS_PLAN_WORK)/guard
+	DATABASE=$< WORK=$(BUS_PLAN_WORK)/guard timeout 600 $(OPENROAD) tests/cases/bus_guard_bad.tcl \
+	  | tee $(BUS_PLAN_WORK)/guard/bus_guard_bad.txt
+	grep -q "^bus_guard_bad: the chip as built passed" $(BUS_PLAN_WORK)/guard/bus_guard_bad.txt
+	grep -q "^bus_guard_bad: the guard stopped: FLW-0194" $(BUS_PLAN_WORK)/guard/bus_guard_bad.txt
+	grep -q "FLW-0194\] [0-9]* way stages .* after bad, the first: prompt u_core.prm_q\[0\], stage 1: .*plan at most 6" \
+	  $(BUS_PLAN_WORK)/guard/bus_guard_bad.txt
+	grep -q "^bus_guard_bad: held [1-9][0-9]* nets" $(BUS_PLAN_WORK)/guard/bus_guard_bad.txt
+	@echo "bus_guard: the chip with seven more repeaters on a prompt bit stopped the guard as it should"

@@ -442,14 +442,35 @@ REPORT_LINES = [
 ]
 
 
+def bus_fields(bus):
+    return dict(bits=" ".join("{" + part + "}" for part in bus["bits"]), source=bus["source"],
+                station=bus["station"], logic=str(bus["logic"]), ends=bus["ends"])
+
+
 def write_buses(path):
     with open(path, "w") as file:
         file.write("set buses [dict create]\n")
         for bus in BUSES.values():
-            fields = dict(bits=" ".join("{" + part + "}" for part in bus["bits"]), source=bus["source"],
-                          station=bus["station"], logic=str(bus["logic"]), ends=bus["ends"])
-            body = " ".join(f"{name} {{{value}}}" for name, value in fields.items())
+            body = " ".join(f"{name} {{{value}}}" for name, value in bus_fields(bus).items())
             file.write(f"dict set buses {bus['key']} {{{body}}}\n")
+
+
+# Write each bus's ways and repeater bounds for the flow's repeater guard: the bounds by register stage, and the
+# delay cells that a way from the delay line's source carries besides them
+def write_bounds(path, plan):
+    with open(path, "w") as file:
+        file.write("# Written by scripts/bus_plan.py --bounds from the bus plan, for the flow's repeater guard\n")
+        file.write("set bus_bounds [dict create]\n")
+        for name, row in plan.items():
+            bus = BUSES[name]
+            most, line = parse_repeaters(row["Repeaters"], name)
+            stations = parse_stations(row["Stations"], name)
+            if len(most) not in (1, stations + 1):
+                fail(f"{name}: the plan's repeaters by stage do not match its {stations} stations")
+            fields = dict(bus_fields(bus), name=name, repeaters=" ".join(map(str, most)), line=str(line),
+                          line_source=DELAY_LINE_SOURCE if line else "")
+            body = " ".join(f"{key} {{{value}}}" for key, value in fields.items())
+            file.write(f"dict set bus_bounds {bus['key']} {{{body}}}\n")
 
 
 def measure(database, work, timeout, lengths=None):
@@ -826,27 +847,9 @@ def fit(args):
     print(f"bus_plan:   via: {resistance[-1]:.1f} ohm, {capacitance[-1] * 1e3:.4f} fF")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("database")
-    parser.add_argument("--plan", default=os.path.join(ROOT, "doc", "bus_plan.rst"))
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--fit", help="fit the layers' parasitics to this SPEF instead of checking the plan")
-    args = parser.parse_args()
-    os.makedirs(args.work, exist_ok=True)
-    args.database = os.path.abspath(args.database)
-    if not os.path.isfile(args.database):
-        fail(f"missing database {args.database}")
-    if args.fit:
-        fit(args)
-        return
-
-    # Read the plan and derive its wire figures from the kit
-    tables = read_tables(args.plan)
-    plan = find_table(tables, COLUMNS, args.plan)
-    wire_table = find_table(tables, WIRE_COLUMNS, args.plan)
-    spacing_table = find_table(tables, SPACING_COLUMNS, args.plan)
+# The bus table of the plan, each row's words parsed, and its buses and ends those that the check knows
+def read_plan(tables, path):
+    plan = find_table(tables, COLUMNS, path)
     missing = sorted(set(BUSES) - set(plan))
     extra = sorted(set(plan) - set(BUSES))
     if missing or extra:
@@ -859,6 +862,39 @@ def main():
         parse_repeaters(row["Repeaters"], name)
         if (row["From"], row["To"]) != BUSES[name]["ends_text"]:
             fail(f"{name}: the plan's ends '{row['From']}' to '{row['To']}' are not the ones this check knows")
+    return plan
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database", nargs="?")
+    parser.add_argument("--plan", default=os.path.join(ROOT, "doc", "bus_plan.rst"))
+    parser.add_argument("--work")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--fit", help="fit the layers' parasitics to this SPEF instead of checking the plan")
+    parser.add_argument("--bounds", help="write the plan's ways and repeater bounds for the flow to this file")
+    args = parser.parse_args()
+    if args.bounds:
+        tables = read_tables(args.plan)
+        plan = read_plan(tables, args.plan)
+        write_bounds(args.bounds, plan)
+        print(f"bus_plan: repeater bounds of {len(plan)} buses written to {args.bounds}")
+        return
+    if not args.database or not args.work:
+        parser.error("a database and --work are needed")
+    os.makedirs(args.work, exist_ok=True)
+    args.database = os.path.abspath(args.database)
+    if not os.path.isfile(args.database):
+        fail(f"missing database {args.database}")
+    if args.fit:
+        fit(args)
+        return
+
+    # Read the plan and derive its wire figures from the kit
+    tables = read_tables(args.plan)
+    plan = read_plan(tables, args.plan)
+    wire_table = find_table(tables, WIRE_COLUMNS, args.plan)
+    spacing_table = find_table(tables, SPACING_COLUMNS, args.plan)
     extracted = {layer: parse_pair(wire_table[layer]["Extracted r, c"], layer, "Extracted r, c")
                  for layer in wire_table}
     print(f"bus_plan: {len(plan)} buses in {os.path.relpath(args.plan, ROOT)}")
