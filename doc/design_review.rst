@@ -444,7 +444,7 @@ The ECO of the next flow was run on that release's routed chip before the next r
      - No stage of the chip's flow held the planned buses to the bus plan's repeaters, and the ECO put a buffer behind a slow driver without counting the repeaters already on its ways. On release 1.7.2's placement the routed chip carried five repeaters on its fullest prompt ways, and the ECO's first round put three more on one way through the steering multiplexer's gates (``driver_buffer_9_eco_1_8``, ``_19`` and ``_9``), so two prompt ways (``u_core.prm_q[18]`` first) carried eight against the plan's six and ``make check-bus-plan-chip`` failed.
      - medium
      - A repeater guard in every stage that buffers (``flow/bus_guard.tcl``, Bus plan page, Holding the plan in the flow): it traces the ways as the check does, keeps the resizer off the nets of way stages with no room, lets the ECO buffer a driver only where its ways have room and otherwise upsize the driving buffer or move the gate's one load buffer beside it, and stops a stage that leaves a way over its bound. ``make check-bus-guard-fault``, in ``make ci``, gives it seven buffers in a row on one prompt bit.
-     - The ECO of this flow on release 1.7.2's routed chip: its first round buffered 18 drivers (20 before), upsized one buffer and moved one beside its gate where a prompt way had no room, and left every way within the plan.
+     - ``release_1.7.3.rst``: the routed database is release 1.7.2's bit for bit; the ECO's first round buffered 18 drivers (20 in release 1.7.2), upsized ``place11149`` and moved ``wire15601`` beside its gate on the two prompt ways with no room, every stage's guard passed, and ``make check-bus-plan-chip`` passes, the prompt ways carrying 0 to 6 repeaters against the plan's 6; it failed on release 1.7.2's chip.
 
 Found in the review of the steering loop's hold
 ------------------------------------------------

@@ -864,7 +864,7 @@ The bus plan check (``make check-bus-plan-chip``, in ``make signoff``) and the f
    * - ``layout_rules.py``
      - Two of the kit's layout rules, measured where sign-off's checks did not show their faults, on the chip's GDS with the SRAMs', pads' and tiles' own layout. Antenna: the kit's antenna deck with three edits made at run time, so that a diode or a driver's diffusion protects a gate only from the metal level at which it joins the gate's net, read as each gate's cumulative metal and via ratios. TopMetal2: the space between TopMetal2 edges under 5 um over a parallel run of more than 50 um, kept where an edge bounds a part wider than 5 um (TM2.bR, layout rules section 5.25).
      - a cumulative metal ratio of at most 220, which sign-off's help (closing, ihp-sg13g2) lets stand on this stricter measure against the kit's 200, with each gate over 200 listed; a cumulative via ratio of at most the kit's 20; no TM2.bR marker
-     - ``release_1.7.2.rst``: chip passed (no gate over either limit, no TM2.bR marker; 31 min). ``make check-layout-rules-fault`` (in ``make ci``) fails it on an inverter with a 600 um Metal2 wire on its input (720) and two 10 um TopMetal2 lines 2 um apart over 100 um.
+     - ``release_1.7.2.rst``: chip passed (no gate over either limit, no TM2.bR marker; 31 min); ``release_1.7.3.rst``: chip passed, the same. ``make check-layout-rules-fault`` (in ``make ci``) fails it on an inverter with a 600 um Metal2 wire on its input (720) and two 10 um TopMetal2 lines 2 um apart over 100 um.
 
 Note these points when you read the figures.
 

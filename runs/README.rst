@@ -750,6 +750,24 @@ Area is the placed standard cells, or, for the chip, standard cells and macros a
      - 0
      - clean, density included
      - not read; sign-off's cell_area_um2 530,780
+   * - ``release_1.7.3.rst``
+     - tile, release 1.7.3, clean checkout of ``f10aeda``: release 1.5's tile, the same final DEF
+     - whole sign-off run, SIGNOFF PASS, and its ``--release`` run; own utilization 70.77% over 70%
+     - +0.053
+     - 0
+     - +0.103
+     - 0
+     - clean
+     - 108,187
+   * - ``release_1.7.3.rst``
+     - chip, release 1.7.3, the same run: the repeater guard of the planned buses; release 1.7.2's routed database, a new ECO, whose rounds a development run on that database gave bit for bit
+     - whole sign-off run, SIGNOFF OPEN on the mutant check alone (a ``tool:`` row), not signed off; own bus plan passes (prompt ways 0 to 6 repeaters against 6), own layout rules check passes
+     - +0.0984
+     - 0
+     - +0.0523
+     - 0
+     - clean, density included
+     - not read; sign-off's cell_area_um2 530,805
 
 The chip's worst slack in the rows from ``chip_constraints.rst`` to ``chip_placed.rst`` is the chip select crossing, which no layout could meet as the constraints stood; its clk group is given beside it.
 From ``chip_placed_6ch.rst`` on, the chip select reaches only SPI-domain registers, and the worst slack is the clk group's.

@@ -16,17 +16,17 @@ tlt_chip,bench_cycles_per_sample,4
 tlt_chip,bench_rx_latency_cycles,5
 tlt_chip,bench_steer_latency_cycles,18
 tlt_chip,bench_tx_latency_cycles,5
-tlt_chip,cell_area_um2,530785
+tlt_chip,cell_area_um2,530805
 tlt_chip,core_area_um2,3.98338e+06
 tlt_chip,die_area_um2,7.40711e+06
 tlt_chip,excepted_endpoints,288
 tlt_chip,exceptions,18
-tlt_chip,hold_slack_ns,0.052804
+tlt_chip,hold_slack_ns,0.052308
 tlt_chip,max_delays_ns,7
 tlt_chip,multicycles,1
 tlt_chip,period_ns,7.14
-tlt_chip,power_mw,64.5384
-tlt_chip,setup_slack_ns,0.096464
+tlt_chip,power_mw,64.551
+tlt_chip,setup_slack_ns,0.098363
 tlt_chip,synth_cells,27146
 tlt_chip,timed_endpoints,18109
-tlt_chip,wire_length_um,3.13134e+06
+tlt_chip,wire_length_um,3.13224e+06

@@ -3,30 +3,33 @@
 Chenille-TLT is the baseband of a time-locking pseudolite, which tracks a master transmitter while it hears its own transmission and steers its own carrier until the two phases agree.
 It is a full IHP SG13G2 chip with 64 pads, a 140 MHz core clock, six SRAMs and six hardened correlator channel tiles, taken from SystemVerilog RTL to GDS with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/images/tlt_chip_release_1.7.2.png" width="480" alt="Release 1.7.2 of the chip, routed, with its pad ring and its spare clusters marked">
+<img src="runs/images/tlt_chip_release_1.7.3.png" width="480" alt="Release 1.7.3 of the chip, routed, with its pad ring and its spare clusters marked">
 
-## Release 1.7.2, not signed off
+## Release 1.7.3, not signed off
 
-Release 1.7.2 is the build of commit 68a78f6 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 10:57 UTC on 2026-12-26 and ended at 15:19 UTC, 4 h 22 min later; its record is [runs/release_1.7.2.rst](runs/release_1.7.2.rst).
-It changes the chip's layout for two faults against the kit's layout rules that sign-off's checks did not show, and adds a check of both; the RTL, the constraints and the tile (the same final DEF) are release 1.7.1's:
+Release 1.7.3 is the build of commit f10aeda by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, started at 16:42 UTC on 2026-12-26 and ended at 20:57 UTC, 4 h 15 min later; its record is [runs/release_1.7.3.rst](runs/release_1.7.3.rst).
+It changes the chip's flow so that every planned bus keeps within the bus plan's repeaters; the RTL, the constraints, the tile (the same final DEF), the SRAM diodes and the core ring's spacing are release 1.7.2's:
 
-- A diode stands beside each SRAM input, 1,796 in all, placed with the tiles' diodes before global routing (Design review, E6). Release 1.7.1's GDS, measured with the SRAMs' own layout and with a diode or driver counted only from the metal level that joins it, had a net to a result bank's `A_BIST_ADDR[5]` at 248 on Metal2 against 200.
-- The core ring's lines stand 5 um apart. Its TopMetal2 lines stood 2 um apart, where the layout rules recommend 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR; E7).
-- `scripts/layout_rules.py` measures both rules on the chip's GDS in `make signoff`, and `make check-layout-rules-fault`, in `make ci`, fails it on a small layout that breaks both.
+- Every stage that adds buffers holds the ways of the eight planned buses to the plan's Repeaters column (`flow/bus_guard.tcl`; Bus plan page, Holding the plan in the flow; Design review, E8). The guard traces the ways with the bus plan check's own trace, keeps the resizer off the nets of way stages with no room, and stops a stage that leaves a way over its bound.
+- The ECO buffers a slow driver only where its ways have room; where one has none, it upsizes a driving buffer or moves a gate's one load buffer beside the gate. Release 1.7.2's ECO had put three buffers on one prompt way, so two prompt ways carried 8 repeaters against 6.
+- `make check-bus-guard-fault`, in `make ci`, gives the guard seven buffers in a row on one prompt bit of the placed chip.
+
+The guard held no net before the ECO, so the chip's placement and routed database are release 1.7.2's bit for bit; the ECO's first round then buffered 18 drivers (20 before), upsized one buffer and moved one beside its gate on the two full prompt ways, and kept every way within the plan. The fix is in the flow: no separate ECO script or metal patch was made.
 
 Every figure of the targets table below comes from the release run unless the row names another source.
 
-**Release 1.7.2 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`, and its `--release` run passes. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught, which stays open as a `tool:` row. Setup is +0.096 ns and hold +0.053 ns, every pin meets its slew limit, DRC and LVS are clean, IR drop is 0.73% and power 64.5 mW.
-The project's own checks ran in the same command after the sign-off runs: the new layout rules check (no antenna gate over 200, no TM2.bR marker, 31 min), the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script (0.578 ns at the slow corner in both modes), flat timing over both levels, current density, the spares, `make netlist-latency` on the RTL and both final netlists, `make flow-against-signoff` (all twelve slacks within 0.4 ps) and the ten-channel bench pass. Two fail, which is the command's exit status 2: the tile's utilization script reads 70.77% against its own bound of 70%, and the chip's bus plan finds two prompt ways (`u_core.prm_q[18]` first) with 8 repeaters against the plan's 6, new in this layout. `make handoff` built its 25 views.
+**Release 1.7.3 is not signed off.** The tile gives `SIGNOFF PASS tlt_channel: 27 passed`, and its `--release` run passes. The chip gives `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`: every sign-off check passes but the mutant check, 25 of 30 caught, which stays open as a `tool:` row. Setup is +0.098 ns and hold +0.052 ns, every pin meets its slew limit, DRC and LVS are clean, IR drop is 0.75% and power 64.6 mW.
+The project's own checks ran in the same command after the sign-off runs: the bus plan passes, with the prompt ways at 0 to 6 repeaters against the plan's 6 and every length, layer and crossing as planned; the layout rules check (no antenna gate over 200, no TM2.bR marker), the scan shift (zero delay and both corners' SDF), the four-state reset simulation, the skew script (0.580 ns at the slow corner in both modes), flat timing over both levels, current density, the spares, `make netlist-latency` on the RTL and both final netlists, `make flow-against-signoff` (all twelve slacks within 0.5 ps) and the ten-channel bench pass. One fails, which is the command's exit status 2: the tile's utilization script reads 70.77% against its own bound of 70%. `make handoff` built its 25 views.
 
 Open, and known weaknesses:
 
-- The chip's mutant check (a `tool:` row in `signoff/pending`): sign-off's own proof of survivor 17 stops at its 20 s limit, while `make formal` proves 17 equivalent. It was tried again under signoff 1.6d in releases 1.7, 1.7.1 and 1.7.2, with the same result.
-- The chip's bus plan: two prompt ways (`u_core.prm_q[18]` first) carry 8 repeaters against the plan's at most 6; timing is met on them. The repair put them there on this release's new placement.
+- The chip's mutant check (a `tool:` row in `signoff/pending`): sign-off's own proof of survivor 17 stops at its 20 s limit, while `make formal` proves 17 equivalent. It was tried again under signoff 1.6d in releases 1.7 to 1.7.3, with the same result.
 - The tile's utilization, 70.77% against the project's 70% bound: the tile's outline is fixed at RTL freeze, and release 1.5's new registers grew its cells inside it.
-- `tlt_chip:drc:rule/TM2.bR` and the stricter antenna measure have no marker on release 1.7.2's GDS. Sign-off's checks did not show either fault of release 1.7.1, so `make check-layout-rules-chip` is the check that shows them; its TopMetal2 measure is the project's own reading of the rule, since the kit's deck passed two 10 um lines 2 um apart (Verification page). The antenna measure lets a gate stand up to 220 against the kit's 200; none is over 200 (worst 198.1, a standard cell, from a probe with the limit at 50).
-- The chip's detailed route took 56 minutes, twice release 1.7.1's, holding 6 violations from its 18th to its 42nd iteration before it cleared them; the log names no place, and the cause was not looked into.
-- 30 SRAM inputs lost their diode to a later repair that put a buffer beside the pin (28 for slew and one for hold in the ECO, one in the global route's slew repair): the diode stays on the buffer's input net, and the pin's own net has the buffer's output and no diode. The stricter measure passes them.
+- The repeater guard and the bus plan check trace the ways with the same script (`scripts/bus_ways.tcl`), so a way that the trace misses would be missed by both. The guard keeps the resizer off a full way's nets by their do-not-touch mark, and a resizer repair can still put two repeaters on a way with room for one; in either case the guard's trace after the stage stops the flow rather than mending the way.
+- The ECO's fullest prompt ways now carry 6 repeaters against 6, so a later layout change that needs one more repeater on them must find room by sizing or moving, or stop.
+- `tlt_chip:drc:rule/TM2.bR` and the stricter antenna measure have no marker on release 1.7.3's GDS. Sign-off's checks did not show either fault of release 1.7.1, so `make check-layout-rules-chip` is the check that shows them; its TopMetal2 measure is the project's own reading of the rule, since the kit's deck passed two 10 um lines 2 um apart (Verification page). The antenna measure lets a gate stand up to 220 against the kit's 200.
+- The chip's detailed route took 51 minutes (release 1.7.1's: 26) and gave release 1.7.2's routed database: its router held 6 violations for about 25 iterations before it cleared them, as in release 1.7.2; the log names no place, and the cause was not looked into.
+- 31 SRAM inputs lost their diode to a later repair that put a buffer beside the pin (30 in the ECO's two rounds, one in the global route's slew repair): the diode stays on the buffer's input net, and the pin's own net has the buffer's output and no diode. The stricter measure passes them.
 - `STEER_PHASE` carries the CORDIC's own error, up to 4.5 degrees with prompts of magnitude 350 and 0.4 degrees at 1,500, because the product is shifted right by 12 bits before it. A product that shifts to zero reads about 100 degrees, so `STEER_MIN_MAG` must be at least 108 where faint prompts can occur (Design review, W3 and W4).
 - A still NCO in two bands under a degree wide per quadrant loses up to 0.9 dB of prompt magnitude (W7).
 - A held epoch clears the lock count, so one carrier phase write to a locked master drops `lock` and raises `lock_change` though the carriers did not move (D3). A code slew or a tap or source change inside an epoch is not held and moves the angle by the carrier offset times the shift, 5.3 degrees for a tap change at the middle sample with the signal 1 kHz off both NCOs (D4). A `CH_CARR_FCW` step is not held either; it moves the angle by at most `d * L / 8` units of 2^-32 turn (D2). The cycle at which a write starts and stops counting at the epoch's edges (D5) is not covered by a test, since the testbench does not place a write on a given cycle.
@@ -34,6 +37,12 @@ Open, and known weaknesses:
 - The status outputs have no budget in the specification and are untimed by the constraints; their delay is measured and given for the board's calibration (H2).
 
 **Release 1.2 (commit 84a3699) is the last signed-off release.**
+
+## Release 1.7.2, not signed off
+
+Release 1.7.2 is the build of commit 68a78f6 by one `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit, 10:57 to 15:19 UTC on 2026-12-26; its record is [runs/release_1.7.2.rst](runs/release_1.7.2.rst).
+It put a diode beside each SRAM input and spaced the core ring's lines 5 um apart, for two faults against the kit's layout rules that sign-off's checks did not show (E6, E7), and added `scripts/layout_rules.py`, which measures both.
+The tile gave `SIGNOFF PASS tlt_channel: 27 passed` and the chip `SIGNOFF OPEN tlt_chip (not signed off): 29 passed; open: mutants`, with setup +0.096 ns and hold +0.053 ns; the layout rules check passed, and the own checks failed on the tile's utilization, 70.77% against the project's 70% bound, and on the chip's bus plan, where two prompt ways carried 8 repeaters against 6 (E8).
 
 ## Release 1.7.1, not signed off
 
@@ -79,36 +88,36 @@ Release 1.1.1 (commit a6b31d5, [runs/release_1.1.1.rst](runs/release_1.1.1.rst))
 
 ## Targets
 
-Release 1.7.2's figures, from its run (`release_1.7.2.rst`), of commit 68a78f6; the chip is not signed off. Misses are in bold.
+Release 1.7.3's figures, from its run (`release_1.7.3.rst`), of commit f10aeda; the chip is not signed off. Misses are in bold.
 
 | Target | Limit | Tile | Chip |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | +0.096 ns (`setup_slack_ns=0.096464`); +0.731 ns typical, +0.803 ns fast |
-| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.053 ns, fast corner, both modes (`hold_slack_ns=0.052804`) |
+| Setup, slow corner, 5% OCV | 7.14 ns, 0.21 ns uncertainty | +0.053 ns | +0.098 ns (`setup_slack_ns=0.098363`); +0.736 ns typical, +0.806 ns fast |
+| Hold, every corner and mode | 0.05 ns uncertainty | +0.103 ns | +0.052 ns, fast corner, both modes (`hold_slack_ns=0.052308`) |
 | ADC, DAC and SPI port budgets | 14/2 ns, 6/-2 ns each `dac_clk` edge, 45 ns | n/a | met in sign-off's slack check |
 | Slew, capacitance and fanout | Liberty and SDC limits | met | met in sign-off's electrical check, every mode and corner; the 18 pad pins facing the board are held to their delay tables' range |
 | Clock pin slew | 150 ps (135 ps aim, review row T6) | 44.8 ps, typical (sign-off) | 86.0 ps, typical (sign-off), on `u_cordic.u_y_even.a[19]`; 119.9 ps at the slow corner on the same register, within the aim (`scripts/clock_pin_slew.tcl`, run by hand on the release's final chip) |
 | Clock insertion delay from the pad | 3.5 ns | 1.324 ns (tile alone) | 3.287 ns, slow |
-| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.578 ns slow, 0.441 ns typical, 0.363 ns fast, over 8,295 clock pins |
-| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.578 ns slow, 0.441 ns typical, 0.363 ns fast, over 8,510 clock pins |
+| Clock skew over both levels, functional mode | 0.6 ns | 0.130 ns (tile alone) | 0.580 ns slow, 0.441 ns typical, 0.363 ns fast, over 8,295 clock pins |
+| Clock skew over both levels, shift mode | 0.6 ns, every corner | 0.130 ns, slow | 0.580 ns slow, 0.441 ns typical, 0.363 ns fast, over 8,510 clock pins |
 | Scan links between clock trees | a lockup latch, or hold shown at every corner | none; worst chain link +0.103 ns fast, +0.049 ns with a 10% derate | 2 through lockup latches, 2 without one; worst chain link +0.057 ns fast, +0.021 ns with a 10% derate |
 | Port-register spread from the mean | 0.3 ns | 0.064 ns (sign-off) | 85 ps (skew script); sign-off's clocks check passed |
-| Flat timing over both levels | setup and hold met | +0.053 ns setup, +0.103 ns hold | +0.062 ns setup at the slow corner, +0.053 ns hold at the fast corner |
+| Flat timing over both levels | setup and hold met | +0.053 ns setup, +0.103 ns hold | +0.062 ns setup at the slow corner, +0.052 ns hold at the fast corner |
 | Spare cells, every row site within a cluster's reach | 200 um tile, 300 um top | 4 clusters | 38 clusters, 532 cells, 293.4 um |
 | Utilization | 52% chip, as the top counts it; the tile's own bound 70% | **70.77%** | 51.43%, core 1,995.84 um, die 2,721.60 um |
-| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.6985 of 685,611 segments |
+| DC current density | technology LEF | worst ratio 0.459 | worst ratio 0.6986 of 685,632 segments |
 | Scan shift with the layout's delays | every bit at the chain outputs | passed, fast and slow | passed, fast and slow, four chains of 2,123 to 2,127 |
 | Latency checks, FIFO output to accumulator, epoch end to frequency, NCO to DAC, cycles per sample | 8, 20 and 5 cycles, 4 | | 5, 18 and 5 cycles, 4, in sign-off's bench on the RTL; `make netlist-latency` passes on the RTL and both final netlists |
-| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | passed in sign-off's routing check and the bus plan's layer count; the bus plan **fails** on two prompt ways with 8 repeaters against 6 |
-| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.73% on `VDD` (8.75 mV), 0.58% on `VSS` (7.02 mV), fed at the supply pads |
-| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 64.5 mW (`power_mw=64.538`; release 1.7.1: 63.952), each tile counted at its own 3.95 mW |
+| Signal layers | Metal1 to Metal5, only Metal5 over SRAMs | Metal1 to Metal4 | passed in sign-off's routing check and the bus plan check, which passes with every way within the plan's lengths, layers and repeaters (prompt ways 0 to 6 repeaters against 6) |
+| Static IR drop per rail, workload activity | 1% tile, 2% chip | 0.05% on `VDD`, 0.04% on `VSS` | 0.75% on `VDD` (8.96 mV), 0.58% on `VSS` (7.01 mV), fed at the supply pads |
+| Power, workload activity, typical corner | 65 mW at the chip, this release's target | 3.95 mW | 64.6 mW (`power_mw=64.551`; release 1.7.2: 64.538), each tile counted at its own 3.95 mW |
 | LVS | clean | clean | clean |
 | DRC with the flow's fill | clean | clean | clean with the flow's fill; sign-off leaves out, as inside the kit's cells, the 843 markers where each bond pad meets its I/O cell |
-| Antenna ratio with a diode counted from the level that joins it; TopMetal2 space beside a wide line (TM2.bR) | 200 per gate, 220 may stand; 5 um | n/a | no gate over 200 (worst 198.1 in a probe), no TM2.bR marker (`scripts/layout_rules.py`) |
+| Antenna ratio with a diode counted from the level that joins it; TopMetal2 space beside a wide line (TM2.bR) | 200 per gate, 220 may stand; 5 um | n/a | no gate over 200 (worst 198.1 in a probe on release 1.7.2's GDS), no TM2.bR marker (`scripts/layout_rules.py`) |
 | Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control logic | passed | **25 of 30, open** (a `tool:` row) |
 | Standard cells | 31,000 planned, corrected to about 58,000 | 5,160 (synthesis) | 27,095 at the top and 58,055 with six tiles (synthesis report) |
 
-The tile is release 1.5's (the same final DEF), so its figures are release 1.5's, repeated by this run's sign-off and own checks. The chip is laid out anew, since the ring's spacing changes its power grid and the SRAM diodes go in after its clock tree; the figures that moved from release 1.7.1, and their causes, are in the release record.
+The tile is release 1.5's (the same final DEF), so its figures are release 1.5's, repeated by this run's sign-off and own checks. The chip's placement, clock tree and routed database are release 1.7.2's bit for bit, and only its ECO differs, so the figures that moved from release 1.7.2 moved with the ECO's cells; the release record gives them.
 
 ## Cell count
 
@@ -121,9 +130,16 @@ Sign-off's `synth_cells` counts every instance of the synthesized netlist except
 
 ## Status
 
-What release 1.7.2 closes and leaves open is listed under release 1.7.2 above, from its run, and the records of earlier releases give theirs.
+What release 1.7.3 closes and leaves open is listed under release 1.7.3 above, from its run, and the records of earlier releases give theirs.
 
 RTL freeze was declared at commit 28e5b0e. Since then the RTL has changed four times, each for a report or a failing test: the top's clock gating (commit cf80b5c), taken from the power measurement; in release 1.5 the tile's wipe-off and the epoch counter's least length, for two function faults, and the tile's accumulator clear, for the tile's timing; and in release 1.7 the steering loop's hold of a disturbed epoch (commit a6bfe0f, top only), for a function fault with a failing test. The core (1,995.84 um) and die (2,721.60 um) are constants of the flow.
+
+## Changes between release 1.7.2 and release 1.7.3
+
+- `flow/bus_guard.tcl` holds the planned buses to the bus plan's repeaters in the placement, the clock tree stage's repair, both repairs of the global route stage and each ECO round: it traces the ways, keeps the resizer off the nets of way stages with no room, and stops a stage that leaves a way over its bound (FLW-0194). The bounds come from the plan by `scripts/bus_plan.py --bounds` (Bus plan page, Holding the plan in the flow; Design review, E8).
+- The ways are traced by `scripts/bus_ways.tcl`, split out of `scripts/bus_plan.tcl`, which the bus plan check and the guard both read; the check's report is unchanged by the split.
+- The chip's ECO (`flow/chip_eco.tcl`) buffers a slow driver only where its ways have room; otherwise it upsizes a driving buffer, or moves a gate's one load buffer beside the gate a size larger, and names any driver it leaves (FLW-0196). Its hold repair keeps off the full ways' nets, and an SRAM pin buffer on a full way stops the round (FLW-0197).
+- `make check-bus-guard-fault`, in `make ci`, and the Bus plan, Design review (E8) and Verification pages.
 
 ## Changes between release 1.7.1 and release 1.7.2
 
@@ -233,8 +249,8 @@ The board and package notes are in [doc/integration.rst](doc/integration.rst).
 ## Build and test
 
 `make ci` is the test command, and CI runs `.ci/run`, which calls it.
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, `scripts/check_floorplan` at both levels with its fault test, and the layout rules check's fault test.
-It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run, 31 min 37 s (1,897 s) on a clean checkout of b380178, the release 1.6 commit, beside the first half hour of its release run, 17 min 45 s (1,065 s) on a clean checkout of fb25407, the release 1.7 commit, on a new machine beside the first 18 minutes of its release run, 23 min 33 s (1,413 s) on a clean checkout of 5ad986e, the release 1.7.1 commit, beside the first 24 minutes of its release run, and 26 min 30 s (1,590 s) on a clean checkout of 68a78f6, the release 1.7.2 commit, beside the first 27 minutes of its release run and a development run. It also runs the ten-channel core bench (`make bench-core`).
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile to its final database and the chip through global placement, `signoff run --early` on both placed databases, `scripts/check_floorplan` at both levels with its fault test, the layout rules check's fault test, and the bus plan's repeater guard on the placed chip with its fault case.
+It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,203 s) on commit c233cce, 18 min 40 s on a clean checkout of a6b31d5, the release 1.1.1 commit, 13 min 35 s on a clean checkout of 02fb28c, with the chip's latch fault case added, 12 min 52 s on a clean checkout of 84a3699, the release 1.2 commit, 13 min 39 s on a clean checkout of 272a5db, 14 min 12 s on a clean checkout of af1a716, the commit that records release 1.3, 21 min 5 s on a clean checkout of 2707d39, the release 1.4 commit, beside that commit's release run, 35 min 24 s (2,124 s) on a clean checkout of 224ac07, the release 1.5 commit, beside that commit's release run, 31 min 37 s (1,897 s) on a clean checkout of b380178, the release 1.6 commit, beside the first half hour of its release run, 17 min 45 s (1,065 s) on a clean checkout of fb25407, the release 1.7 commit, on a new machine beside the first 18 minutes of its release run, 23 min 33 s (1,413 s) on a clean checkout of 5ad986e, the release 1.7.1 commit, beside the first 24 minutes of its release run, 26 min 30 s (1,590 s) on a clean checkout of 68a78f6, the release 1.7.2 commit, beside the first 27 minutes of its release run and a development run, and 26 min 27 s (1,587 s) on a clean checkout of f10aeda, the release 1.7.3 commit, beside the first 27 minutes of its release run and a development ECO run. It also runs the ten-channel core bench (`make bench-core`).
 
 - `make signoff`: both levels from the RTL to GDS, a whole `signoff run` on each, the project's own checks with the shift simulations, the status output delay, the latency checks on the RTL and both final netlists, and the flow's timing beside sign-off's (2 h 33 min on a clean checkout of the release 1.3 commit and 3 h 34 min on the release 1.2 commit, with the shift simulations and the timing comparison; 121 min on an idle machine for commit 3aa21b9, before them). It stops at a sign-off or own check that fails, and goes on past an open one, so that its exit status 0 does not by itself mean signed off; `make -k signoff` runs every target past a failing one, as release 1.6's run did, and `make -k own-checks own-checks-chip check-bus-plan-chip` runs every own check alone
 - `make release-bars`: `signoff run --release` at both levels on the built databases, each into its own folder
@@ -252,6 +268,7 @@ It took 25 minutes on a clean checkout of the release 1.0 commit, 20 minutes (1,
 - `make check-spares`, `make check-spares-chip`: the spare cells on the final databases, run by `make signoff`; `make spare-map` writes the Floorplan page's spare maps; `scripts/spare_nearest LEVEL DATABASE FUNCTION X Y` prints the nearest unused spare
 - `make check-skew-shift-fault`, `make check-floorplan-chip-fault`: the shift-mode skew and chain checks on a chip without its shift delay or a lockup latch
 - `make check-layout-rules-chip`: the antenna ratios, with a diode counted only from the level that joins it, and the space beside wide TopMetal2 lines on the chip's GDS (31 min), run by `make signoff`; `make check-layout-rules-fault` tests it on a small layout in a few seconds
+- `make check-bus-guard-fault`: the flow's repeater guard of the planned buses on the placed chip, then with seven buffers in a row on one prompt bit, where it must stop (Bus plan page, Holding the plan in the flow), in `make ci`
 - `python3 model/make_vectors.py`: regenerates `tests/cases/` from the reference model
 
 The documents start at [doc/index.rst](doc/index.rst), and the run records at [runs/README.rst](runs/README.rst).
